@@ -1,0 +1,56 @@
+# halfbeak_mtp: synthesis and layout through placement
+
+TOP := $(BUILD)/halfbeak_mtp
+TOP_LAYOUT := $(TOP)/layout
+TOP_FLOW := flow/halfbeak_mtp
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_SDC := constraints/halfbeak_mtp.sdc
+TOP_NETLIST := $(TOP)/synth/netlist.v
+
+# The sectors enter as macros, by their abstract and slow timing view
+TOP_SECTOR_VIEWS ?= $(BUILD)/mtp_sector/views
+TOP_SECTOR_LEF = $(TOP_SECTOR_VIEWS)/mtp_sector.lef
+TOP_SECTOR_LIB = $(TOP_SECTOR_VIEWS)/mtp_sector_slow.lib
+
+top_env = DESIGN_NAME=halfbeak_mtp BUILD_DIR=$(CURDIR)/$(TOP_LAYOUT) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+	NETLIST=$(CURDIR)/$(TOP_NETLIST) SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_LIB=$(abspath $(TOP_SECTOR_LIB))
+
+.PHONY: synth-top floorplan-top place-top
+
+# Synthesis
+$(TOP)/synth.md5: FORCE
+	@$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_SECTOR_LEF) $(TOP_SECTOR_LIB) $(TOOLS_FILES))
+
+$(TOP_NETLIST): $(TOP)/synth.md5
+	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SYNTH_LIBS) $(abspath $(TOP_SECTOR_LIB))" \
+		MACRO_LEFS="$(MACRO_LEFS) $(abspath $(TOP_SECTOR_LEF))" $(call synthesize,halfbeak_mtp,$(TOP)/synth)
+
+synth-top: $(TOP_NETLIST)
+
+# Layout stages: each reads the one before it and writes a database and a DEF
+# $(call top_stage,STAGE,SCRIPT,INPUT)
+define top_stage
+$(TOP_LAYOUT)/$(1).md5: FORCE $(3)
+	@$$(call stamp,$$@,$(TOP_FLOW)/$(2).tcl $(TOP_FLOW)/setup.tcl $(FLOW_LIB_FILES) $(TOP_SDC) $(TOP_SECTOR_LEF) \
+		$(TOP_SECTOR_LIB) $(TOOLS_FILES) $(3))
+
+$(TOP_LAYOUT)/$(1).odb: $(TOP_LAYOUT)/$(1).md5
+	mkdir -p $(TOP_LAYOUT)
+	$(top_env) $$(call layout,$(TOP_FLOW)/$(2).tcl,$(TOP_LAYOUT)/$(1).log) || { tail -20 $(TOP_LAYOUT)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_stage,2_1_floorplan,floorplan,$(TOP_NETLIST)))
+$(eval $(call top_stage,2_2_power_grid,power_grid,$(TOP_LAYOUT)/2_1_floorplan.odb))
+$(eval $(call top_stage,3_1_global_place,global_place,$(TOP_LAYOUT)/2_2_power_grid.odb))
+$(eval $(call top_stage,3_2_scan_stitch,scan_stitch,$(TOP_LAYOUT)/3_1_global_place.odb))
+$(eval $(call top_stage,3_3_place,detail_place,$(TOP_LAYOUT)/3_2_scan_stitch.odb))
+
+floorplan-top: $(TOP_LAYOUT)/2_2_power_grid.odb
+
+# Placed top and its picture
+$(TOP_LAYOUT)/3_3_place.png: $(TOP_LAYOUT)/3_3_place.odb $(TOP_FLOW)/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(TOP_LAYOUT)/3_3_place.def PICTURE=$(CURDIR)/$@ SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) \
+		$(call picture,$(TOP_FLOW)/picture.tcl,$(TOP_LAYOUT)/picture.log)
+
+place-top: $(TOP_LAYOUT)/3_3_place.png

@@ -1,0 +1,15 @@
+# halfbeak_mtp placement with the chains in place
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_top_stage 3_2_scan_stitch
+
+global_placement -timing_driven -incremental -density 0.6 -random_seed 1
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+save_stage 3_3_place
+report_stage 3_3_place
+report_cell_usage > [stage_path 3_3_place cells.rpt]

@@ -1,0 +1,22 @@
+# halfbeak_mtp: views and names shared by the layout steps
+
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+set sector_lef $::env(SECTOR_LEF)
+set sector_lib $::env(SECTOR_LIB)
+
+# A synchronizer's first stage samples an unrelated clock, so it stays off the scan chains
+set off_chain_patterns [list {*.first_stage$*} {*.stage_n\[0\]$*}]
+
+proc sector_box {name} {
+    return [[[ord::get_db_block] findInst $name] getBBox]
+}
+
+proc load_top_stage {stage} {
+    global sector_lef sector_lib
+    read_kit_views [list $sector_lef] [list $sector_lib]
+    read_db [stage_path $stage odb]
+    read_constraints
+    set_routing_layers -signal Metal2-TopMetal2
+}
