@@ -33,7 +33,7 @@ foreach sdc $::env(SYNTH_SDC) {
 
 synthesize -effort high -stages $out/stages
 
-write_netlist $out/$top.v
+write_netlist $out/netlist.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 20 > $out/estimate.txt

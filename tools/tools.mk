@@ -17,14 +17,14 @@ layout = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&
 # Picture: $(call picture,SCRIPT,LOG); the layout tool draws none
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
-# Equivalence of a layout netlist with the RTL: $(call equivalence,TOP,DB,FOLDER)
+# Equivalence of a layout netlist with the RTL: $(call equivalence,TOP,DB,FOLDER,STAGES,RTL)
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs come off both sides and scan_en is held low.
 define equivalence
 rm -rf $(3) && mkdir -p $(3)/in
 $(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-	--ignore-assertions -o $(3)/in/reference.v --findings $(3)/reference.findings $(RTL_FILES) > $(3)/reference.log 2>&1
-cp -r $(dir $(2))stages $(3)/in/stages
+	--ignore-assertions -o $(3)/in/reference.v --findings $(3)/reference.findings $(5) > $(3)/reference.log 2>&1
+cp -r $(4) $(3)/in/stages
 EQUIVALENCE_DB=$(2) EQUIVALENCE_NETLIST=$(3)/in/netlist.v \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/equivalence_netlist.tcl > $(3)/netlist.log 2>&1
 printf '%s\n' \
@@ -33,17 +33,26 @@ printf '%s\n' \
 	"  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" \
 	"verilog_design2_top: $(1)" \
-	"liberty_files: [$(subst $(eval) ,$(comma) ,$(SYNTH_LIBS))]" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]" \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: ['clk']" \
-	"constants: {scan_en: 0}" \
+	"constants: {scan_en: 0, scan_mode: 0}" \
 	"hints: ['in/stages']" \
 	"threads: $(THREADS)" \
 	"budget_wall_s: 900" \
 	"report_json: report.json" \
 	"log_file: check.log" > $(3)/job.yaml
-cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1
+cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 && touch passed
 endef
 comma := ,
+space := $(subst ,, )
+
+# Tools on this machine
+.PHONY: check-tools
+check-tools:
+	$(SYNTHESIS) --version
+	$(ROUTER) --version
+	$(VIEWER) -version
+	$(EQUIVALENCE) --version
