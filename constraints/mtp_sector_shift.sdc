@@ -21,7 +21,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Neighbours at the boundary
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views for the top are written without the driver, which the model would count into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets, half the shift period on each side
@@ -31,7 +34,7 @@ set data_inputs [get_ports {rst_n trip_* cfg_req cfg_write cfg_addr* cfg_wdata* 
 set data_outputs [all_outputs]
 
 set_input_delay {*}$outside -max 20.0 $data_inputs
-set_input_delay {*}$outside -min 0.1 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
 
 set_output_delay {*}$outside -max 20.0 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs

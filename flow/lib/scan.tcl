@@ -16,9 +16,11 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# Patterns match the name without the escapes that the database puts before brackets
 proc kept_off_chains {inst_name patterns} {
+    set plain_name [string map [list "\\" ""] $inst_name]
     foreach pattern $patterns {
-        if {[string match $pattern $inst_name]} {
+        if {[string match $pattern $plain_name]} {
             return 1
         }
     }
@@ -50,7 +52,7 @@ proc scan_cell_area {off_chain_patterns} {
 proc swap_scan_flops {enable_port off_chain_patterns} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set enable_net [[$block findBTerm $enable_port] getNet]
+    set enable_net [port_net $enable_port]
     set swapped 0
     foreach inst [$block getInsts] {
         set twin [scan_twin [[$inst getMaster] getName]]
@@ -82,6 +84,17 @@ proc swap_scan_flops {enable_port off_chain_patterns} {
         incr swapped
     }
     return $swapped
+}
+
+proc port_net {port_name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port_name]
+        $port connect $net
+    }
+    return $net
 }
 
 proc scan_flops {} {
@@ -152,7 +165,7 @@ proc output_net {inst pin} {
 # A scan output that the RTL drives low loses its tie cell and takes the last flop of its chain
 proc connect_scan_chain {flops in_port out_port} {
     set block [ord::get_db_block]
-    set net [[$block findBTerm $in_port] getNet]
+    set net [port_net $in_port]
     foreach inst $flops {
         set scan_input [$inst findITerm SCD]
         if {[$scan_input getNet] ne "NULL"} {

@@ -11,9 +11,14 @@ proc stage_path {stage suffix} {
     return $build_dir/$stage.$suffix
 }
 
+# A constraint that matches nothing only warns, so any warning while reading stops the step
 proc read_constraints {} {
     foreach sdc $::env(SDC_FILE) {
-        read_sdc $sdc
+        with_output_to_variable messages { read_sdc $sdc }
+        puts -nonewline $messages
+        if {[string match -nocase "*warning*" $messages]} {
+            error "$sdc: warnings while reading the constraints"
+        }
     }
     set_kit_parasitics
 }
