@@ -64,6 +64,16 @@ set_max_delay 8.316 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# The tester holds scan_in still and ignores scan_out outside shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# scan ports, half the period of their chain's clock each side
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_clock -max 4.158 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4.158 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$register_clock -max 25.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$register_clock -max 25.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[16]}]
