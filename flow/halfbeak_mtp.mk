@@ -15,7 +15,7 @@ TOP_SECTOR_LIB = $(TOP_SECTOR_VIEWS)/mtp_sector_slow.lib
 top_env = DESIGN_NAME=halfbeak_mtp BUILD_DIR=$(CURDIR)/$(TOP_LAYOUT) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
 	NETLIST=$(CURDIR)/$(TOP_NETLIST) SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_LIB=$(abspath $(TOP_SECTOR_LIB))
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top check-floorplan-top
 
 # Synthesis
 $(TOP)/synth.md5: FORCE
@@ -54,3 +54,13 @@ $(TOP_LAYOUT)/3_3_place.png: $(TOP_LAYOUT)/3_3_place.odb $(TOP_FLOW)/picture.tcl
 		$(call picture,$(TOP_FLOW)/picture.tcl,$(TOP_LAYOUT)/picture.log)
 
 place-top: $(TOP_LAYOUT)/3_3_place.png
+
+# Floorplan and scan targets of the placed top
+$(TOP_LAYOUT)/check_floorplan.rpt: $(TOP_LAYOUT)/3_3_place.odb scripts/check_floorplan.tcl $(TOP_FLOW)/setup.tcl
+	$(top_env) LEVEL_DIR=$(CURDIR)/$(TOP_FLOW) CHECK_LEVEL=halfbeak_mtp CHECK_DB=$(CURDIR)/$< CHECK_REPORT=$(CURDIR)/$@.new \
+		$(call layout,scripts/check_floorplan.tcl,$(TOP_LAYOUT)/check_floorplan.log) \
+		|| { cat $@.new $(TOP_LAYOUT)/check_floorplan.log | tail -40; exit 1; }
+	mv $@.new $@
+	cat $@
+
+check-floorplan-top: $(TOP_LAYOUT)/check_floorplan.rpt

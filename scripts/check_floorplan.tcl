@@ -278,6 +278,314 @@ proc check_mtp_sector {} {
     check_scan_chains $scan_chain_count $off_chain_patterns
 }
 
+# halfbeak_mtp
+
+proc box_um {box} {
+    return [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc supply_shapes {layer_name} {
+    set shapes {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name} {
+                    lappend shapes [list $net_name $wire]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# The segment of a top chain from a sector's scan input back to its port
+proc trace_segment {net port_name off_chain_patterns on_chain_name} {
+    upvar $on_chain_name on_chain
+    set length 0
+    while {1} {
+        if {$net eq "NULL"} {
+            return [list $length "open after $length flops"]
+        }
+        set driver [driver_through_buffers $net]
+        if {$driver eq "inverted"} {
+            return [list $length "inverted after $length flops"]
+        }
+        if {[string match "*dbNet*" $driver]} {
+            set source [lindex [$driver getBTerms] 0]
+            if {$source eq "" || [$source getName] ne $port_name} {
+                return [list $length "starts at [$driver getName], not $port_name"]
+            }
+            return [list $length ""]
+        }
+        set inst [$driver getInst]
+        if {$length == 0 && [kept_off_chains [$inst getName] $off_chain_patterns]} {
+            return [list $length "ends on a synchronizer first stage [$inst getName]"]
+        }
+        if {[[$driver getMTerm] getName] ne "Q" || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+            return [list $length "passes [$inst getName]/[[$driver getMTerm] getName]"]
+        }
+        if {[dict exists $on_chain [$inst getName]]} {
+            return [list $length "meets [$inst getName] twice"]
+        }
+        dict set on_chain [$inst getName] 1
+        incr length
+        set net [[$inst findITerm SCD] getNet]
+    }
+}
+
+proc check_halfbeak_mtp {} {
+    global block dbu signal_layers off_chain_patterns sector_lib
+    read_liberty $sector_lib
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    expect "die and core" 1 "die [box_um $die], core [box_um $core]"
+
+    # Sectors: south upright, north mirrored, pin edges on the spine
+    set expected {u_sector0 R0 u_sector1 R0 u_sector2 MX u_sector3 MX}
+    set sectors {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mtp_sector"} {
+            dict set sectors [$inst getName] $inst
+        }
+    }
+    expect "four sectors" [expr {[lsort [dict keys $sectors]] eq {u_sector0 u_sector1 u_sector2 u_sector3}}] \
+        [lsort [dict keys $sectors]]
+    dict for {name orient} $expected {
+        if {![dict exists $sectors $name]} continue
+        set inst [dict get $sectors $name]
+        set box [$inst getBBox]
+        set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+        set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+        set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+        expect "$name $orient, fixed, on grid" [expr {[$inst getOrient] eq $orient && $on_grid && $fixed && $inside}] \
+            "[$inst getOrient] at [box_um $box], [$inst getPlacementStatus]"
+    }
+    if {[dict size $sectors] != 4} {
+        return
+    }
+    set south_west [[dict get $sectors u_sector0] getBBox]
+    set south_east [[dict get $sectors u_sector1] getBBox]
+    set north_west [[dict get $sectors u_sector2] getBBox]
+    set north_east [[dict get $sectors u_sector3] getBBox]
+    set rows_aligned [expr {[$south_west yMin] == [$south_east yMin] && [$north_west yMin] == [$north_east yMin] && \
+        [$south_west xMin] == [$north_west xMin] && [$south_east xMin] == [$north_east xMin]}]
+    expect "sectors in a 2 x 2 array" $rows_aligned "south at [um [$south_west yMin]], north at [um [$north_west yMin]]"
+
+    # Channel and spine
+    set channel [um [expr {[$south_east xMin] - [$south_west xMax]}]]
+    expect "centre channel 40 um at most" [within $channel 30.0 40.0] [format "%.2f um" $channel]
+    set spine_bottom [$south_west yMax]
+    set spine_top [$north_west yMin]
+    set spine [um [expr {$spine_top - $spine_bottom}]]
+
+    # Keep-out: 5% of the core, at 0.38 of its width on the spine, a corridor above and below
+    set blockages [lmap blockage [$block getBlockages] { if {[$blockage isSoft]} continue; $blockage getBBox }]
+    expect "one hard placement blockage" [expr {[llength $blockages] == 1}] "[llength $blockages] found"
+    if {[llength $blockages] != 1} {
+        return
+    }
+    set keepout [lindex $blockages 0]
+    set side_x [um [$keepout getDX]]
+    set side_y [um [$keepout getDY]]
+    set share [expr {100.0 * $side_x * $side_y / ([um [$core dx]] * [um [$core dy]])}]
+    expect "keep-out square, 5% of the core" [expr {abs($side_x - $side_y) < 1.0 && [within $share 4.8 5.2]}] \
+        [format "%.2f x %.2f um, %.2f%% at %s" $side_x $side_y $share [box_um $keepout]]
+    set across [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 - [$core xMin]}]
+    set fraction [expr {$across / [$core dx]}]
+    expect "keep-out centre at 0.38 of the core" [within $fraction 0.37 0.39] [format "%.3f" $fraction]
+    set below [um [expr {[$keepout yMin] - $spine_bottom}]]
+    set above [um [expr {$spine_top - [$keepout yMax]}]]
+    expect "50 um corridors above and below" [expr {[within $below 48.0 56.0] && [within $above 48.0 56.0]}] \
+        [format "spine %.2f um, %.2f below, %.2f above" $spine $below $above]
+
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && \
+            [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+            lappend blocked [[$box getTechLayer] getName]
+        }
+    }
+    set blocked [lsort -unique $blocked]
+    expect "Metal1 to Metal4 blocked over the keep-out" [expr {$blocked eq {Metal1 Metal2 Metal3 Metal4}}] "blocked: $blocked"
+    set rows_in {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] && \
+            [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+            lappend rows_in [$row getName]
+        }
+    }
+    expect "no rows in the keep-out" [expr {[llength $rows_in] == 0}] "[llength $rows_in] [lrange $rows_in 0 2]"
+    set cells_in {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] && \
+            [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+            lappend cells_in [$inst getName]
+        }
+    }
+    expect "no cells in the keep-out" [expr {[llength $cells_in] == 0}] "[llength $cells_in] [lrange $cells_in 0 2]"
+    set low_supply {}
+    set top_level [layer_number TopMetal1]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                set layer [$wire getTechLayer]
+                if {[$wire isVia]} {
+                    set layer [[$wire getBlockVia] getBottomLayer]
+                }
+                if {[$layer getRoutingLevel] >= $top_level} continue
+                if {[$wire xMin] < [$keepout xMax] && [$wire xMax] > [$keepout xMin] && \
+                    [$wire yMin] < [$keepout yMax] && [$wire yMax] > [$keepout yMin]} {
+                    lappend low_supply "$net_name [$layer getName]"
+                }
+            }
+        }
+    }
+    expect "no supply below TopMetal1 over the keep-out" [expr {[llength $low_supply] == 0}] \
+        "[llength $low_supply] [lrange $low_supply 0 2]"
+
+    # Pin sides
+    set sides {link_* west cand_* east reg_* south scan_* south {clk rst_n reg_clk reg_rst_n} south}
+    foreach {patterns side} $sides {
+        set wrong {}
+        set count 0
+        foreach port [get_ports $patterns] {
+            set name [get_name $port]
+            set box [port_box $name]
+            set on_side [dict get [list west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+                south [expr {[$box yMin] == [$die yMin]}]] $side]
+            if {$side ne "south"} {
+                set on_side [expr {$on_side && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
+            }
+            if {!$on_side} {
+                lappend wrong $name
+            }
+            incr count
+        }
+        set where [expr {$side eq "south" ? "south edge" : "$side edge beside the spine"}]
+        expect "$patterns on the $where" [expr {[llength $wrong] == 0 && $count > 0}] \
+            "$count ports, [llength $wrong] elsewhere [lrange $wrong 0 3]"
+    }
+    set clock_offset [um [expr {abs([port_x clk] - ([$south_west xMax] + [$south_east xMin]) / 2.0)}]]
+    expect "clk at the centre channel" [expr {$clock_offset < 5.0}] [format "%.2f um off" $clock_offset]
+
+    # Layers: signals up to TopMetal2, top supply on TopMetal1 only beside the sectors
+    set top_layer [lindex [split $signal_layers -] end]
+    expect "signal layers up to TopMetal2" [expr {$top_layer eq "TopMetal2"}] $signal_layers
+    set high_pins {}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > [layer_number TopMetal2]} {
+                    lappend high_pins [$port getName]
+                }
+            }
+        }
+    }
+    expect "signal pins on TopMetal2 or below" [expr {[llength $high_pins] == 0}] "[llength $high_pins] higher"
+    set over_sectors 0
+    foreach shape [supply_shapes TopMetal1] {
+        set wire [lindex $shape 1]
+        foreach box [list $south_west $south_east $north_west $north_east] {
+            if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+                incr over_sectors
+            }
+        }
+    }
+    expect "no top TopMetal1 over a sector" [expr {$over_sectors == 0}] "$over_sectors shapes"
+
+    # The kit's TM2.bR: lines wider than 5 um keep 5 um apart where they run side by side over 50 um
+    set lines [lsort -integer -index 1 [lmap shape [supply_shapes TopMetal2] {
+        set wire [lindex $shape 1]
+        list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+    }]]
+    set close 0
+    set narrowest ""
+    for {set first 0} {$first < [llength $lines]} {incr first} {
+        lassign [lindex $lines $first] x1 y1 x2 y2
+        for {set second [expr {$first + 1}]} {$second < [llength $lines]} {incr second} {
+            lassign [lindex $lines $second] u1 v1 u2 v2
+            if {$v1 - $y2 >= 5 * $dbu} break
+            set gap [expr {$v1 - $y2}]
+            set run [expr {min($x2, $u2) - max($x1, $u1)}]
+            set wide [expr {max($y2 - $y1, $v2 - $v1) > 5 * $dbu}]
+            if {$gap > 0 && $wide && $run > 50 * $dbu} {
+                incr close
+                set narrowest [format "%.2f um gap over %.1f um at y %.2f" [um $gap] [um $run] [um $y2]]
+            }
+        }
+    }
+    expect "TopMetal2 lines 5 um apart (TM2.bR)" [expr {$close == 0}] "$close pairs closer $narrowest"
+
+    # Supply taps: three a rail on each of the north and south ring sides
+    set tap_file [file join [file dirname $::env(CHECK_DB)] supply_taps.txt]
+    set taps {}
+    if {[file exists $tap_file]} {
+        set channel_file [open $tap_file]
+        set taps [split [string trim [read $channel_file]] \n]
+        close $channel_file
+    }
+    foreach net_name {VDD VSS} {
+        set rail_taps [lsearch -all -inline -index 0 $taps $net_name]
+        set placed 0
+        set north 0
+        foreach tap $rail_taps {
+            lassign $tap net layer x y
+            set x [expr {round($x * $dbu)}]
+            set y [expr {round($y * $dbu)}]
+            set on_wire 0
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer && \
+                        [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire yMin] <= $y && $y <= [$wire yMax] && \
+                        ($y < [$core yMin] || $y > [$core yMax])} {
+                        set on_wire 1
+                    }
+                }
+            }
+            set fed 0
+            foreach shape [supply_shapes TopMetal1] {
+                lassign $shape shape_net wire
+                if {$shape_net eq $net && [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire getDY] > [$core dy]} {
+                    set fed 1
+                }
+            }
+            incr placed [expr {$on_wire && $fed}]
+            incr north [expr {$y > [$core yMax]}]
+        }
+        expect "$net_name taps: 3 north, 3 south, on the ring above TopMetal1 columns" \
+            [expr {[llength $rail_taps] == 6 && $placed == 6 && $north == 3}] \
+            "[llength $rail_taps] taps, $placed on the ring over a column, $north north"
+    }
+
+    # Scan: sixteen top segments into the sector chains, and chain 16 between the ports
+    set on_chain {}
+    set lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set sector_input [[dict get $sectors u_sector[expr {$chain / 4}]] findITerm "scan_in\[[expr {$chain % 4}]\]"]
+        lassign [trace_segment [$sector_input getNet] "scan_in\[$chain\]" $off_chain_patterns on_chain] length broken
+        expect "top segment $chain" [expr {$broken eq ""}] "$length flops $broken"
+        lappend lengths $length
+    }
+    lassign [trace_segment [[$block findBTerm {scan_out[16]}] getNet] {scan_in[16]} $off_chain_patterns on_chain] length broken
+    expect "scan chain 16 on reg_clk" [expr {$broken eq "" && $length > 0}] "$length flops $broken"
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    expect "top segments balanced" [expr {$spread <= 1}] "lengths $lengths"
+    set flops [scan_flops]
+    set missed [llength [lmap inst $flops { if {[dict exists $on_chain [$inst getName]]} continue; set inst }]]
+    expect "every scan flop on a chain" [expr {$missed == 0}] "[llength $flops] scan flops, $missed off the chains"
+    set plain {}
+    foreach inst [$block getInsts] {
+        if {[scan_twin [[$inst getMaster] getName]] ne "" && ![kept_off_chains [$inst getName] $off_chain_patterns]} {
+            lappend plain [$inst getName]
+        }
+    }
+    expect "every flop but sync first stages scanned" [expr {[llength $plain] == 0}] "[llength $plain] plain [lrange $plain 0 3]"
+}
+
 check_$::env(CHECK_LEVEL)
 check_constraints
 check_legal_placement

@@ -48,7 +48,7 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $kit_platform/make_tracks.tcl
-set_routing_layers -signal Metal2-TopMetal2
+set_routing_layers -signal $signal_layers
 
 # sectors: south ones upright, north ones mirrored, pin edges on the spine
 set spine_bottom [expr {$core_y + $sector_height}]
@@ -75,10 +75,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
         [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
 }
 
-# Rows under the keep-out are split at its sides, so that neither cells nor
-# Metal1 rails land in it.
-set keepout_box [odb::Rect [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
-    [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
+# Rows under the keep-out, and those that touch it, are split at its sides, so
+# that neither cells nor Metal1 rails land in it. A rail on its edge would be
+# cut by the blockage and leave the cells of the next row unpowered.
+set keepout_box [odb::Rect [expr {round(($keepout_x1 - 2.0) * $dbu)}] [expr {round(($keepout_y1 - 1.0) * $dbu)}] \
+    [expr {round(($keepout_x2 + 2.0) * $dbu)}] [expr {round(($keepout_y2 + 1.0) * $dbu)}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {![$box overlaps $keepout_box] || [$box yMax] <= [$keepout_box yMin] || [$box yMin] >= [$keepout_box yMax]} continue

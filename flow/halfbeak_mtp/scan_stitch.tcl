@@ -6,11 +6,6 @@ load_top_stage 3_1_global_place
 
 set block [ord::get_db_block]
 
-set spine_bottom [[sector_box u_sector0] yMax]
-set spine_top [[sector_box u_sector2] yMin]
-set channel_west [[sector_box u_sector0] xMax]
-set channel_east [[sector_box u_sector1] xMin]
-
 # The root of a register's clock, through clock gates and buffers
 proc clock_root {inst} {
     set iterm [$inst findITerm CLK]
@@ -38,24 +33,31 @@ proc clock_root {inst} {
     return ""
 }
 
-# Core clock flops go to the sector nearest them, four segments each, so that
-# segment k runs from scan_in[k] into chain k mod 4 of sector k / 4. The
-# register clock flops form chain 16 on their own.
-set channel_middle [expr {($channel_west + $channel_east) / 2}]
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+# Core clock flops are split into equal quarters, west and east, then south and
+# north within each half, and each quarter feeds the sector in its corner with
+# four segments: segment k runs from scan_in[k] into chain k mod 4 of sector
+# k / 4. Equal quarters keep the sixteen chains equal in length. The register
+# clock flops form chain 16 on their own.
 set register_flops {}
-set sector_flops [dict create 0 {} 1 {} 2 {} 3 {}]
+set core_flops {}
 foreach inst [scan_flops] {
     set root [clock_root $inst]
     if {$root eq "reg_clk"} {
         lappend register_flops $inst
     } elseif {$root eq "clk"} {
-        lassign [inst_centre $inst] x y
-        set sector [expr {($x > $channel_middle) + 2 * ($y > $spine_middle)}]
-        dict lappend sector_flops $sector $inst
+        lappend core_flops [list $inst {*}[inst_centre $inst]]
     } else {
         error "scan flop [$inst getName] has no clock from a port"
     }
+}
+set core_flops [lsort -integer -index 1 $core_flops]
+set half [expr {[llength $core_flops] / 2}]
+set sector_flops {}
+foreach {column members} [list 0 [lrange $core_flops 0 [expr {$half - 1}]] 1 [lrange $core_flops $half end]] {
+    set members [lsort -integer -index 2 $members]
+    set quarter [expr {[llength $members] / 2}]
+    dict set sector_flops $column [lmap flop [lrange $members 0 [expr {$quarter - 1}]] {lindex $flop 0}]
+    dict set sector_flops [expr {$column + 2}] [lmap flop [lrange $members $quarter end] {lindex $flop 0}]
 }
 
 foreach sector {0 1 2 3} {

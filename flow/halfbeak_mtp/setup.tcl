@@ -3,6 +3,7 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
+set signal_layers Metal2-TopMetal2
 set sector_lef $::env(SECTOR_LEF)
 set sector_lib $::env(SECTOR_LIB)
 
@@ -14,9 +15,9 @@ proc sector_box {name} {
 }
 
 proc load_top_stage {stage} {
-    global sector_lef sector_lib
+    global sector_lef sector_lib signal_layers
     read_kit_views [list $sector_lef] [list $sector_lib]
     read_db [stage_path $stage odb]
     read_constraints
-    set_routing_layers -signal Metal2-TopMetal2
+    set_routing_layers -signal $signal_layers
 }
