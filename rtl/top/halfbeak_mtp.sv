@@ -37,7 +37,6 @@ module halfbeak_mtp #(
     output logic [16:0]  scan_out
 );
 
-    import mtp_rank_pkg::*;
 
     // Each domain's reset is also data to the other domain's synchronizer.
     /* verilator lint_off SYNCASYNCNET */
@@ -80,11 +79,11 @@ module halfbeak_mtp #(
 
     logic                  sorted_slot;
     logic [13:0]           sorted_tag;
-    rank_candidate_t [3:0] sorted;
+    logic [3:0][54:0]      sorted;
     logic                  cut;
     logic [2:0]            read_step;
-    rank_candidate_t [1:0] first_pair;
-    rank_candidate_t [1:0] second_pair;
+    logic [1:0][54:0]      first_pair;
+    logic [1:0][54:0]      second_pair;
     logic [11:0]           summary_crossing;
     logic [3:0]            summary_count;
 

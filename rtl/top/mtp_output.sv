@@ -1,16 +1,14 @@
 // Read-out of a closed crossing into its three candidate words, then the
 // output register that drives the cand_ pins. The first read-out register
 // takes a pair of candidates or the summary, the second builds the word.
-module mtp_output
-    import mtp_rank_pkg::*;
-(
+module mtp_output (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  scan_en,
 
     input  logic [2:0]            read_step,
-    input  rank_candidate_t [1:0] first_pair,
-    input  rank_candidate_t [1:0] second_pair,
+    input  logic [1:0][54:0]      first_pair,
+    input  logic [1:0][54:0]      second_pair,
     input  logic [11:0]           summary_crossing,
     input  logic [3:0]            summary_count,
 
@@ -20,7 +18,7 @@ module mtp_output
 );
 
     logic [2:0]            pick_step;
-    rank_candidate_t [1:0] pick_pair;
+    logic [1:0][54:0]      pick_pair;
     logic [11:0]           pick_crossing;
     logic [3:0]            pick_count;
     logic                  pick_clk;
@@ -29,19 +27,19 @@ module mtp_output
     logic                  word_first;
     logic [127:0]          word;
 
-    function automatic logic [63:0] candidate_field(input rank_candidate_t candidate, input logic [8:0] crossing);
-        if (!candidate.key.valid) begin
+    // Candidate in: valid 54, pT 53:38, quality 37:34, sector 33:32, phase
+    // 31:30, charge 29, road 28:23, sagitta 22:6, eta row 5:0
+    function automatic logic [63:0] candidate_field(input logic [54:0] candidate, input logic [8:0] crossing);
+        if (!candidate[54]) begin
             return 64'd0;
         end
         return {1'b1,
-                candidate.key.sector,
-                candidate.payload.charge,
-                candidate.key.pt,
-                candidate.key.quality,
-                candidate.payload.road,
-                candidate.payload.sagitta,
-                candidate.payload.eta,
-                candidate.key.phase,
+                candidate[33:32],
+                candidate[29],
+                candidate[53:34],
+                candidate[28:6],
+                candidate[5:0],
+                candidate[31:30],
                 crossing};
     endfunction
 

@@ -1,10 +1,10 @@
 // Return register for the four sector candidates and their sort into rank
 // order. Every candidate gets its rank from six key comparisons, then each
 // output position takes the candidate of its rank. Keys never tie, because the
-// sector number is part of the key.
-module mtp_sort4
-    import mtp_rank_pkg::*;
-(
+// sector number is part of the key. A candidate is {key, payload}: the key
+// {valid, pT, quality, sector, phase} in 54:30, then charge, road, sagitta and
+// eta row.
+module mtp_sort4 (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  scan_en,
@@ -19,12 +19,12 @@ module mtp_sort4
 
     output logic                  sorted_slot,
     output logic [13:0]           sorted_tag,
-    output rank_candidate_t [3:0] sorted
+    output logic [3:0][54:0]      sorted
 );
 
     logic                  return_slot;
     logic [13:0]           return_tag;
-    rank_candidate_t [3:0] returned;
+    logic [3:0][54:0]      returned;
     logic                  return_clk;
     logic                  sort_clk;
     logic [3:0][3:0]       beats;
@@ -49,15 +49,7 @@ module mtp_sort4
     always_ff @(posedge return_clk) begin
         return_tag <= cand_data[0][13:0];
         for (int s = 0; s < 4; s++) begin
-            returned[s].key.valid <= cand_valid[s];
-            returned[s].key.pt <= cand_data[s][62:47];
-            returned[s].key.quality <= cand_data[s][46:43];
-            returned[s].key.sector <= 2'(s);
-            returned[s].key.phase <= cand_data[0][1:0];
-            returned[s].payload.charge <= cand_data[s][63];
-            returned[s].payload.road <= cand_data[s][42:37];
-            returned[s].payload.sagitta <= cand_data[s][36:20];
-            returned[s].payload.eta <= cand_data[s][19:14];
+            returned[s] <= {cand_valid[s], cand_data[s][62:43], 2'(s), cand_data[0][1:0], cand_data[s][63], cand_data[s][42:14]};
         end
     end
 
@@ -66,7 +58,7 @@ module mtp_sort4
         for (int i = 0; i < 4; i++) begin
             beats[i][i] = 1'b0;
             for (int j = i + 1; j < 4; j++) begin
-                beats[i][j] = returned[i].key > returned[j].key;
+                beats[i][j] = returned[i][54:30] > returned[j][54:30];
                 beats[j][i] = !beats[i][j];
             end
         end

@@ -4,9 +4,7 @@
 // entries are marked closed, which ranks them above the next crossing, and
 // HOLD_CYCLES later they leave together by a shift of twelve, the best four
 // going to the output buffer where the read-out still needs them.
-module mtp_sorter
-    import mtp_rank_pkg::*;
-#(
+module mtp_sorter #(
     parameter int DEPTH = 16
 ) (
     input  logic                  clk,
@@ -15,12 +13,12 @@ module mtp_sorter
 
     input  logic                  arrival_slot,
     input  logic [13:0]           arrival_tag,
-    input  rank_candidate_t [3:0] arrival,
+    input  logic [3:0][54:0]      arrival,
 
     output logic                  cut,
     output logic [2:0]            read_step,
-    output rank_candidate_t [1:0] first_pair,
-    output rank_candidate_t [1:0] second_pair,
+    output logic [1:0][54:0]      first_pair,
+    output logic [1:0][54:0]      second_pair,
     output logic [11:0]           summary_crossing,
     output logic [3:0]            summary_count
 );
@@ -35,19 +33,19 @@ module mtp_sorter
 
     logic [DEPTH-1:0] occupied;
     logic [DEPTH-1:0] closed;
-    rank_key_t        key [DEPTH];
-    rank_payload_t    payload [DEPTH];
+    logic [24:0]      key [DEPTH];
+    logic [29:0]      payload [DEPTH];
 
     logic [DEPTH-1:0] base_occupied;
     logic [DEPTH-1:0] base_closed;
-    rank_key_t        base_key [DEPTH];
-    rank_payload_t    base_payload [DEPTH];
+    logic [24:0]      base_key [DEPTH];
+    logic [29:0]      base_payload [DEPTH];
     logic [DEPTH-1:0] above [4];
 
     logic [DEPTH-1:0] next_occupied;
     logic [DEPTH-1:0] next_closed;
-    rank_key_t        next_key [DEPTH];
-    rank_payload_t    next_payload [DEPTH];
+    logic [24:0]      next_key [DEPTH];
+    logic [29:0]      next_payload [DEPTH];
 
     logic             close_now;
     logic             remove_now;
@@ -58,7 +56,7 @@ module mtp_sorter
     logic [11:0]      open_crossing;
     logic [3:0]       open_count;
     logic [2:0]       arrival_valid_count;
-    rank_candidate_t [1:0] read_pair [2];
+    logic [1:0][54:0] read_pair [2];
 
     assign crossing_start = arrival_slot && arrival_tag[1:0] == 2'd0;
 
@@ -115,7 +113,7 @@ module mtp_sorter
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             for (int i = 0; i < DEPTH; i++) begin
-                above[j][i] = arrival_slot && (!base_occupied[i] || (!base_closed[i] && arrival[j].key > base_key[i]));
+                above[j][i] = arrival_slot && (!base_occupied[i] || (!base_closed[i] && arrival[j][54:30] > base_key[i]));
             end
         end
     end
@@ -144,8 +142,8 @@ module mtp_sorter
                 if (p - j >= 0) begin
                     if (above[j][p-j] && (p - j == 0 || !above[j][p-j-1])) begin
                         next_occupied[p] = 1'b1;
-                        next_key[p] = next_key[p] | arrival[j].key;
-                        next_payload[p] = next_payload[p] | arrival[j].payload;
+                        next_key[p] = next_key[p] | arrival[j][54:30];
+                        next_payload[p] = next_payload[p] | arrival[j][29:0];
                     end
                 end
             end
@@ -189,7 +187,7 @@ module mtp_sorter
     always_comb begin
         arrival_valid_count = 3'd0;
         for (int j = 0; j < 4; j++) begin
-            arrival_valid_count = arrival_valid_count + 3'(arrival[j].key.valid);
+            arrival_valid_count = arrival_valid_count + 3'(arrival[j][54]);
         end
     end
 
@@ -219,18 +217,17 @@ module mtp_sorter
     // Pairs that leave the list before their read-out cycle wait in the
     // output buffer; the others are read straight from the list.
     for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-        rank_candidate_t [1:0] listed;
+        logic [1:0][54:0] listed;
 
         for (genvar r = 0; r < 2; r++) begin : g_rank
-            assign listed[r].key = key[2*pair+r];
-            assign listed[r].payload = payload[2*pair+r];
+            assign listed[r] = {key[2*pair+r], payload[2*pair+r]};
         end
 
         if (pair < HOLD_CYCLES) begin : g_listed
             assign read_pair[pair] = listed;
         end else begin : g_buffered
             logic                  buffer_clk;
-            rank_candidate_t [1:0] buffered;
+            logic [1:0][54:0]      buffered;
 
             mtp_clock_gate u_buffer_gate (
                 .clk         (clk),
