@@ -9,20 +9,20 @@ module mtp_sector_delay #(
     output logic [WIDTH-1:0]  data_out
 );
 
+    logic [WIDTH-1:0] chain [FIRST:LAST+1];
+
+    assign chain[FIRST] = data_in;
+
     for (genvar stage = FIRST; stage <= LAST; stage++) begin : g_stage
         logic [WIDTH-1:0] held;
 
-        if (stage == FIRST) begin : g_first
-            always_ff @(posedge stage_clk[stage]) begin
-                held <= data_in;
-            end
-        end else begin : g_next
-            always_ff @(posedge stage_clk[stage]) begin
-                held <= g_stage[stage-1].held;
-            end
+        always_ff @(posedge stage_clk[stage]) begin
+            held <= chain[stage];
         end
+
+        assign chain[stage+1] = held;
     end
 
-    assign data_out = g_stage[LAST].held;
+    assign data_out = chain[LAST+1];
 
 endmodule

@@ -2,7 +2,7 @@
 // candidate ranking and the register port. SORT_DEPTH sets the length of the
 // ranking list (12, 16, 20 or 24) without changing what the ports see.
 module halfbeak_mtp #(
-    parameter int SORT_DEPTH = 16
+    parameter int SORT_DEPTH = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,
