@@ -49,8 +49,11 @@ set_output_delay {*}$register_clock -max 25.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # The reset pins are asynchronous and only feed the first stage of their own
-# reset synchronizer. One core period bounds the wire, so a reset edge reaches
-# the synchronizer within a cycle, well inside the minimum reset lengths.
+# reset synchronizer. Each is tied to its domain's clock so that the endpoint
+# counts as constrained, and one core period bounds the wire, so a reset edge
+# reaches the synchronizer within a cycle, well inside the minimum reset lengths.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
 set_max_delay 8.316 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # No hold check is meaningful on an asynchronous reset edge.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
