@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_top_stage 3_2_scan_stitch
 
-global_placement -timing_driven -incremental -density 0.6 -random_seed 1
+global_placement -timing_driven -incremental -density 0.6 -random_seed 1 -keep_resize_below_overflow 0
+# The kit's own slew limit lets the reset spread over the spine on single
+# drive buffers, so repair works to a tighter one here.
+set_max_transition 0.6 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

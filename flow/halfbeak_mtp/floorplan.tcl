@@ -53,7 +53,7 @@ set_routing_layers -signal $signal_layers
 # sectors: south ones upright, north ones mirrored, pin edges on the spine
 set spine_bottom [expr {$core_y + $sector_height}]
 set spine_top [expr {$spine_bottom + $spine}]
-set east_x [expr {$core_x + $core_width - $sector_width}]
+set east_x [expr {$core_x + $sector_width + $channel}]
 place_macro -macro_name u_sector0 -location [list $core_x $core_y] -orientation R0 -exact
 place_macro -macro_name u_sector1 -location [list $east_x $core_y] -orientation R0 -exact
 place_macro -macro_name u_sector2 -location [list $core_x $spine_top] -orientation MX -exact
