@@ -1,0 +1,25 @@
+{
+  "top": "halfbeak_mtp",
+  "files": ["rtl/common/*.sv", "rtl/sector/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316},
+    {"port": "reg_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "halfbeak_mtp_tb",
+    "files": ["model/mtp_model_pkg.sv", "tb/halfbeak_mtp_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mtp_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "mtp_sector"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/halfbeak_mtp.mk", "sdc": ["constraints/halfbeak_mtp.sdc", "constraints/halfbeak_mtp_shift.sdc"]},
+  "goal": {"figure": "bench_candidates_per_crossing", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

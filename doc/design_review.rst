@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it. They worked concrete cases through the plan and
+reported only faults that they could show. A second round of cases came from a
+later reading of the plan. Each finding below has its fix and the test or run
+that covers it. Test names are bench runs (``+test=NAME``) of the top bench
+(Top bench) or the sector bench (Sector bench), or make targets.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With a list of 12 to 15 entries, crossing N's twelve candidates fill it while N+1's first four arrive during N's read-out, so they fall off the end and the throughput reads 8 a crossing.
+     - serious
+     - ``SORT_DEPTH`` is 12 plus 4 for each cycle that a closed crossing's best four stay in the list, and the rest wait in an output buffer, so 12, 16, 20 and 24 lose nothing.
+     - Top bench ``workload`` at the chosen depth; ``make test-sorter`` runs the same stimulus at depths 12 and 24.
+   * - D2
+     - The SRAM's own input register was not counted, so side signals were one stage short: triplet A in eta row 10 followed by B in row 11 was swizzled with B's parity.
+     - serious
+     - The corner addresses drive the macro pins from P2 registers, the macro's input register ends P3, and side signals count it.
+     - Sector bench ``parity``; the sector latency figure.
+   * - D3
+     - A toggle handshake repeats or loses an access after a reset of one domain, and a register reset alone makes a phantom access.
+     - serious
+     - Four-phase level handshake with the core capturing address and data, each domain's reset synchronised into the other half, and a request that meets a core reset carried out once after it.
+     - Top bench reset runs: each reset alone and both together at the minimum length, in every cycle of a transfer, with an access in the first cycle after each reset; ``make test-random-start``.
+   * - D4
+     - Closing a crossing on twelve arrivals never fires on a short crossing after ``link_bcr`` or a core reset, and counting valid candidates stalls at the first window miss.
+     - serious
+     - Close on the phase-2 slot, invalid slots included, and report the count of valid candidates.
+     - Top bench ``bcr`` and ``windows``.
+   * - D5
+     - The size check allows 1.5 times ``cells``, so twice the estimate as ``cells`` would pass a sector three times its estimate.
+     - serious
+     - The limits keep ``cells`` at twice each estimate with ``size_ratio = 1.0``.
+     - The sign-off size check; the cell counts of the first synthesis.
+   * - D6
+     - Ring sides of 50 um use the top's whole share of the IR budget (0.96 to 1.01% at peak against 1.0%).
+     - serious
+     - Ring sides of about 90 um a rail.
+     - The top's sign-off IR run and the EM script at 1.25 times peak.
+   * - D7
+     - Two candidates of one sector and crossing with saturated pT and equal quality tie, and comparing wrapping crossing numbers breaks at the wrap.
+     - minor
+     - Arrival phase is the last key field, and an open or closing state replaces crossing age.
+     - Top bench ``ties``.
+   * - D8
+     - A negative field integral gave a negative pT and an inverted charge, and a zero corrected sagitta returned an unsaturated value.
+     - minor
+     - pT from magnitudes, charge from both signs, zero sagitta gives the largest pT.
+     - Sector bench ``edges``.
+   * - D9
+     - Block latency had two definitions, to the first and to the last candidate word.
+     - minor
+     - One definition, from the crossing's first link word to its last candidate word.
+     - The block latency figure of the top bench ``workload``.
+   * - D10
+     - The EM list left out Metal1, whose derated limit (0.6 mA/um) is the lowest in the stack.
+     - minor
+     - Metal1 is in the EM script's table.
+     - The EM script on both levels.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A table write is at the SRAM pins when ``rst_n`` falls just before a clock edge. Address, data and enable registers clear at different times, so the macro can write a wrong word, and the SRAM clock gate can pass a short pulse. During BIST, ``A_BIST_EN`` would fall next to an access.
+     - serious
+     - Reset assertion is synchronised too. Inside a sector the first reset stage stops SRAM accesses and closes the SRAM clock gates, the registers are reset one cycle later, and accesses resume one cycle after release.
+     - Sector bench ``reset``; top bench reset run with a table write at the SRAM pins.
+   * - R2
+     - Crossing N sends its phase-0 slot and ``link_bcr`` arrives in the next cycle. N has no phase-2 slot, keeps its open state and is ranked and sent with crossing 0. A phase counter started by the core reset misaligns the first ``link_bcr``.
+     - serious
+     - At each phase-0 slot, entries left open by an unclosed crossing are discarded; a cut crossing sends no words; after a core reset the links are ignored until ``link_bcr``.
+     - Top bench ``bcr``.
+   * - R3
+     - A register reset clears the request, address and data registers while the request is already in the core's synchroniser, so the core writes a wrong word. A core reset clears read data while the acknowledge is in the register side's synchroniser, so a read returns zero with a normal acknowledge.
+     - serious
+     - The crossing's address, write-data and read-data holding registers have no reset and change only when a transfer starts from an idle handshake. The minimum reset lengths cover the other side's capture.
+     - Top bench reset runs, swept over every cycle of a transfer.

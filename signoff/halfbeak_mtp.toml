@@ -1,0 +1,48 @@
+# Top level: implementation settings beside the locked limits
+include = "signoff/halfbeak_mtp.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/halfbeak_mtp/synth/netlist.v"
+def = "build/halfbeak_mtp/final/final.def"
+gds = "build/halfbeak_mtp/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/halfbeak_mtp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/halfbeak_mtp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "mtp_sector"
+lef = "build/mtp_sector/views/mtp_sector.lef"
+gds = "build/mtp_sector/final/final.gds"
+lib = { slow = "build/mtp_sector/views/mtp_sector_slow.lib", typical = "build/mtp_sector/views/mtp_sector_typ.lib", fast = "build/mtp_sector/views/mtp_sector_fast.lib" }
+
+# drivers and loads of every port: neighbouring blocks of the ASIC, not pads
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 40 ns: half the period on each side of the pins
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

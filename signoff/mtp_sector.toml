@@ -1,0 +1,43 @@
+# Sector partition: implementation settings beside the locked limits
+include = "signoff/mtp_sector.limits.toml"
+design = "designs/mtp_sector.json"
+
+[files]
+synth = "build/mtp_sector/synth/netlist.v"
+def = "build/mtp_sector/final/final.def"
+gds = "build/mtp_sector/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtp_sector.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtp_sector_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# boundary budgets: each side of a sector port gets about half the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 40 ns: half the period on each side of the pins
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
