@@ -1,0 +1,229 @@
+Implementation
+==============
+
+Halfbeak-MTP is laid out in IHP SG13G2 as two levels. The sector partition
+``mtp_sector`` is hardened once and placed four times in the top level
+``halfbeak_mtp``. This document derives the main sizes and margins of both
+floorplans, the clock and supply plans, and the timing budgets. The figures come
+from the flow in ``flow/`` and the runs recorded in ``runs/``.
+
+Size
+----
+
+The requirements estimate 17,000 cells for a sector and 12,000 for the top's own
+logic. The first synthesis of the full RTL gives other numbers, so the planned
+sizes are corrected to them. The design was neither padded nor cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Planned size now
+     - Locked ceiling
+   * - ``mtp_sector``
+     - 17,000
+     - 12,385 cells, 2,170 registers
+     - 12,400
+     - 34,000
+   * - ``halfbeak_mtp`` (own logic, ``SORT_DEPTH`` = 12)
+     - 12,000
+     - 22,426 logic cells (24,439 with buffers and ties), 5,621 registers
+     - 22,400
+     - 24,000
+
+The sector is smaller than estimated because its datapath is narrow (16-bit
+coefficients, a 16 by 16 multiply per stage) and its 17 stages carry few side
+signals. The top is larger because the road window table is 2,048 flip-flops
+with four lane read ports and one register read port (about 6,700 cells of read
+multiplexers), and the four input stages hold about 1,800 flip-flops. The sorter
+depth moves the top by about 700 cells a step of four entries (24,339 at 12,
+27,168 at 16 and 30,664 at 24 in a first synthesis with the sector as a black
+box), so it is set to 12, the depth nearest the estimate. The specification's
+ranking rules make every depth send the same words.
+
+Sector floorplan
+----------------
+
+The sector is a rectangle of 1.6 to 1 at 52% starting utilisation, where
+utilisation is the standard-cell area of the scan netlist plus the SRAM area,
+over the core area. With 235,876 um2 of cells (flip-flops counted as their scan
+twins) and four SRAMs of 416.64 x 191.34 um (318,880 um2), the core is 1,066,800
+um2. At 1.6 to 1 this gives 216 rows of 3.78 um and 2,722 sites of 0.48 um, so
+the core is 1306.56 x 816.48 um. A margin of 15 sites and two rows makes the die
+1320.96 x 831.60 um.
+
+The spine edge is north. The four SRAMs form a block in the south-west corner,
+flush with the core edges. The upper pair is placed R0 with its pins on its
+bottom edge, and the lower pair MX with its pins on its top edge, so all four
+pin edges face one channel between them. The channel is sized to a whole number
+of rows, 92.16 um, and holds the address registers that drive the SRAM pins and
+the registers that capture the read data. The block is 838.08 x 474.84 um. The
+interpolation lies east of it, where the read data leaves the channel, the
+sagitta and address logic north of it, and the reciprocal and candidate stages
+in the north-east, next to the candidate pins.
+
+.. list-table:: Sector pins (north edge, from west to east)
+   :header-rows: 1
+
+   * - Span of the die width
+     - Ports
+   * - 2% to 40%
+     - ``trip_``
+   * - 41% to 49%
+     - ``rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+   * - 50%
+     - ``clk``
+   * - 51% to 59%
+     - ``cfg_ack``, ``cfg_rdata``, ``scan_``
+   * - 60% to 98%
+     - ``cand_``
+
+Signals route on Metal2 to Metal5. Metal1 carries the rails and cell pins, and
+TopMetal1 carries only the supply.
+
+Top floorplan
+-------------
+
+The four sectors stand in a 2 x 2 arrangement around a horizontal spine. South
+sectors are placed R0 and north sectors MX, so every sector's pin edge faces
+the spine, with its inputs at the west end and its outputs at the east end.
+
+.. list-table:: Top instances
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+   * - ``u_sector0``
+     - south-west
+     - R0
+   * - ``u_sector1``
+     - south-east
+     - R0
+   * - ``u_sector2``
+     - north-west
+     - MX
+   * - ``u_sector3``
+     - north-east
+     - MX
+
+The core width is two sector dies and the 40 um centre channel, 2682.24 um. The
+keep-out for the process and temperature monitor is a square of 5% of the core
+area, centred on the spine at 0.38 of the core width, with a corridor of 50 um
+above and below it. Its side ``k`` and the spine height ``s`` depend on each
+other (``k**2 = 0.05 x 2682.24 x (2 x 831.60 + s)`` and ``s = k + 100``), and a
+few rounds of iteration settle them at a spine of 661.50 um (a whole number of
+rows) and a keep-out of 558.24 um. The core is then 2682.24 x 2324.70 um.
+
+The keep-out holds no cells (a placement blockage), no routing on Metal1 to
+Metal4 (routing obstructions), and no straps below TopMetal1. Rows that touch it
+are split at its sides, so that no Metal1 rail ends inside it. Signals cross it
+on Metal5.
+
+The west end of the spine holds the link capture registers and the window
+table. A forward register east of the keep-out serves the east sectors, and
+every lane has the same number of stages. The register block sits where the
+centre channel meets the spine, and the sorter and output registers at the east
+end.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west, along the spine
+     - ``link_``
+   * - east, along the spine
+     - ``cand_``
+   * - south, within 240 um of the centre channel
+     - ``clk`` (at the channel's centre line), ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_``, ``scan_``
+
+The supply ring takes 90 um a rail of TopMetal1 on the west and east sides and
+30 um a rail of TopMetal2 on the north and south sides, with a 10 um offset and a
+10 um gap. The core sits 210.24 um from the west and east die edges and 90.72 um
+from the north and south edges, which makes the die 3102.72 x 2506.14 um.
+
+Clocks
+------
+
+The ``clk`` pin is at the middle of the south edge, on the centre line of the
+centre channel. Its root buffer is in the spine next to the channel. The trunks
+from the root to each sector's clock pin (the middle of its spine edge) are
+routed at double width and spacing, and so is each sector's trunk from its pin
+to its first buffer level. The top's own registers hang off the same root,
+balanced to the clock latency that the sector views give. ``reg_clk`` has its
+own small tree in the register block.
+
+Every SRAM clock pin and its BIST clock pin take one gated core clock, which
+must arrive no later than the clock of the registers that capture the read
+data, because the read path leaves little of the cycle.
+
+Power grid
+----------
+
+Supply enters at six taps a rail, three on the north edge and three on the
+south, in line with the west ring side, the centre channel and the east ring
+side.
+
+.. list-table:: Supply taps (TopMetal2 ring, um)
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y south
+     - y north
+   * - VDD
+     - 55.24, 1542.20, 3047.48
+     - 25.72
+     - 2480.42
+   * - VSS
+     - 155.24, 1560.20, 2947.48
+     - 65.72
+     - 2440.42
+
+Inside a sector, Metal1 rails join TopMetal1 straps (2.2 um wide at a pitch of
+75.6 um) through via stacks, and the straps are the sector's supply pins. Metal5
+straps (2.2 um at 15.12 um) cross the SRAMs' upright Metal4 supply pins. At the
+top, TopMetal2 straps 10 um wide at a pitch of 50 um run east to west over
+everything and reach the sectors' TopMetal1 pins. Because the sectors own
+TopMetal1 over their area, the top carries current north to south only on its
+own TopMetal1: the ring sides, one strap pair that fills the centre channel, and
+straps of 14 um in the spine. TopMetal2 lines wider than 5 um keep at least 5 um
+apart where they run side by side for over 50 um.
+
+The requirements allow a static drop of 2% a rail at 1.25 times peak power,
+which is 1.6% at peak. The top takes 1.0% and each sector 0.6%, since their drops
+add. Every supply wire and via is held to 60% of the technology LEF's DC limit
+at 1.25 times peak current.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Reason
+   * - ``link_`` inputs
+     - 3.7 ns after the clock
+     - the specification's; the links go straight into capture registers at the west edge
+   * - ``cand_`` outputs
+     - 3.3 ns before the clock
+     - the specification's; the words leave straight from the output register at the east edge
+   * - ``reg_`` ports
+     - 25 ns each way on ``reg_clk``
+     - half the 50 ns period on each side
+   * - sector ports
+     - 4.0 ns outside, both directions
+     - every sector port is registered on both sides, so the period is split about evenly; the top's side carries the spine wire
+   * - ``clk`` to ``reg_clk`` and back
+     - at most one core period, as a bounded delay without hold
+     - the four-phase handshake holds every crossing bus stable for at least three cycles of the receiving clock
+
+Setup is timed at the slow corner (1.08 V, 125 C) with 250 ps of uncertainty and
+5% on-chip variation, hold at the fast corner with 50 ps. Every top port is
+driven by ``sg13g2_buf_4`` and loaded with 20 fF, since its neighbours are other
+blocks of the ASIC.
