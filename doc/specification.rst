@@ -148,9 +148,13 @@ A ``cfg_req`` in cycle c is acknowledged in cycle c+5. A table access uses the
 SRAM read slot of the triplet presented at the ``trip_`` ports in cycle c: that
 triplet is dropped (its slot leaves with ``cand_valid`` low) and, if it was valid,
 counted in ``DROPS``. The access is made in the bank and word that the grid rules
-above give for ``a[10:5]`` and ``a[4:0]``. A read returns the word as it was before
-any write in the same cycle, which cannot happen since one access is open at a
-time. Register accesses (``a[11] = 1``) take no slot.
+above give for ``a[10:5]`` and ``a[4:0]``. Register accesses (``a[11] = 1``)
+take no slot. A register write takes effect at the edge that ends cycle c+1, so a
+``CHORD`` write applies to the triplets presented from cycle c+1 on, and a
+``DROPS`` write wins over a drop counted at the same edge. A ``DROPS`` read
+returns the count of the triplets presented up to cycle c-1. ``cfg_rdata`` is zero
+for a write. A slot carries a triplet only when both ``trip_slot`` and
+``trip_valid`` are high.
 
 BIST
 ~~~~
@@ -158,17 +162,19 @@ BIST
 Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all four banks in
 parallel through the macros' BIST ports, with backgrounds of all zeros and all
 ones: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0).
-``busy`` is high from the cycle after the write until the test ends, about 5,150
-cycles. ``done`` is set at the end and cleared at the next start. ``fail`` and the
-bank mask record any read that differed. At the end every table word is zero.
+For a ``BIST_CTRL`` write with its ``cfg_req`` in cycle c, ``busy`` is high from
+cycle c+2 until the test ends, about 5,130 cycles, so the triplet of cycle c+1 is
+still served. ``busy`` falls at the edge that sets ``done``. ``done`` is set at
+the end and cleared at the next start. ``fail`` and the bank mask record any read
+that differed. At the end every table word is zero.
 
 The macros require that no access be issued in the cycle before or after
 ``A_BIST_EN`` changes. The sequence is therefore: one cycle with functional
 accesses stopped, ``A_BIST_EN`` raised with no access for one cycle, the march,
 one cycle with ``A_BIST_EN`` high and no access, ``A_BIST_EN`` lowered, and one more
 cycle with no access. Triplets presented while ``busy`` is high are dropped and
-counted. A table access while ``busy`` is high makes no SRAM access, reads zero and
-is acknowledged as usual.
+counted. A table access whose ``cfg_req`` comes while ``busy`` is high makes no
+SRAM access, reads zero and is acknowledged as usual.
 
 Top ranking
 -----------
@@ -185,9 +191,10 @@ While a closed crossing's words are read out, the next crossing's candidates ent
 the list.
 
 A crossing that is cut short, because ``link_bcr`` came before its phase-2 slot,
-never closes. When the next phase-0 slot reaches the list and entries of an
-unclosed crossing are still there, they are discarded, ``CUT_COUNT`` increments,
-and the cut crossing sends no words.
+never closes. When the next phase-0 slot reaches the list while a crossing is
+still open (at least one of its slots was ranked, valid or not), its entries are
+discarded, ``CUT_COUNT`` increments, and the cut crossing sends no words. A cut
+crossing with no valid candidate counts too.
 
 The list is ``SORT_DEPTH`` entries long: 12, plus 4 for each cycle that a closed
 crossing's best four stay in the list after the close, with the rest waiting in an
@@ -267,11 +274,20 @@ withdrawn and carried out once after the core reset ends. After a register reset
 the register side waits until it sees the core's acknowledge low before it takes a
 new request.
 
-SRAM safety at reset. Inside a sector the reset is taken through three flip-flops.
-From the edge after the first one goes low, no SRAM access is issued and the SRAM
-clock gates are closed; the sector's registers are reset one cycle later; after
-release the accesses resume one cycle after the registers are out of reset. So no
-SRAM pin changes at a reset edge, and ``A_BIST_EN`` never falls next to a BIST
+Reset cycles. Each level samples its reset pin with a chain of flip-flops and
+resets its registers from the second one. If ``rst_n`` is low in cycle r, the
+top's registers are reset in cycle r+2 (so its outputs are low from cycle r+2),
+and they are out of reset again in cycle q+2 when ``rst_n`` is high again from
+cycle q. A sector sees its own ``rst_n`` the same way, two cycles after the top
+drives it, so a sector alone resets in cycle r+2 and takes a slot or a
+``cfg_req`` again from cycle q+2.
+
+SRAM safety at reset. Inside a sector the reset chain has a third flip-flop. From
+the cycle after the first one goes low (cycle r+1 for a sector alone) the SRAM
+enables and the SRAM clock gates are held off, so the macros see no access at the
+edge that ends that cycle, and the registers are reset one cycle later. After
+release, SRAM accesses are allowed one cycle after the registers leave reset. So
+no SRAM pin changes at a reset edge, and ``A_BIST_EN`` never falls next to a BIST
 access.
 
 Test
