@@ -282,6 +282,7 @@ package mtp_model_pkg;
         int unsigned cut_count;
         protected logic [87:0] entries [$];
         protected logic [11:0] open_crossing;
+        protected bit open;
 
         function new();
             reset();
@@ -289,6 +290,7 @@ package mtp_model_pkg;
 
         function void reset();
             entries.delete();
+            open = 1'b0;
             cut_count = 0;
         endfunction
 
@@ -297,7 +299,8 @@ package mtp_model_pkg;
                                logic [13:0] tag);
             logic [63:0] ranked [$];
 
-            if (tag[1:0] == 0 && entries.size() != 0) begin
+            // a crossing still open at a phase-0 slot was cut, whatever it held
+            if (tag[1:0] == 0 && open) begin
                 cut.push_back(open_crossing);
                 if (cut_count < 16'hFFFF)
                     cut_count++;
@@ -305,6 +308,7 @@ package mtp_model_pkg;
             end
 
             open_crossing = tag[13:2];
+            open = 1'b1;
             for (int sector = 0; sector < 4; sector++)
                 if (valid[sector]) begin
                     logic [63:0] candidate = candidate_of(records[sector], 2'(sector));
@@ -318,6 +322,7 @@ package mtp_model_pkg;
                 ranked.push_back(entries[index][63:0]);
             closed.push_back(crossing_result(open_crossing, ranked));
             entries.delete();
+            open = 1'b0;
             return 1'b1;
         endfunction
     endclass
