@@ -1,0 +1,57 @@
+# Flat timing of the top with its four sectors, one mode a session, at the slow and fast corners
+
+source $::env(FLOW_LIB)/kit.tcl
+set_thread_count $::env(THREADS)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+# Libraries by corner
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+
+# Both levels linked flat
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design halfbeak_mtp
+
+# Placed netlists have no clock tree yet, so their clocks stay ideal
+set clock_tree_built $::env(FLAT_PROPAGATED)
+read_sdc $::env(FLAT_SDC)
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Parasitics: slow with max RC, fast with min RC
+foreach corner {slow fast} {
+    set files $::env(FLAT_SPEF_[string toupper $corner])
+    read_spef -corner $corner [lindex $files 0]
+    foreach sector {u_sector0 u_sector1 u_sector2 u_sector3} {
+        read_spef -corner $corner -path $sector [lindex $files 1]
+    }
+}
+
+# Worst slack by corner, with the worst paths
+set failed 0
+set out [open $report w]
+foreach corner {slow fast} {
+    foreach {side check} {-max setup -min hold} {
+        set slack [worst_slack $side -corner $corner]
+        puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns" $mode $corner $check $slack]
+        if {$slack < 0} {
+            set failed 1
+        }
+    }
+}
+close $out
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay min_max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+        >> $report.paths
+}
+if {$failed} {
+    error "negative slack in mode $mode, see $report"
+}
