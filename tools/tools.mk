@@ -14,6 +14,9 @@ synthesize = DESIGN_NAME=$(1) SYNTH_DIR=$(2) $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl
 # Layout step: $(call layout,SCRIPT,LOG)
 layout = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# GDS of a routed database: $(call stream_gds,DB,GDS,LOG)
+stream_gds = GDS_DB=$(1) GDS_FILE=$(2) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/gds.tcl > $(3) 2>&1
+
 # Picture: $(call picture,SCRIPT,LOG); the layout tool draws none
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
