@@ -26,19 +26,33 @@ export FLOW_LIB := $(CURDIR)/flow/lib
 stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: FORCE help ci ci-signoff
+.PHONY: FORCE help ci ci-function ci-early signoff
 FORCE:
 
 include tools/tools.mk
 include flow/mtp_sector.mk
 -include flow/halfbeak_mtp.mk
 -include tests/tests.mk
+-include scripts/checks.mk
 
 help:
-	@echo "targets: synth-sector floorplan-sector place-sector views-sector ci-flow ci"
+	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
+	@echo "make signoff   both levels from a clean checkout to GDS, the sign-off command on each, then the own checks"
+	@echo "stages: synth-sector place-sector cts-sector route-sector final-sector views-sector synth-top place-top"
 
-ci-signoff:
-	signoff run signoff/mtp_sector.toml --only lock,design,bench
-	signoff run signoff/halfbeak_mtp.toml --only lock,design,bench
+# CI
+ci-function:
+	signoff run signoff/mtp_sector.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_mtp_sector
+	signoff run signoff/halfbeak_mtp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_halfbeak_mtp
 
-ci: ci-signoff ci-flow
+ci-early: $(SECTOR_LAYOUT)/3_3_place.def $(TOP_NETLIST)
+	signoff run signoff/mtp_sector.toml --early $(SECTOR_LAYOUT)/3_3_place.def --out $(BUILD)/signoff/early_mtp_sector
+	signoff run signoff/halfbeak_mtp.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/early_halfbeak_mtp
+
+ci: ci-function ci-flow ci-early
+
+# Sign-off of both levels; the own checks read what the sign-off runs write
+signoff: final-sector views-sector
+	signoff run signoff/mtp_sector.toml --out $(BUILD)/signoff/mtp_sector
+	signoff run signoff/halfbeak_mtp.toml --out $(BUILD)/signoff/halfbeak_mtp
+	$(MAKE) checks
