@@ -4,7 +4,9 @@
 // sector number is part of the key. A candidate is {key, payload}: the key
 // {valid, pT, quality, sector, phase} in 54:30, then charge, road, sagitta and
 // eta row.
-module mtp_sort4 (
+module mtp_sort4
+    import mtp_rank_pkg::*;
+(
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  scan_en,
@@ -53,12 +55,13 @@ module mtp_sort4 (
         end
     end
 
-    // ranks
+    // All four share the phase, and on equal pT and quality the higher sector
+    // wins, so the ranks compare only valid, pT and quality.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             beats[i][i] = 1'b0;
             for (int j = i + 1; j < 4; j++) begin
-                beats[i][j] = returned[i][54:30] > returned[j][54:30];
+                beats[i][j] = ranks_above({returned[i][54:34], 4'd0}, {returned[j][54:34], 4'd0});
                 beats[j][i] = !beats[i][j];
             end
         end

@@ -4,7 +4,9 @@
 // entries are marked closed, which ranks them above the next crossing, and
 // HOLD_CYCLES later they leave together by a shift of twelve, the best four
 // going to the output buffer where the read-out still needs them.
-module mtp_sorter #(
+module mtp_sorter
+    import mtp_rank_pkg::*;
+#(
     parameter int DEPTH = 16
 ) (
     input  logic                  clk,
@@ -31,6 +33,12 @@ module mtp_sorter #(
         return position < 4 || (position >= 12 && position < 16);
     endfunction
 
+    // Open entries sit in the first eight places below at most one closed
+    // crossing of twelve, so only these places keep a key for the comparisons.
+    function automatic logic may_be_open(input int position);
+        return position < 8 || (position >= 12 && position < 20);
+    endfunction
+
     logic [DEPTH-1:0] occupied;
     logic [DEPTH-1:0] closed;
     logic [24:0]      key [DEPTH];
@@ -40,6 +48,8 @@ module mtp_sorter #(
     logic [DEPTH-1:0] base_closed;
     logic [24:0]      base_key [DEPTH];
     logic [29:0]      base_payload [DEPTH];
+    logic [DEPTH-1:0] greater [4];
+    logic [DEPTH-1:0] base_greater [4];
     logic [DEPTH-1:0] above [4];
 
     logic [DEPTH-1:0] next_occupied;
@@ -49,6 +59,8 @@ module mtp_sorter #(
 
     logic             close_now;
     logic             remove_now;
+    logic             shift_now;
+    logic             closing_arrival;
     logic             crossing_start;
     logic             any_open;
     logic             list_clk;
@@ -59,6 +71,7 @@ module mtp_sorter #(
     logic [1:0][54:0] read_pair [2];
 
     assign crossing_start = arrival_slot && arrival_tag[1:0] == 2'd0;
+    assign closing_arrival = arrival_slot && arrival_tag[1:0] == 2'd2;
 
     // close and removal timing
     always_ff @(posedge clk or negedge rst_n) begin
@@ -66,15 +79,46 @@ module mtp_sorter #(
             close_now <= 1'b0;
             read_step <= 3'b000;
         end else begin
-            close_now <= arrival_slot && arrival_tag[1:0] == 2'd2;
+            close_now <= closing_arrival;
             read_step <= {read_step[1:0], close_now};
         end
     end
 
+    // The removal shift of the keys and payloads has its own copy of the
+    // removal flag, since it selects every list bit.
     if (HOLD_CYCLES == 0) begin : g_remove_at_close
         assign remove_now = close_now;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                shift_now <= 1'b0;
+            end else begin
+                shift_now <= closing_arrival;
+            end
+        end
     end else begin : g_remove_later
+        logic [3:0] close_history;
+
+        assign close_history = {read_step, close_now};
         assign remove_now = read_step[HOLD_CYCLES-1];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                shift_now <= 1'b0;
+            end else begin
+                shift_now <= close_history[HOLD_CYCLES-1];
+            end
+        end
+    end
+
+    // Every arrival is compared with the registered list and with nothing
+    // shifted, and the removal then selects among the one-bit results.
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                greater[j][i] = may_be_open(i) && ranks_above(arrival[j][54:30], key[i]);
+            end
+        end
     end
 
     // removal, close and cut
@@ -83,16 +127,30 @@ module mtp_sorter #(
             if (!remove_now) begin
                 base_occupied[i] = occupied[i];
                 base_closed[i] = closed[i];
-                base_key[i] = key[i];
-                base_payload[i] = payload[i];
+                for (int j = 0; j < 4; j++) begin
+                    base_greater[j][i] = greater[j][i];
+                end
             end else if (i + 12 < DEPTH) begin
                 base_occupied[i] = occupied[i+12];
                 base_closed[i] = closed[i+12];
-                base_key[i] = key[i+12];
-                base_payload[i] = payload[i+12];
+                for (int j = 0; j < 4; j++) begin
+                    base_greater[j][i] = greater[j][i+12];
+                end
             end else begin
                 base_occupied[i] = 1'b0;
                 base_closed[i] = 1'b0;
+                for (int j = 0; j < 4; j++) begin
+                    base_greater[j][i] = 1'b0;
+                end
+            end
+
+            if (!shift_now) begin
+                base_key[i] = key[i];
+                base_payload[i] = payload[i];
+            end else if (i + 12 < DEPTH) begin
+                base_key[i] = key[i+12];
+                base_payload[i] = payload[i+12];
+            end else begin
                 base_key[i] = '0;
                 base_payload[i] = '0;
             end
@@ -113,7 +171,7 @@ module mtp_sorter #(
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             for (int i = 0; i < DEPTH; i++) begin
-                above[j][i] = arrival_slot && (!base_occupied[i] || (!base_closed[i] && arrival[j][54:30] > base_key[i]));
+                above[j][i] = arrival_slot && (!base_occupied[i] || (!base_closed[i] && base_greater[j][i]));
             end
         end
     end
@@ -170,8 +228,12 @@ module mtp_sorter #(
     end
 
     for (genvar p = 0; p < DEPTH; p++) begin : g_entry
-        always_ff @(posedge list_clk) begin
-            key[p] <= next_key[p];
+        if (may_be_open(p)) begin : g_key
+            always_ff @(posedge list_clk) begin
+                key[p] <= next_key[p];
+            end
+        end else begin : g_no_key
+            assign key[p] = '0;
         end
 
         if (carries_payload(p)) begin : g_payload
