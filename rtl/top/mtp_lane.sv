@@ -28,6 +28,8 @@ module mtp_lane (
     logic [31:0] read_middle;
     logic [31:0] read_outer;
     logic [31:0] read_window;
+    logic signed [8:0] read_inner_distance;
+    logic signed [8:0] read_outer_distance;
 
     logic        compare_slot;
     logic        compare_pass;
@@ -36,8 +38,6 @@ module mtp_lane (
     logic [31:0] compare_middle;
     logic [31:0] compare_outer;
 
-    logic signed [8:0] inner_distance;
-    logic signed [8:0] outer_distance;
     logic        inner_inside;
     logic        outer_inside;
 
@@ -51,7 +51,7 @@ module mtp_lane (
         return 9'(difference >>> 6);
     endfunction
 
-    // window read
+    // window read and position differences
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_complete <= 1'b0;
@@ -65,13 +65,13 @@ module mtp_lane (
         read_middle <= middle;
         read_outer <= outer;
         read_window <= window;
+        read_inner_distance <= window_distance(inner[31:18], middle[31:18]);
+        read_outer_distance <= window_distance(outer[31:18], middle[31:18]);
     end
 
     // window compare
-    assign inner_distance = window_distance(read_inner[31:18], read_middle[31:18]);
-    assign outer_distance = window_distance(read_outer[31:18], read_middle[31:18]);
-    assign inner_inside = inner_distance >= 9'(signed'(read_window[7:0])) && inner_distance <= 9'(signed'(read_window[15:8]));
-    assign outer_inside = outer_distance >= 9'(signed'(read_window[23:16])) && outer_distance <= 9'(signed'(read_window[31:24]));
+    assign inner_inside = read_inner_distance >= 9'(signed'(read_window[7:0])) && read_inner_distance <= 9'(signed'(read_window[15:8]));
+    assign outer_inside = read_outer_distance >= 9'(signed'(read_window[23:16])) && read_outer_distance <= 9'(signed'(read_window[31:24]));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
