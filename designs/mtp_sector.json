@@ -31,7 +31,8 @@
       "+test=edges",
       "+test=table",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=bist_fault +sram_fault=g_bank[2]:511:17:0"
     ]
   },
   "spec": "doc/specification.rst",

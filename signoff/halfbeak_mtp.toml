@@ -18,6 +18,7 @@ sdc = ["constraints/halfbeak_mtp_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "mtp_sector"

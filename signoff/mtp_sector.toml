@@ -17,6 +17,7 @@ sdc = ["constraints/mtp_sector_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 # boundary budgets: each side of a sector port gets about half the period
 [[timing.port]]
