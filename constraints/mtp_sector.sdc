@@ -17,8 +17,12 @@ set_timing_derate -late 1.05 -net_delay
 # Test pins held off
 # Scan and the reset bypass are unused in functional mode, and the shift mode has its own file.
 set_case_analysis 0 [get_ports scan_mode]
-# Scan enable is low in functional mode, so the flops' scan inputs never capture.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is low in functional mode, so the flops' scan inputs never capture. The layout flow
+# sets ::scan_enable_free to leave it switching, so that scan_en gets a buffer tree and the shift
+# paths get hold repair at the core clock.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Neighbours at the boundary
 # Timing views for the top are written without the driver, which the model would count into every arc.
@@ -32,7 +36,7 @@ set_load 0.020 [all_outputs]
 # gets 4.0 ns for its register and the spine wire, and the sector keeps the rest for its pin register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n trip_* cfg_req cfg_write cfg_addr* cfg_wdata* scan_in*}]
+set data_inputs [get_ports {rst_n trip_* cfg_req cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}]
 set data_outputs [all_outputs]
 
 set_input_delay {*}$outside -max 4.0 $data_inputs

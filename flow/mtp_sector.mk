@@ -11,7 +11,7 @@ FLOW_LIB_FILES := $(sort $(wildcard flow/lib/*.tcl))
 sector_env = DESIGN_NAME=mtp_sector BUILD_DIR=$(CURDIR)/$(SECTOR_LAYOUT) LEVEL_DIR=$(CURDIR)/$(SECTOR_FLOW) \
 	SDC_FILE=$(CURDIR)/$(SECTOR_SDC) NETLIST=$(CURDIR)/$(SECTOR_NETLIST)
 
-.PHONY: synth-sector floorplan-sector place-sector views-sector ci-flow
+.PHONY: synth-sector floorplan-sector place-sector cts-sector grt-sector route-sector final-sector views-sector ci-flow
 
 # Synthesis
 $(SECTOR)/synth.md5: FORCE $(SECTOR_RTL)
@@ -41,7 +41,34 @@ $(eval $(call sector_stage,3_1_global_place,global_place,$(SECTOR_LAYOUT)/2_3_po
 $(eval $(call sector_stage,3_2_scan_stitch,scan_stitch,$(SECTOR_LAYOUT)/3_1_global_place.odb))
 $(eval $(call sector_stage,3_3_place,detail_place,$(SECTOR_LAYOUT)/3_2_scan_stitch.odb))
 
+$(eval $(call sector_stage,4_1_cts,clock_tree,$(SECTOR_LAYOUT)/3_3_place.odb))
+$(eval $(call sector_stage,5_1_grt,global_route,$(SECTOR_LAYOUT)/4_1_cts.odb))
+$(eval $(call sector_stage,5_2_fill,fill,$(SECTOR_LAYOUT)/5_1_grt.odb))
+$(eval $(call sector_stage,5_3_route,detail_route,$(SECTOR_LAYOUT)/5_2_fill.odb))
+$(eval $(call sector_stage,5_4_eco,eco,$(SECTOR_LAYOUT)/5_3_route.odb))
+
+# Final database, netlist, parasitics and GDS for sign-off
+SECTOR_FINAL := $(SECTOR)/final
+
+$(SECTOR_FINAL)/final.md5: FORCE $(SECTOR_LAYOUT)/5_4_eco.odb
+	@$(call stamp,$@,$(SECTOR_FLOW)/final.tcl $(SECTOR_FLOW)/setup.tcl $(FLOW_LIB_FILES) $(SECTOR_SDC) $(TOOLS_FILES) $(SECTOR_LAYOUT)/5_4_eco.odb)
+
+$(SECTOR_FINAL)/final.def: $(SECTOR_FINAL)/final.md5
+	$(sector_env) FINAL_DIR=$(CURDIR)/$(SECTOR_FINAL) $(call layout,$(SECTOR_FLOW)/final.tcl,$(SECTOR_FINAL)/final.log)
+
+$(SECTOR_FINAL)/final.gds: $(SECTOR_FINAL)/final.def $(TOOLS_DIR)/gds.tcl
+	$(call stream_gds,$(CURDIR)/$(SECTOR_FINAL)/final.odb,$(CURDIR)/$@,$(SECTOR_FINAL)/gds.log)
+
+# Routed picture from the GDS, by KLayout's Python module
+PYTHON_EXE ?= python3
+$(SECTOR_FINAL)/final.png: $(SECTOR_FINAL)/final.gds flow/lib/picture_layout.py
+	$(PYTHON_EXE) flow/lib/picture_layout.py $< $@ 900
+
 floorplan-sector: $(SECTOR_LAYOUT)/2_1_floorplan.odb
+cts-sector: $(SECTOR_LAYOUT)/4_1_cts.odb
+grt-sector: $(SECTOR_LAYOUT)/5_1_grt.odb
+route-sector: $(SECTOR_LAYOUT)/5_3_route.odb
+final-sector: $(SECTOR_FINAL)/final.gds $(SECTOR_FINAL)/final.png
 
 # Placed sector, its picture and its views for the top
 $(SECTOR_LAYOUT)/3_3_place.png: $(SECTOR_LAYOUT)/3_3_place.odb
@@ -50,12 +77,26 @@ $(SECTOR_LAYOUT)/3_3_place.png: $(SECTOR_LAYOUT)/3_3_place.odb
 
 place-sector: $(SECTOR_LAYOUT)/3_3_place.png
 
-$(SECTOR)/views/mtp_sector.lef: $(SECTOR_LAYOUT)/3_3_place.odb $(SECTOR_FLOW)/views.tcl
-	mkdir -p $(SECTOR)/views
-	$(sector_env) VIEWS_DIR=$(CURDIR)/$(SECTOR)/views \
-		$(call layout,$(SECTOR_FLOW)/views.tcl,$(SECTOR)/views/views.log)
+# Views for the top: abstract, a timing model for each corner, netlist and parasitics
+SECTOR_VIEWS := $(SECTOR)/views
+SECTOR_CORNERS := slow typ fast
+views_env = $(sector_env) FINAL_DIR=$(CURDIR)/$(SECTOR_FINAL) VIEWS_DIR=$(CURDIR)/$(SECTOR_VIEWS)
 
-views-sector: $(SECTOR)/views/mtp_sector.lef
+$(SECTOR_VIEWS)/mtp_sector.lef: $(SECTOR_FINAL)/final.def $(SECTOR_FLOW)/abstract.tcl
+	mkdir -p $(SECTOR_VIEWS)
+	$(views_env) $(call layout,$(SECTOR_FLOW)/abstract.tcl,$(SECTOR_VIEWS)/abstract.log)
+
+$(SECTOR_VIEWS)/mtp_sector_%.lib: $(SECTOR_FINAL)/final.def $(SECTOR_FLOW)/views.tcl
+	mkdir -p $(SECTOR_VIEWS)
+	$(views_env) VIEW_CORNER=$* $(call layout,$(SECTOR_FLOW)/views.tcl,$(SECTOR_VIEWS)/views_$*.log)
+
+$(SECTOR_VIEWS)/mtp_sector.v $(SECTOR_VIEWS)/mtp_sector.spef: $(SECTOR_FINAL)/final.def
+	mkdir -p $(SECTOR_VIEWS)
+	cp $(SECTOR_FINAL)/final.v $(SECTOR_VIEWS)/mtp_sector.v
+	cp $(SECTOR_FINAL)/final.spef $(SECTOR_VIEWS)/mtp_sector.spef
+
+views-sector: $(SECTOR_VIEWS)/mtp_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR_VIEWS)/mtp_sector_$(corner).lib) \
+	$(SECTOR_VIEWS)/mtp_sector.v $(SECTOR_VIEWS)/mtp_sector.spef $(SECTOR_FINAL)/final.gds
 
 # CI: through placement and the chains, then the floorplan check and equivalence
 $(SECTOR_LAYOUT)/check_floorplan.rpt: $(SECTOR_LAYOUT)/3_3_place.odb scripts/check_floorplan.tcl $(SECTOR_FLOW)/setup.tcl

@@ -42,3 +42,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# slope and road index are read from the middle superpoint alone
+[[allow]]
+what = "unread_input"
+names = ["trip_inner[4]", "trip_inner[5]", "trip_inner[6]", "trip_inner[7]", "trip_inner[8]", "trip_inner[9]",
+         "trip_inner[10]", "trip_inner[11]", "trip_inner[12]", "trip_inner[13]", "trip_inner[14]", "trip_inner[15]",
+         "trip_inner[16]", "trip_inner[17]",
+         "trip_outer[4]", "trip_outer[5]", "trip_outer[6]", "trip_outer[7]", "trip_outer[8]", "trip_outer[9]",
+         "trip_outer[10]", "trip_outer[11]", "trip_outer[12]", "trip_outer[13]", "trip_outer[14]", "trip_outer[15]",
+         "trip_outer[16]", "trip_outer[17]"]
+reason = "bits 17:4 of the inner and outer superpoints carry their slope and road index, which the sector does not use"

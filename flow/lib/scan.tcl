@@ -162,6 +162,37 @@ proc output_net {inst pin} {
     return $net
 }
 
+# A net that no longer loads anything loses its driver, back through buffers to the tie cell. Left
+# in place, such a net keeps the port's name and is read as a second driver of the port.
+proc remove_unloaded_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            return
+        }
+        set master_name [[$driver getMaster] getName]
+        if {![string match "sg13g2_buf_*" $master_name] && ![string match "sg13g2_tie*" $master_name]} {
+            return
+        }
+        set input_net NULL
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} {
+            set input_net [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
 # A scan output that the RTL drives low loses its tie cell and takes the last flop of its chain
 proc connect_scan_chain {flops in_port out_port} {
     set block [ord::get_db_block]
@@ -178,14 +209,7 @@ proc connect_scan_chain {flops in_port out_port} {
     set old_net [$out getNet]
     if {$old_net ne "NULL"} {
         $out disconnect
-        set iterms [$old_net getITerms]
-        if {[llength [$old_net getBTerms]] == 0 && [llength $iterms] == 1} {
-            set driver [[lindex $iterms 0] getInst]
-            if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $old_net
-            }
-        }
+        remove_unloaded_drivers $old_net
     }
     $out connect $net
 }

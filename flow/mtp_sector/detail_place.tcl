@@ -3,6 +3,9 @@
 source $::env(LEVEL_DIR)/setup.tcl
 load_stage 3_2_scan_stitch
 
+# A buffer at every port, so that the top sees one cell behind each pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

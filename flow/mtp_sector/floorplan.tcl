@@ -59,7 +59,9 @@ foreach inst $srams x [list $west_x $east_x $west_x $east_x] y [list $lower_y $l
 puts [format "SRAM channel %.2f um" $channel]
 
 # Rows around the macros
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 10.0
+# The SRAM n-well reaches 0.23 um past the macro edge, so a flipped row 1.44 um above the lower pair
+# put its own n-well 0.83 um from it, under the 1.8 um of rule NW.b1. The vertical halo drops that row.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.5 -row_min_width 10.0
 
 # Pins on the spine edge
 # Triplets enter at the west end and candidates leave at the east end, with the clock in the middle.

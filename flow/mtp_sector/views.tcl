@@ -1,9 +1,14 @@
-# mtp_sector abstract and slow-corner timing model for the top
+# mtp_sector timing model of one corner, from the routed sector with its extracted wires
 
+# One corner a session, because with several loaded every model takes the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+set ::timing_corners [list $corner]
 set ::timing_view 1
+set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/setup.tcl
-load_stage 3_3_place
+read_kit_views
+read_db $::env(FINAL_DIR)/final.odb
+read_constraints
+read_spef $::env(FINAL_DIR)/final.spef
 
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/mtp_sector.lef
-write_timing_model -library_name mtp_sector_slow $::env(VIEWS_DIR)/mtp_sector_slow.lib
+write_timing_model -corner $corner -library_name mtp_sector_$corner $::env(VIEWS_DIR)/mtp_sector_$corner.lib
