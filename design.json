@@ -48,7 +48,8 @@
       "+test=reset_traffic",
       "+test=reset_core",
       "+test=reset_table",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=bist_fault +sram_fault=u_sector1*g_bank[3]:511:31:0"
     ]
   },
   "spec": "doc/specification.rst",
