@@ -17,9 +17,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan is idle in this mode, so the scan flops take functional data and every
-# clock gate follows its own enable.
+# clock gate follows its own enable. The layout flow sets ::scan_enable_free to
+# leave scan_en switching, so that it gets a buffer tree and the shift paths
+# get hold repair on the core clock.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # neighbouring blocks
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

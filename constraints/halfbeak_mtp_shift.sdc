@@ -63,6 +63,18 @@ set_input_delay {*}$register_clock -min 0.0 $register_inputs
 set_output_delay {*}$register_clock -max 25.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
+# The reset synchronizers pass their pins straight through in this mode, so
+# rst_n also reaches the register side's synchronizer of the core reset, and
+# reg_rst_n the core side's synchronizer of the register reset. Such a path
+# starts at the tester's 20 ns input delay on the other clock, and the pin
+# bound below, which wins over the clock bound after it, gives it that delay
+# and one core period more.
+set_max_delay [expr {20.0 + 8.316}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
+set_max_delay [expr {20.0 + 8.316}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
+# A reset pin has no phase relation to the other clock, so no hold check.
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]
+
 # No chain crosses between the two clocks, and the functional crossing keeps
 # the bound of functional mode.
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
