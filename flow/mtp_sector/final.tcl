@@ -32,4 +32,26 @@ report_checks -corner slow -through [get_pins -of_objects [get_cells -hierarchic
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew -digits 3 >> $report
 report_design_area >> $report
+
+# Trunk widths as routed, by layer, in database units
+set block [ord::get_db_block]
+set trunk_report [open $final_dir/trunk.rpt w]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set widths {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            set box [$shape getBox]
+            dict incr widths "[[$shape getTechLayer] getName] [expr {min([$box dx], [$box dy])}]"
+        }
+    }
+    puts $trunk_report "[$net getName] [$rule getName]: $widths"
+}
+close $trunk_report
 check_antennas -report_file $final_dir/antenna.rpt
