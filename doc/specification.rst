@@ -138,7 +138,8 @@ pT. With ``P = b * y1`` (32 bits), ``pT = P >> (n + 7)``, saturated to 0xFFFF. A
 zero ``x`` gives pT 0xFFFF, the largest value, and the charge rule above still
 applies (``sc < 0`` is false there).
 
-Quality is the least of the three superpoints' qualities. The record carries the
+Quality is the least of the three superpoints' qualities. Of the inner and outer
+superpoints only the position and quality are used. The record carries the
 road index and eta row of the middle superpoint, before the edge rule.
 
 Table access and drops

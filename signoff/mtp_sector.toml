@@ -53,3 +53,9 @@ names = ["trip_inner[4]", "trip_inner[5]", "trip_inner[6]", "trip_inner[7]", "tr
          "trip_outer[10]", "trip_outer[11]", "trip_outer[12]", "trip_outer[13]", "trip_outer[14]", "trip_outer[15]",
          "trip_outer[16]", "trip_outer[17]"]
 reason = "bits 17:4 of the inner and outer superpoints carry their slope and road index, which the sector does not use"
+
+# Power at the peak: the sustained window of the workload run, with every slot
+# valid and every SRAM read every cycle; the table load before it is left out.
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
