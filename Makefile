@@ -49,7 +49,7 @@ ci-early: $(SECTOR_LAYOUT)/3_3_place.def views-sector $(TOP_NETLIST)
 	signoff run signoff/mtp_sector.toml --early $(SECTOR_LAYOUT)/3_3_place.def --out $(BUILD)/signoff/early_mtp_sector
 	signoff run signoff/halfbeak_mtp.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/early_halfbeak_mtp
 
-ci: ci-function ci-flow ci-early
+ci: ci-function test-sorter test-random-start ci-flow ci-early
 
 # Sign-off of both levels; the own checks read what the sign-off runs write
 signoff: final-sector views-sector
