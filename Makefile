@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 
 BUILD := build
 export THREADS ?= 4
@@ -26,7 +26,7 @@ export FLOW_LIB := $(CURDIR)/flow/lib
 stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: FORCE help ci ci-function ci-early signoff
+.PHONY: FORCE all help ci ci-function ci-early signoff
 FORCE:
 
 include tools/tools.mk
@@ -34,6 +34,10 @@ include flow/mtp_sector.mk
 -include flow/halfbeak_mtp.mk
 -include tests/tests.mk
 -include scripts/checks.mk
+include flow/handoff.mk
+
+# Both levels to GDS and their hand-off views
+all: handoff
 
 help:
 	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
