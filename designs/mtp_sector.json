@@ -32,7 +32,11 @@
       "+test=table",
       "+test=bist",
       "+test=reset",
-      "+test=bist_fault +sram_fault=g_bank[2]:511:17:0"
+      "+test=bist_fault +sram_fault=g_bank[2]:511:17:0",
+      "+test=bist_fault +sram_fault=g_bank[0]:0:0:1",
+      "+test=bist_fault +sram_fault=g_bank[1]:0:31:0",
+      "+test=bist_fault +sram_fault=g_bank[3]:511:4:1",
+      "+test=bist_fault +sram_alias=g_bank[3]:0:511"
     ]
   },
   "spec": "doc/specification.rst",

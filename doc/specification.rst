@@ -164,8 +164,9 @@ Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all four banks in
 parallel through the macros' BIST ports, with backgrounds of all zeros and all
 ones: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0).
 For a ``BIST_CTRL`` write with its ``cfg_req`` in cycle c, ``busy`` is high from
-cycle c+2 until the test ends, about 5,130 cycles, so the triplet of cycle c+1 is
-still served. ``busy`` falls at the edge that sets ``done``. ``done`` is set at
+cycle c+2 to cycle c+5127 (5,126 cycles), so the triplet of cycle c+1 is still
+served and, with a valid triplet in every cycle, the triplets of cycles c+2 to
+c+5127 are dropped. ``busy`` falls at the edge that sets ``done``. ``done`` is set at
 the end and cleared at the next start. ``fail`` and the bank mask record any read
 that differed. At the end every table word is zero.
 
