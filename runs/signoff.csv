@@ -11,7 +11,7 @@ mtp_sector,excepted_endpoints,0
 mtp_sector,exceptions,4
 mtp_sector,hold_slack_ns,0.0762
 mtp_sector,period_ns,8.316
-mtp_sector,power_mw,9.87762
+mtp_sector,power_mw,46.3192
 mtp_sector,setup_slack_ns,0.893569
 mtp_sector,synth_cells,12381
 mtp_sector,timed_endpoints,10074
