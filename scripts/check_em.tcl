@@ -115,11 +115,9 @@ foreach net [$block getNets] {
     }
 }
 
-# Supply pins of macros and blocks carry their whole current too
+# Supply pins of macros, blocks and cells carry current too: the analysis joins each cell's own
+# supply metal to the rail it sits on
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             foreach shape [$iterm getGeometries] {
@@ -153,6 +151,34 @@ proc wire_width {layer xa ya xb yb} {
     return $width
 }
 
+# Widest wire under one point
+proc point_width {layer x y} {
+    global wires bucket_um
+    set width 0.0
+    foreach {direction at} [list h $y v $x] {
+        set key "$layer,$direction,[expr {int(floor($at / $bucket_um))}]"
+        if {![dict exists $wires $key]} {
+            continue
+        }
+        foreach wire [dict get $wires $key] {
+            if {[inside $x $y $wire]} {
+                set width [expr {max($width, [lindex $wire 4])}]
+            }
+        }
+    }
+    return $width
+}
+
+# A segment that bends inside a cell's supply pin runs between two of its shapes, so the
+# narrower of the two carries it
+proc segment_width {layer xa ya xb yb} {
+    set width [wire_width $layer $xa $ya $xb $yb]
+    if {$width > 0.0} {
+        return $width
+    }
+    return [expr {min([point_width $layer $xa $ya], [point_width $layer $xb $yb])}]
+}
+
 proc via_at {cut x y} {
     global vias bucket_um
     set key "$cut,[expr {int(floor($x / $bucket_um))}],[expr {int(floor($y / $bucket_um))}]"
@@ -179,7 +205,7 @@ foreach file $currents {
         lassign [split $line ","] layer_a xa ya layer_b xb yb amps
         set milliamps [expr {abs($amps) * 1000.0 * $load_scale}]
         if {$layer_a eq $layer_b} {
-            set width [wire_width $layer_a $xa $ya $xb $yb]
+            set width [segment_width $layer_a $xa $ya $xb $yb]
             if {$width == 0.0} {
                 incr unmatched
                 set unmatched_amps [expr {max($unmatched_amps, $milliamps)}]
@@ -190,7 +216,15 @@ foreach file $currents {
             set layer $layer_a
         } else {
             set layer [dict get $cut_between [lsort [list $layer_a $layer_b]]]
-            set via [via_at $layer $xa $ya]
+            # The analysis puts a via's two nodes on the centre lines of the wires that it joins,
+            # which can lie off the via, so the crossing of those lines is tried as well
+            set via ""
+            foreach {x y} [list $xa $ya $xb $yb $xb $ya $xa $yb] {
+                set via [via_at $layer $x $y]
+                if {$via ne ""} {
+                    break
+                }
+            }
             if {$via eq ""} {
                 incr unmatched
                 set unmatched_amps [expr {max($unmatched_amps, $milliamps)}]
