@@ -5,10 +5,12 @@ The sign-off command judges the bench on RTL and netlists, equivalence, crossing
 timing of each level, the electrical rules, the layout, IR drop, DRC and LVS. A few
 targets lie outside it, and we check those with short scripts of our own, run by
 ``make checks`` after the sign-off command. Each reads the layout of a level as
-sign-off last judged it (its ``final.v``, its extracted parasitics and its current
-files). Where a level has not been signed off yet, the scan, reset and timing checks
-read its placed database instead, written out as a netlist with parasitics estimated
-from placement, and the EM check fails because it has no current file.
+sign-off last judged it (its ``final.v``, its extracted parasitics by corner and its
+current files). Before a level is signed off, the scan, reset and timing checks read
+the netlist and single SPEF of its final layout stage, or failing that its newest
+layout database (placement, clock tree, global or detailed route), written out as a
+netlist with parasitics estimated from placement. The EM check has no such fallback
+and fails until the level's sign-off run has written its current files.
 
 Own checks
 ----------
@@ -31,7 +33,7 @@ Own checks
    * - Flat timing
      - ``check-flat-timing-func``, ``check-flat-timing-shift``
      - both netlists linked flat, each level's parasitics (a sector's under each instance), the top's constraints
-     - setup and hold slack are positive at the slow corner (max RC) and the fast corner (min RC)
+     - setup and hold slack are positive at the slow corner (max RC) and the fast corner (min RC), and every driver except the tie cells has parasitics
    * - EM
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
@@ -43,7 +45,8 @@ Scan shift
 ``tests/scan/scan_bench.py`` follows each chain through the netlist, from the scan
 input port through scan flops (``SCD`` to ``Q``), buffers, inverters and sector
 instances, to the scan output port of the same number. A fork, a break or a chain that
-ends on another port stops it. It then writes a testbench that holds ``scan_en`` and
+ends on another port stops it. It lists every chain's flops in shift order
+(``scan_flops.txt``), and then writes a testbench that holds ``scan_en`` and
 ``scan_mode`` high with both resets released and both clocks at 25 MHz, shifts random
 bits into every chain for the longest chain plus 100 cycles, and compares each output
 bit with the bit sent exactly one chain length earlier. Flops are modelled from the
@@ -69,7 +72,10 @@ Flat timing
 The sector netlist and the top netlist are linked into one flat design, and each
 sector instance (``u_sector0`` to ``u_sector3``) gets the sector's parasitics. Each
 mode is timed in its own session with the top's constraints for that mode. Clocks are
-propagated once the top has a clock tree, and ideal before.
+propagated once the top has a clock tree, and ideal before. A SPEF read under the
+wrong instance path annotates nothing and gives no error, so the check counts the
+drivers left without parasitics. Only tie cells may be among them. A check with no
+timed path fails as well.
 
 EM
 ~~
@@ -121,37 +127,54 @@ corridors, the centre channel, the clock pin, the supply taps, TopMetal2 spacing
 Bad inputs
 ----------
 
-``make checks-bad-inputs`` gives each check a bad input, and passes only when each of
-them fails.
+``make checks-bad-inputs`` gives each check a bad input and passes only when each of
+them fails for the expected reason, which it finds in the check's log or report. The
+bad netlists are made by ``scripts/bad_netlist.py`` from the checked sector netlist.
+It picks the instance by its function, edits one or two pins, and stops unless the
+parsed netlists differ in exactly those pins of that instance. The scan edit takes
+the first flop of chain 0 from the chain trace and refuses a flop whose ``D`` and
+``SCD`` share a net. The reset edit follows ``cand_valid`` back through buffers and
+inverters to its flop and refuses logic on the way.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Bad input
+     - Expected failure
      - Seen
    * - Scan shift
-     - placed sector netlist with the first scan flop's ``SCE`` tied low
-     - chain 2 failed, 49 of 101 bits wrong
+     - sector ``final.v`` with ``SCE`` of the first flop of chain 0 (``inner_position[4]``) tied low
+     - chain 0 wrong, every other chain right
+     - chain 0 with 64 of 101 bits wrong, chains 1 to 3 right
    * - Four-state reset
-     - placed sector netlist in which the ``cand_valid`` flop has no reset and holds its value
-     - ``cand_valid`` unknown in 69 cycles
+     - sector ``final.v`` in which ``valid[17]``, the flop behind ``cand_valid``, has ``RESET_B`` tied high and ``D`` taken from its own ``Q``
+     - ``cand_valid`` unknown
+     - control outputs unknown in 69 cycles, ``cand_valid`` x
+   * - Flat timing
+     - ``tests/cases/flat_tight.sdc`` (the functional constraints with 9 ns setup and 2 ns hold uncertainty)
+     - negative setup and hold slack at both corners
+     - setup -8.319 ns and hold -1.784 ns at slow, setup -6.558 ns and hold -1.953 ns at fast
+   * - Flat timing
+     - ``tests/cases/no_nets.spef`` as the sector's parasitics in shift mode
+     - drivers without parasitics
+     - 58,746 drivers without parasitics
    * - EM
      - no sign-off current file
-     - failed with "no current file matches"
+     - "no current file matches"
+     - as expected
    * - EM
      - ``tests/cases/em_over.def`` and ``em_over.current.csv``
+     - exactly Metal1 and Via1 over the limit
      - Metal1 at 1.136 mA/um and Via1 at 0.300 mA a cut failed, Metal2 at 0.568 mA/um passed
-   * - Flat timing
-     - the placed top with the sector as signed off
-     - negative setup slack in both modes (below)
 
 Results
 -------
 
-These figures come from the sector as signed off (routed netlist, extracted
-parasitics) and the top as placed, with parasitics estimated from placement and ideal
-clocks. They are not sign-off figures for the top.
+The sector figures come from its sign-off run. The top has not reached its final
+stage yet, so its figures come from its global-route database with parasitics
+estimated from placement and propagated clocks. They are not sign-off figures for the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +182,18 @@ clocks. They are not sign-off figures for the top.
    * - Check
      - Result
    * - Scan shift, sector
-     - failed: every chain 44 to 64 bits wrong, because ``final.v`` drives each ``scan_out`` bit from the chain and from a leftover tie buffer
-   * - Scan shift, sector placed
      - passed: four chains of 542, 542, 542 and 543 flops
    * - Scan shift, top
-     - failed on the chains through the sectors for the same reason; chain 16 (86 flops on ``reg_clk``) passed
-   * - Four-state reset, sector and top
-     - passed: no unknown control output, one acknowledge each, 227 candidate words at the top
+     - passed: 16 chains of 885 to 887 flops through the sectors, and chain 16 of 86 flops on ``reg_clk``
+   * - Four-state reset, sector
+     - passed: no unknown control output, one acknowledge
+   * - Four-state reset, top
+     - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - failed: setup -1.141 ns at slow (``u_sort4`` in the top), hold 0.190 ns at slow and 0.048 ns at fast
+     - failed on hold at fast: -0.003 ns from ``link_outer_data[83]`` to ``u_link_capture.captured_outer[83]`` (input delay 0 ns); setup 0.431 ns at slow and 2.192 ns at fast, hold 0.166 ns at slow; no driver without parasitics
    * - Flat timing, shift
-     - failed: setup -15.873 ns at slow, where ``rst_n`` (input delay 20 ns on ``clk``) reaches the register-side reset synchronizer under the 8.316 ns bound between the clocks, and ``reg_rst_n`` likewise reaches the core side (-14.221 ns)
-   * - EM, sector and top
-     - failed: no current file yet
+     - failed on the same hold path (-0.003 ns at fast); setup 1.769 ns at slow and 5.338 ns at fast, hold 0.166 ns at slow
+   * - EM, sector
+     - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
+   * - EM, top
+     - failed: no current file, as the top has no sign-off run yet

@@ -6,27 +6,36 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_DIR := $(BUILD)/signoff
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
-SECTOR_PLACED_DB ?= $(BUILD)/mtp_sector/layout/3_3_place.odb
-TOP_PLACED_DB ?= $(BUILD)/halfbeak_mtp/layout/3_3_place.odb
+# Newest layout database of a level, from placement on
+LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route
+level_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/layout/$(stage).odb)) \
+	/dev/null 2>/dev/null | grep -v /dev/null))
 
-# Each level's signed-off netlist and parasitics once sign-off has run, else its placed netlist with
-# parasitics estimated from placement
-level_final = $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v)
-level_netlist = $(or $(call level_final,$(1)),$(CHECKS)/$(1)/placed.v)
-level_spef = $(if $(call level_final,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef,$(CHECKS)/$(1)/placed.spef)
+# Each level's netlist and parasitics (SPEF by corner): as signed off, else as the flow's final stage
+# wrote them (one SPEF for both corners), else from its newest database with parasitics estimated
+# from placement
+level_signed = $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v)
+level_finished = $(wildcard $(BUILD)/$(1)/final/final.v)
+level_netlist = $(or $(call level_signed,$(1)),$(call level_finished,$(1)),$(CHECKS)/$(1)/layout.v)
+level_spef = $(if $(call level_signed,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef,$(if \
+	$(call level_finished,$(1)),$(BUILD)/$(1)/final/final.spef,$(CHECKS)/$(1)/layout.spef))
+level_clock_tree = $(if $(or $(call level_signed,$(1)),$(call level_finished,$(1)),$(filter-out \
+	%/3_3_place.odb,$(call level_database,$(1)))),1,0)
 SECTOR_CHECK_NETLIST = $(call level_netlist,mtp_sector)
 TOP_CHECK_NETLIST = $(call level_netlist,halfbeak_mtp)
 
-# The databases are read as they stand and never rebuilt from here
-$(CHECKS)/mtp_sector/placed.v $(CHECKS)/mtp_sector/placed.spef &: FORCE
-	mkdir -p $(@D)
-	NETLIST_DB=$(abspath $(SECTOR_PLACED_DB)) NETLIST_OUT=$(abspath $(@D))/placed.v NETLIST_SPEF=$(abspath $(@D))/placed.spef \
-		$(call layout,scripts/write_layout_netlist.tcl,$(@D)/placed.log)
+# The databases are read as they stand and never rebuilt from here. The stamp holds the database's
+# name and sum, so a new stage or a rerun of one is written out again. Its scratch file is named by
+# process, because checks of both levels may run at once.
+$(CHECKS)/%/layout.md5: FORCE
+	@test -n "$(call level_database,$*)" || { echo "no layout database of $*"; exit 1; }
+	@mkdir -p $(@D) && md5sum $(call level_database,$*) > $@.$$$$ && \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(CHECKS)/halfbeak_mtp/placed.v $(CHECKS)/halfbeak_mtp/placed.spef &: FORCE
-	mkdir -p $(@D)
-	NETLIST_DB=$(abspath $(TOP_PLACED_DB)) NETLIST_OUT=$(abspath $(@D))/placed.v NETLIST_SPEF=$(abspath $(@D))/placed.spef \
-		$(call layout,scripts/write_layout_netlist.tcl,$(@D)/placed.log)
+.PRECIOUS: $(CHECKS)/%/layout.md5
+$(CHECKS)/%/layout.v $(CHECKS)/%/layout.spef: $(CHECKS)/%/layout.md5
+	NETLIST_DB=$(abspath $(call level_database,$*)) NETLIST_OUT=$(abspath $(@D))/layout.v \
+		NETLIST_SPEF=$(abspath $(@D))/layout.spef $(call layout,scripts/write_layout_netlist.tcl,$(@D)/layout.log)
 
 # Cell models
 # Flops modelled from Liberty take their data with nonblocking assignments, so a bit is never lost
@@ -43,7 +52,8 @@ $(CHECKS)/liberty_cells.v:
 # $(call scan_shift,LEVEL,NETLISTS)
 define scan_shift
 mkdir -p $(CHECKS)/$(1)
-python3 tests/scan/scan_bench.py --top $(1) --bench $(CHECKS)/$(1)/scan_shift_tb.sv $(2) > $(CHECKS)/$(1)/scan_chains.txt
+python3 tests/scan/scan_bench.py --top $(1) --bench $(CHECKS)/$(1)/scan_shift_tb.sv --flops $(CHECKS)/$(1)/scan_flops.txt \
+	$(2) > $(CHECKS)/$(1)/scan_chains.txt
 $(call check_simulate,scan_shift_tb,$(CHECKS)/$(1)/scan_shift_tb.sv $(2) $(LIBERTY_CELL_MODELS) $(SRAM_MODELS),$(CHECKS)/$(1)/scan_shift.log) \
 	|| { tail -30 $(CHECKS)/$(1)/scan_shift.log; exit 1; }
 grep "^chain" $(CHECKS)/$(1)/scan_shift.log
@@ -77,18 +87,23 @@ define flat_timing
 mkdir -p $(CHECKS)/flat
 rm -f $(CHECKS)/flat/$(1).rpt*
 FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_REPORT=$(CHECKS)/flat/$(1).rpt \
-	FLAT_NETLISTS="$(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" FLAT_PROPAGATED=$(if $(call level_final,halfbeak_mtp),1,0) \
-	FLAT_SPEF_SLOW="$(call level_spef,halfbeak_mtp,$(SLOW_CORNER)) $(call level_spef,mtp_sector,$(SLOW_CORNER))" \
-	FLAT_SPEF_FAST="$(call level_spef,halfbeak_mtp,$(FAST_CORNER)) $(call level_spef,mtp_sector,$(FAST_CORNER))" \
+	FLAT_NETLISTS="$(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" FLAT_PROPAGATED=$(call level_clock_tree,halfbeak_mtp) \
+	FLAT_SPEF_SLOW="$(call level_spef,halfbeak_mtp,$(SLOW_CORNER)) $(SECTOR_SPEF_SLOW)" \
+	FLAT_SPEF_FAST="$(call level_spef,halfbeak_mtp,$(FAST_CORNER)) $(SECTOR_SPEF_FAST)" \
 	$(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat/$(1).log) || status=1; \
 	cat $(CHECKS)/flat/$(1).rpt; exit $${status:-0}
 endef
 
+SECTOR_SPEF_SLOW ?= $(call level_spef,mtp_sector,$(SLOW_CORNER))
+SECTOR_SPEF_FAST ?= $(call level_spef,mtp_sector,$(FAST_CORNER))
+FLAT_SDC_FUNC ?= constraints/halfbeak_mtp.sdc
+FLAT_SDC_SHIFT ?= constraints/halfbeak_mtp_shift.sdc
+
 check-flat-timing-func: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST)
-	$(call flat_timing,func,constraints/halfbeak_mtp.sdc)
+	$(call flat_timing,func,$(FLAT_SDC_FUNC))
 
 check-flat-timing-shift: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST)
-	$(call flat_timing,shift,constraints/halfbeak_mtp_shift.sdc)
+	$(call flat_timing,shift,$(FLAT_SDC_SHIFT))
 
 # EM of each level's supply grid from sign-off's current files
 # $(call em,LEVEL,DEF,CURRENTS,EXTRA_LEFS)
@@ -120,18 +135,39 @@ checks:
 	status=0; for target in $(CHECK_TARGETS); do $(CHECKS_MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
 	exit $$status
 
-# Each check on its bad input, which it must fail
-checks-bad-inputs: $(CHECKS)/mtp_sector/placed.v $(LIBERTY_CELL_MODELS)
-	mkdir -p $(CHECKS)/bad
-	awk '!done && /sg13g2_sdfrbp/ { flop = 1 } flop && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); flop = 0; done = 1 } 1' \
-		$(CHECKS)/mtp_sector/placed.v > $(CHECKS)/bad/scan_enable_cut.v
-	! $(CHECKS_MAKE) check-scan-sector SECTOR_CHECK_NETLIST=$(CHECKS)/bad/scan_enable_cut.v CHECKS=$(CHECKS)/bad
-	sed '/\.Q(cand_valid)/,/\.D(/{s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/;s/\.D([^)]*)/.D(cand_valid)/}' \
-		$(CHECKS)/mtp_sector/placed.v > $(CHECKS)/bad/valid_reset_lost.v
-	! $(CHECKS_MAKE) check-reset-x-sector SECTOR_CHECK_NETLIST=$(CHECKS)/bad/valid_reset_lost.v CHECKS=$(CHECKS)/bad
-	! $(CHECKS_MAKE) check-em-sector SIGNOFF_DIR=$(CHECKS)/bad/no_signoff CHECKS=$(CHECKS)/bad
-	! $(CHECKS_MAKE) check-em-sector CHECKS=$(CHECKS)/bad \
+# Each check on its bad input, which it must fail for the reason named
+# The bad netlists are one edit each to the checked sector netlist, on an instance found by what it
+# does, and the edit script stops if the netlist changed in any other way.
+BAD := $(CHECKS)/bad
+checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+
+	python3 tests/scan/scan_bench.py --top mtp_sector --bench $(BAD)/trace_tb.sv --flops $(BAD)/sector_flops.txt \
+		$(SECTOR_CHECK_NETLIST)
+	python3 scripts/bad_netlist.py scan-enable-cut $(SECTOR_CHECK_NETLIST) $(BAD)/scan_enable_cut.v --top mtp_sector \
+		--flops $(BAD)/sector_flops.txt --chain 0
+	! $(CHECKS_MAKE) check-scan-sector SECTOR_CHECK_NETLIST=$(BAD)/scan_enable_cut.v CHECKS=$(BAD)
+	grep -q "chain 0 does not shift" $(BAD)/mtp_sector/scan_shift.log
+	! grep "chain [1-9][0-9]* does not shift" $(BAD)/mtp_sector/scan_shift.log
+
+	python3 scripts/bad_netlist.py reset-lost $(SECTOR_CHECK_NETLIST) $(BAD)/valid_reset_lost.v --top mtp_sector \
+		--port cand_valid
+	! $(CHECKS_MAKE) check-reset-x-sector SECTOR_CHECK_NETLIST=$(BAD)/valid_reset_lost.v CHECKS=$(BAD)
+	grep -q "cand_valid x" $(BAD)/mtp_sector/reset_x.log
+	grep -q "control outputs unknown in [1-9]" $(BAD)/mtp_sector/reset_x.log
+
+	! $(CHECKS_MAKE) check-flat-timing-func FLAT_SDC_FUNC=tests/cases/flat_tight.sdc CHECKS=$(BAD)
+	test $$(grep -c "worst slack *-" $(BAD)/flat/func.rpt) -eq 4
+	! $(CHECKS_MAKE) check-flat-timing-shift SECTOR_SPEF_SLOW=tests/cases/no_nets.spef \
+		SECTOR_SPEF_FAST=tests/cases/no_nets.spef CHECKS=$(BAD)
+	grep -q "drivers without parasitics, ties aside: [1-9]" $(BAD)/flat/shift.rpt
+
+	! $(CHECKS_MAKE) check-em-sector SIGNOFF_DIR=$(BAD)/no_signoff CHECKS=$(BAD)
+	grep -q "no current file matches" $(BAD)/mtp_sector/em.log
+	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) \
 		SECTOR_EM_DEF=tests/cases/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over.current.csv
+	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)

@@ -22,6 +22,9 @@ link_design halfbeak_mtp
 # Placed netlists have no clock tree yet, so their clocks stay ideal
 set clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc $::env(FLAT_SDC)
+if {[llength [all_clocks]] == 0} {
+    error "$::env(FLAT_SDC) defines no clock"
+}
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -36,16 +39,27 @@ foreach corner {slow fast} {
 }
 
 # Worst slack by corner, with the worst paths
+# A check with no timed path reports a huge slack, and fails rather than passing.
 set failed 0
 set out [open $report w]
 foreach corner {slow fast} {
     foreach {side check} {-max setup -min hold} {
         set slack [worst_slack $side -corner $corner]
         puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns" $mode $corner $check $slack]
-        if {$slack < 0} {
+        if {$slack < 0 || $slack > 1e6} {
             set failed 1
         }
     }
+}
+
+# Every driver but the tie cells must have parasitics, or a sector's SPEF missed its instance
+report_parasitic_annotation -report_unannotated > $report.annotation
+set annotation [open $report.annotation]
+set missing [lsearch -all -inline -not -regexp [split [read $annotation] "\n"] {^Found |/L_(HI|LO)$|^\s*$}]
+close $annotation
+puts $out "drivers without parasitics, ties aside: [llength $missing]"
+if {[llength $missing] > 0} {
+    set failed 1
 }
 close $out
 foreach corner {slow fast} {
@@ -53,5 +67,5 @@ foreach corner {slow fast} {
         >> $report.paths
 }
 if {$failed} {
-    error "negative slack in mode $mode, see $report"
+    error "mode $mode failed, see $report"
 }

@@ -126,7 +126,7 @@ def expand_pins(modules, cell, pins):
 
 
 def trace(modules, name, cache={}):
-    """Length and inversion of every chain of a module, from scan_in[k] to scan_out[k]."""
+    """Flops and inversion of every chain of a module, from scan_in[k] to scan_out[k]."""
     if name in cache:
         return cache[name]
     module = modules[name]
@@ -158,34 +158,34 @@ def trace(modules, name, cache={}):
 
     chains = []
     for index, start in enumerate(bit_names(module, "scan_in")):
-        length, links = 0, next_links(start, 0)
+        flops, links = [], next_links(start, 0)
         while True:
             if len(links) != 1:
-                sys.exit(f"{name}: chain {index} {'forks' if links else 'breaks'} after {length} flops")
+                sys.exit(f"{name}: chain {index} {'forks' if links else 'breaks'} after {len(flops)} flops")
             kind, what, parity = links[0]
             if kind == "out":
                 if what != f"scan_out[{index}]":
                     sys.exit(f"{name}: chain {index} ends at {what}")
                 break
             if kind == "flop":
-                length += 1
+                flops.append(what)
                 pins = by_name[what][1]
                 links = [link for pin, inverted in (("Q", 0), ("Q_N", 1)) if pin in pins and pins[pin]
                          for link in next_links(pins[pin][0], parity ^ inverted)]
             else:
                 cell, instance, chain = what
-                inner_length, inner_parity = trace(modules, cell)[chain]
-                length += inner_length
+                inner_flops, inner_parity = trace(modules, cell)[chain]
+                flops += [f"{instance}/{flop}" for flop in inner_flops]
                 pins = expand_pins(modules, *by_name[instance])
                 links = next_links(pins[f"scan_out[{chain}]"], parity ^ inner_parity)
-        chains.append((length, parity))
+        chains.append((flops, parity))
     cache[name] = chains
     return chains
 
 
 def bench(module, chains, cycles):
     count = len(chains)
-    lengths = ", ".join(str(length) for length, _ in chains)
+    lengths = ", ".join(str(len(flops)) for flops, _ in chains)
     inverted = "".join(str(parity) for _, parity in reversed(chains))
     clocks = [clock for clock in CLOCKS if clock in module.ports]
     connections = [f".{clock}({clock})" for clock in clocks]
@@ -246,6 +246,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--extra", type=int, default=100, help="cycles shifted beyond the longest chain")
+    parser.add_argument("--flops", help="file listing each chain's flops in shift order")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -254,10 +255,14 @@ def main():
         with open(netlist) as handle:
             modules.update(parse(handle.read()))
     chains = trace(modules, arguments.top)
-    for index, (length, parity) in enumerate(chains):
-        print(f"chain {index}: {length} flops{', inverted' if parity else ''}")
+    for index, (flops, parity) in enumerate(chains):
+        print(f"chain {index}: {len(flops)} flops{', inverted' if parity else ''}")
+    if arguments.flops:
+        with open(arguments.flops, "w") as handle:
+            for index, (flops, _) in enumerate(chains):
+                handle.writelines(f"{index} {position} {flop}\n" for position, flop in enumerate(flops))
     with open(arguments.bench, "w") as handle:
-        handle.write(bench(modules[arguments.top], chains, max(length for length, _ in chains) + arguments.extra))
+        handle.write(bench(modules[arguments.top], chains, max(len(flops) for flops, _ in chains) + arguments.extra))
 
 
 if __name__ == "__main__":
