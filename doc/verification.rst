@@ -84,7 +84,8 @@ The limits are read from the technology LEF's ``DCCURRENTDENSITY`` entries and
 multiplied by 0.6. Current per wire segment is divided by the width of the widest
 supply wire or macro supply pin that holds the whole segment. Current per via is the
 sum over the via's resistors divided by its cut count. A segment that lies on no
-supply wire fails the check.
+supply wire fails the check. So does a supply net of the DEF without its own
+``NET.current.csv``, and a current file without segments.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +165,13 @@ inverters to its flop and refuses logic on the way.
      - "no current file matches"
      - as expected
    * - EM
-     - ``tests/cases/em_over.def`` and ``em_over.current.csv``
+     - ``tests/cases/em_over`` (one ``VDD`` wire and via array)
      - exactly Metal1 and Via1 over the limit
      - Metal1 at 1.136 mA/um and Via1 at 0.300 mA a cut failed, Metal2 at 0.568 mA/um passed
+   * - EM
+     - the sector's ``VDD`` current file alone
+     - no current file for ``VSS``
+     - as expected
 
 Results
 -------

@@ -36,6 +36,14 @@ read_def $::env(EM_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 
+# Every supply net with wires needs its own current file, or its grid would go unjudged
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [llength [$net getSWires]] > 0
+        && [lsearch -exact [lmap file $currents {file tail $file}] "[$net getName].current.csv"] < 0} {
+        error "no current file for supply net [$net getName] among $::env(EM_CURRENTS)"
+    }
+}
+
 # The cut layer between each pair of routing layers
 set tech [ord::get_db_tech]
 foreach cut [$tech getLayers] {
@@ -201,7 +209,9 @@ set via_amps {}
 foreach file $currents {
     set csv [open $file]
     gets $csv
+    set segments 0
     while {[gets $csv line] >= 0} {
+        incr segments
         lassign [split $line ","] layer_a xa ya layer_b xb yb amps
         set milliamps [expr {abs($amps) * 1000.0 * $load_scale}]
         if {$layer_a eq $layer_b} {
@@ -246,6 +256,9 @@ foreach file $currents {
         }
     }
     close $csv
+    if {$segments == 0} {
+        error "$file holds no current segment"
+    }
 }
 dict for {via milliamps} $via_amps {
     lassign [dict get $via_info $via] layer cuts place

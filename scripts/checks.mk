@@ -166,8 +166,10 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	! $(CHECKS_MAKE) check-em-sector SIGNOFF_DIR=$(BAD)/no_signoff CHECKS=$(BAD)
 	grep -q "no current file matches" $(BAD)/mtp_sector/em.log
 	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) \
-		SECTOR_EM_DEF=tests/cases/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over.current.csv
+		SECTOR_EM_DEF=tests/cases/em_over/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over/VDD.current.csv
 	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
+	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/mtp_sector/ir/VDD.current.csv
+	grep -q "no current file for supply net VSS" $(BAD)/mtp_sector/em.log
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
