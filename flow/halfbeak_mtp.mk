@@ -1,4 +1,4 @@
-# halfbeak_mtp: synthesis and layout through placement
+# halfbeak_mtp: synthesis, layout, GDS and the final views for sign-off
 
 TOP := $(BUILD)/halfbeak_mtp
 TOP_LAYOUT := $(TOP)/layout
@@ -7,15 +7,19 @@ TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_SDC := constraints/halfbeak_mtp.sdc
 TOP_NETLIST := $(TOP)/synth/netlist.v
 
-# The sectors enter as macros, by their abstract and slow timing view
+# The sectors enter as macros, by their abstract and timing views; the steps up to placement read
+# the slow view, the later ones the slow and fast views together
 TOP_SECTOR_VIEWS ?= $(BUILD)/mtp_sector/views
 TOP_SECTOR_LEF = $(TOP_SECTOR_VIEWS)/mtp_sector.lef
 TOP_SECTOR_LIB = $(TOP_SECTOR_VIEWS)/mtp_sector_slow.lib
+TOP_SECTOR_LIBS = $(TOP_SECTOR_LIB) $(TOP_SECTOR_VIEWS)/mtp_sector_fast.lib
+TOP_SECTOR_GDS ?= $(BUILD)/mtp_sector/final/final.gds
 
 top_env = DESIGN_NAME=halfbeak_mtp BUILD_DIR=$(CURDIR)/$(TOP_LAYOUT) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
-	NETLIST=$(CURDIR)/$(TOP_NETLIST) SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_LIB=$(abspath $(TOP_SECTOR_LIB))
+	NETLIST=$(CURDIR)/$(TOP_NETLIST) SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_LIB=$(abspath $(TOP_SECTOR_LIB)) \
+	SECTOR_VIEWS=$(abspath $(TOP_SECTOR_VIEWS))
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top check-floorplan-top
 
 # Synthesis
 $(TOP)/synth.md5: FORCE
@@ -33,7 +37,7 @@ synth-top: $(TOP_NETLIST)
 define top_stage
 $(TOP_LAYOUT)/$(1).md5: FORCE $(3)
 	@$$(call stamp,$$@,$(TOP_FLOW)/$(2).tcl $(TOP_FLOW)/setup.tcl $(FLOW_LIB_FILES) $(TOP_SDC) $(TOP_SECTOR_LEF) \
-		$(TOP_SECTOR_LIB) $(TOOLS_FILES) $(3))
+		$(TOP_SECTOR_LIBS) $(TOOLS_FILES) $(3))
 
 $(TOP_LAYOUT)/$(1).odb: $(TOP_LAYOUT)/$(1).md5
 	mkdir -p $(TOP_LAYOUT)
@@ -46,7 +50,17 @@ $(eval $(call top_stage,3_1_global_place,global_place,$(TOP_LAYOUT)/2_2_power_gr
 $(eval $(call top_stage,3_2_scan_stitch,scan_stitch,$(TOP_LAYOUT)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_place,detail_place,$(TOP_LAYOUT)/3_2_scan_stitch.odb))
 
+$(eval $(call top_stage,4_1_cts,clock_tree,$(TOP_LAYOUT)/3_3_place.odb))
+$(eval $(call top_stage,5_1_grt,global_route,$(TOP_LAYOUT)/4_1_cts.odb))
+$(eval $(call top_stage,5_2_fill,fill,$(TOP_LAYOUT)/5_1_grt.odb))
+$(eval $(call top_stage,5_3_route,detail_route,$(TOP_LAYOUT)/5_2_fill.odb))
+$(eval $(call top_stage,5_4_eco,eco,$(TOP_LAYOUT)/5_3_route.odb))
+
 floorplan-top: $(TOP_LAYOUT)/2_2_power_grid.odb
+cts-top: $(TOP_LAYOUT)/4_1_cts.odb
+grt-top: $(TOP_LAYOUT)/5_1_grt.odb
+route-top: $(TOP_LAYOUT)/5_3_route.odb
+eco-top: $(TOP_LAYOUT)/5_4_eco.odb
 
 # Placed top and its picture
 $(TOP_LAYOUT)/3_3_place.png: $(TOP_LAYOUT)/3_3_place.odb $(TOP_FLOW)/picture.tcl
@@ -64,3 +78,26 @@ $(TOP_LAYOUT)/check_floorplan.rpt: $(TOP_LAYOUT)/3_3_place.odb scripts/check_flo
 	cat $@
 
 check-floorplan-top: $(TOP_LAYOUT)/check_floorplan.rpt
+
+# Final database, netlist, parasitics and GDS for sign-off; the GDS takes in the sector layout
+TOP_FINAL := $(TOP)/final
+
+$(TOP_FINAL)/final.md5: FORCE $(TOP_LAYOUT)/5_4_eco.odb
+	@$(call stamp,$@,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl $(FLOW_LIB_FILES) $(TOP_SDC) $(TOP_SECTOR_LIBS) \
+		$(TOOLS_FILES) $(TOP_LAYOUT)/5_4_eco.odb)
+
+$(TOP_FINAL)/final.def: $(TOP_FINAL)/final.md5
+	mkdir -p $(TOP_FINAL)
+	$(top_env) FINAL_DIR=$(CURDIR)/$(TOP_FINAL) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_FINAL)/final.log) \
+		|| { tail -20 $(TOP_FINAL)/final.log; exit 1; }
+
+$(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.def $(TOOLS_DIR)/gds.tcl $(TOP_SECTOR_GDS)
+	GDS_LEFS=$(abspath $(TOP_SECTOR_LEF)) GDS_CELLS=$(abspath $(TOP_SECTOR_GDS)) \
+		$(call stream_gds,$(CURDIR)/$(TOP_FINAL)/final.odb,$(CURDIR)/$@,$(TOP_FINAL)/gds.log)
+
+# Routed picture with the supply nets hidden, so that the sectors, the keep-out and the spine logic show
+$(TOP_FINAL)/final.png: $(TOP_FINAL)/final.def $(TOP_FLOW)/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(TOP_FINAL)/final.def PICTURE=$(CURDIR)/$@ SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) \
+		$(call picture,$(TOP_FLOW)/picture.tcl,$(TOP_FINAL)/picture.log)
+
+final-top: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.png

@@ -63,6 +63,19 @@ foreach sector [get_cells u_sector*] {
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 0.0
 
+# The centre channel holds no rows outside the spine. The south pins climb it
+# on Metal2 to Metal5, and with rows, repair filled it with their buffers and
+# the rails' via stacks took its tracks, so global routing overflowed there.
+set channel_x1 [expr {round(($core_x + $sector_width) * $dbu)}]
+set channel_x2 [expr {round($east_x * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set outside_spine [expr {[$box yMax] <= round($spine_bottom * $dbu) || [$box yMin] >= round($spine_top * $dbu)}]
+    if {$outside_spine && [$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # keep-out for the process and temperature monitor
 set keepout_x1 [expr {$core_x + round(0.38 * $core_width / $site_width) * $site_width - $keepout / 2}]
 set keepout_y1 [expr {$spine_bottom + $corridor}]
@@ -75,11 +88,15 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
         [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
 }
 
-# Rows under the keep-out, and those that touch it, are split at its sides, so
-# that neither cells nor Metal1 rails land in it. A rail on its edge would be
-# cut by the blockage and leave the cells of the next row unpowered.
-set keepout_box [odb::Rect [expr {round(($keepout_x1 - 2.0) * $dbu)}] [expr {round(($keepout_y1 - 1.0) * $dbu)}] \
-    [expr {round(($keepout_x2 + 2.0) * $dbu)}] [expr {round(($keepout_y2 + 1.0) * $dbu)}]]
+# Rows under the keep-out and in the corridors above and below it are split at
+# its sides, so that neither cells nor Metal1 rails land there. A rail on the
+# keep-out's edge would be cut by the obstruction and leave the cells of the
+# next row unpowered. The corridors carry the wires that pass the keep-out on
+# Metal2 to Metal4. With rows, repair filled them with buffers of the passing
+# nets, and global routing overflowed there. The rows next to the sectors stay
+# whole, since the grid cannot join a rail cut short there to its straps.
+set keepout_box [odb::Rect [expr {round(($keepout_x1 - 2.0) * $dbu)}] [expr {round(($spine_bottom + $row_height) * $dbu)}] \
+    [expr {round(($keepout_x2 + 2.0) * $dbu)}] [expr {round(($spine_top - $row_height) * $dbu)}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {![$box overlaps $keepout_box] || [$box yMax] <= [$keepout_box yMin] || [$box yMin] >= [$keepout_box yMax]} continue

@@ -6,4 +6,4 @@ read_lef $cell_lef
 read_lef $::env(SECTOR_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

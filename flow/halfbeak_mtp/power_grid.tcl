@@ -57,7 +57,20 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name sectors -macro -cells mtp_sector -grid_over_boundary
 add_pdn_connect -grid sectors -layers {TopMetal1 TopMetal2}
 
+# The sectors' abstracts leave TopMetal1 open between their supply pins, so
+# the top's TopMetal1 straps would run across them and short to those pins.
+# An obstruction over each sector while the grid is built cuts them at its
+# edges, and comes out again afterwards.
+set sector_blocks {}
+foreach sector $sectors {
+    set box [[$block findInst $sector] getBBox]
+    lappend sector_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach obstruction $sector_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Supply taps: three on the north ring side and three on the south, each in
 # line with the west ring side, the centre channel or the east ring side of
@@ -79,7 +92,10 @@ foreach net_name {VDD VSS} {
         }
     }
     set verticals [lsort -integer -index 0 $verticals]
-    set middle [lindex $verticals [expr {[llength $verticals] / 2}]]
+    set channel_centre [expr {($channel_west + $channel_east) / 2 * $dbu}]
+    set middle [lindex [lsort -real -index 0 [lmap column $verticals {
+        list [expr {abs(([lindex $column 0] + [lindex $column 2]) / 2.0 - $channel_centre)}] $column
+    }]] 0 1]
     foreach column [list [lindex $verticals 0] $middle [lindex $verticals end]] {
         set x [expr {([lindex $column 0] + [lindex $column 2]) / 2.0 / $dbu}]
         foreach row [lsort -integer -index 1 $horizontals] {

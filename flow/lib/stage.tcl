@@ -11,13 +11,17 @@ proc stage_path {stage suffix} {
     return $build_dir/$stage.$suffix
 }
 
-# A constraint that matches nothing only warns, so any warning while reading stops the step
+# A constraint that matches nothing only warns, so any warning while reading stops the step. The
+# notes on a hardened block's timing model (STA-3792, STA-3793) come with the first timing update,
+# which the mean clock arrival may start, and say nothing of the constraints.
 proc read_constraints {} {
     foreach sdc $::env(SDC_FILE) {
         with_output_to_variable messages { read_sdc $sdc }
         puts -nonewline $messages
-        if {[string match -nocase "*warning*" $messages]} {
-            error "$sdc: warnings while reading the constraints"
+        foreach line [split $messages "\n"] {
+            if {[string match -nocase "*warning*" $line] && ![regexp {STA-379[23]} $line]} {
+                error "$sdc: warnings while reading the constraints"
+            }
         }
     }
     set_kit_parasitics

@@ -1,0 +1,86 @@
+# halfbeak_mtp antenna diodes at the sector pins, global route, timing and antenna repair
+
+set ::timing_corners {slow fast}
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_top_stage 4_1_cts
+
+set block [ord::get_db_block]
+
+# Diodes at the sector pins
+# The top's wires to a sector input end on gates that the top cannot see, and a sector output
+# drives gates of the top over wires that only the sector's metal joins to a driver. Each sector
+# input gets a diode in the spine beside its pin, and each top gate that a sector drives gets one
+# beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [$diode_master getHeight]
+set diodes 0
+proc place_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master "sector_diode_[incr diodes]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+foreach sector [$block getInsts] {
+    if {[[$sector getMaster] getName] ne "mtp_sector"} continue
+    set sector_box [$sector getBBox]
+    set middle_y [expr {([$sector_box yMin] + [$sector_box yMax]) / 2}]
+    foreach iterm [$sector getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set pin [$iterm getBBox]
+            if {[$pin yMin] > $middle_y} {
+                set y [expr {[$sector_box yMax] + $row_height}]
+            } else {
+                set y [expr {[$sector_box yMin] - 2 * $row_height}]
+            }
+            place_diode $net [$pin xMin] $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $sector || ![$load isInputSignal]} continue
+                place_diode $net {*}[[$load getInst] getLocation]
+            }
+        }
+    }
+}
+puts "sector diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global route
+# The spine's cells stand far apart beside the sectors', so Metal2 and Metal3 keep less in hand for
+# pin access than in a sector. The sector values (0.65 and 0.5) left a third more overflow. The
+# last overflow lay in the corridors beside the keep-out, which hold no cells, on Metal3 and Metal5,
+# so these two keep the least. The route is saved even with overflow, so that it can be judged, and
+# the filler step refuses it.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+global_route -congestion_report_file [stage_path 5_1_grt congestion.rpt] -allow_congestion -congestion_iterations 100 \
+    -verbose
+
+# Timing on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file [stage_path 5_1_grt antenna.rpt]
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_worst_slack -min -digits 3 >> [stage_path 5_1_grt timing.rpt]
+
+save_stage 5_1_grt
