@@ -34,7 +34,7 @@ First round
      - A toggle handshake repeats or loses an access after a reset of one domain, and a register reset alone makes a phantom access.
      - serious
      - Four-phase level handshake with the core capturing address and data, each domain's reset synchronised into the other half, and a request that meets a core reset carried out once after it.
-     - Top bench reset runs: each reset alone and both together at the minimum length, in every cycle of a transfer, with an access in the first cycle after each reset; ``make test-random-start``.
+     - Top bench ``reset_traffic``, ``reset_core`` and ``reset_reg``: each reset alone and both together at the minimum length, in mid-traffic and in every cycle of a transfer, with an access in the first cycle after each reset; ``make test-random-start`` repeats them from random start states.
    * - D4
      - Closing a crossing on twelve arrivals never fires on a short crossing after ``link_bcr`` or a core reset, and counting valid candidates stalls at the first window miss.
      - serious
@@ -87,7 +87,7 @@ Second round
      - A table write is at the SRAM pins when ``rst_n`` falls just before a clock edge. Address, data and enable registers clear at different times, so the macro can write a wrong word, and the SRAM clock gate can pass a short pulse. During BIST, ``A_BIST_EN`` would fall next to an access.
      - serious
      - Reset assertion is synchronised too. Inside a sector the first reset stage stops SRAM accesses and closes the SRAM clock gates, the registers are reset one cycle later, and accesses resume one cycle after release.
-     - Sector bench ``reset``; top bench reset run with a table write at the SRAM pins.
+     - Sector bench ``reset`` (a reset at every offset of a table write, then the word and its neighbours read back, and a reset during BIST); top bench ``reset_table``.
    * - R2
      - Crossing N sends its phase-0 slot and ``link_bcr`` arrives in the next cycle. N has no phase-2 slot, keeps its open state and is ranked and sent with crossing 0. A phase counter started by the core reset misaligns the first ``link_bcr``.
      - serious
@@ -97,4 +97,4 @@ Second round
      - A register reset clears the request, address and data registers while the request is already in the core's synchroniser, so the core writes a wrong word. A core reset clears read data while the acknowledge is in the register side's synchroniser, so a read returns zero with a normal acknowledge.
      - serious
      - The crossing's address, write-data and read-data holding registers have no reset and change only when a transfer starts from an idle handshake. The minimum reset lengths cover the other side's capture.
-     - Top bench reset runs, swept over every cycle of a transfer.
+     - Top bench ``reset_core`` and ``reset_reg``, swept over every core and register cycle of a write and a read.
