@@ -195,9 +195,9 @@ top.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - failed on hold at fast: -0.003 ns from ``link_outer_data[83]`` to ``u_link_capture.captured_outer[83]`` (input delay 0 ns); setup 0.431 ns at slow and 2.192 ns at fast, hold 0.166 ns at slow; no driver without parasitics
+     - passed: setup 0.893 ns at slow and 2.828 ns at fast, hold 0.283 ns at slow and 0.004 ns at fast, no driver without parasitics
    * - Flat timing, shift
-     - failed on the same hold path (-0.003 ns at fast); setup 1.769 ns at slow and 5.338 ns at fast, hold 0.166 ns at slow
+     - passed: setup 3.653 ns at slow and 6.231 ns at fast, hold 0.283 ns at slow and 0.004 ns at fast
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
