@@ -5,6 +5,18 @@ source [file join [file dirname [info script]] setup.tcl]
 load_top_stage 3_2_scan_stitch
 
 global_placement -timing_driven -incremental -density 0.6 -random_seed 1 -keep_resize_below_overflow 0
+
+# The regions have done their work once the logic stands in its part of the
+# spine, and they come out now. The legalizer keeps every cell that no region
+# holds out of all of them, so repair buffers, tree buffers and diodes of the
+# west logic went east of the keep-out and drew their nets across it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 # The kit's own slew limit lets the reset spread over the spine on single
 # drive buffers, so repair works to a tighter one here.
 set_max_transition 0.6 [current_design]

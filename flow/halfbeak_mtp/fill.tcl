@@ -6,10 +6,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_top_stage 5_1_grt
 
-# Detailed routing starts only from a global route with almost no overflow. A few hundred tracks
-# stay in the gcells that straddle the north sectors' pin edge, where the obstruction cuts their
-# capacity and every wire to those pins passes, and at the keep-out's corners, so up to 1,000
-# tracks (about 0.02% of the gcell edges) are taken.
+# Detailed routing starts only from a global route with almost no overflow. A
+# few tracks can stay at the sectors' pin edges, which the detailed router
+# reaches from the pins, so up to 100 tracks are taken.
 set congestion [stage_path 5_1_grt congestion.rpt]
 if {![file exists $congestion]} {
     error "no congestion report from global route: $congestion"
@@ -21,7 +20,7 @@ foreach {match tracks} [regexp -all -inline -- {congestion:(\d+)} [read $file]] 
 }
 close $file
 puts "global route overflow: $overflow tracks"
-if {$overflow > 1000} {
+if {$overflow > 100} {
     error "global route left $overflow tracks of overflow, see $congestion"
 }
 

@@ -63,6 +63,16 @@ foreach sector [get_cells u_sector*] {
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 0.0
 
+# The spine's rows next to the sectors come out too. Their outer rails would
+# reach 0.22 um into the sectors' Metal1 obstruction, which the router counts
+# as a short.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == round($spine_bottom * $dbu) || [$box yMax] == round($spine_top * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # The centre channel holds no rows outside the spine. The south pins climb it
 # on Metal2 to Metal5, and with rows, repair filled it with their buffers and
 # the rails' via stacks took its tracks, so global routing overflowed there.
@@ -93,10 +103,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 # keep-out's edge would be cut by the obstruction and leave the cells of the
 # next row unpowered. The corridors carry the wires that pass the keep-out on
 # Metal2 to Metal4. With rows, repair filled them with buffers of the passing
-# nets, and global routing overflowed there. The rows next to the sectors stay
-# whole, since the grid cannot join a rail cut short there to its straps.
-set keepout_box [odb::Rect [expr {round(($keepout_x1 - 2.0) * $dbu)}] [expr {round(($spine_bottom + $row_height) * $dbu)}] \
-    [expr {round(($keepout_x2 + 2.0) * $dbu)}] [expr {round(($spine_top - $row_height) * $dbu)}]]
+# nets, and global routing overflowed there. The outermost rows left beside
+# the sectors stay whole, since the grid cannot join a rail cut short there to
+# its straps.
+set keepout_box [odb::Rect [expr {round(($keepout_x1 - 2.0) * $dbu)}] [expr {round(($spine_bottom + 2 * $row_height) * $dbu)}] \
+    [expr {round(($keepout_x2 + 2.0) * $dbu)}] [expr {round(($spine_top - 2 * $row_height) * $dbu)}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {![$box overlaps $keepout_box] || [$box yMax] <= [$keepout_box yMin] || [$box yMin] >= [$keepout_box yMax]} continue

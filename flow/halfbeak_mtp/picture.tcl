@@ -6,4 +6,7 @@ read_lef $cell_lef
 read_lef $::env(SECTOR_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# Supply and signal wires are hidden, so that the sectors, the keep-out, the spine's cells and the
+# clock wires show
+save_image -resolution 3.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $::env(PICTURE)
