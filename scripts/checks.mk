@@ -7,7 +7,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
 # Newest layout database of a level, from placement on
-LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route
+LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco
 level_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/layout/$(stage).odb)) \
 	/dev/null 2>/dev/null | grep -v /dev/null))
 

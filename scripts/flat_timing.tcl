@@ -45,11 +45,15 @@ set out [open $report w]
 foreach corner {slow fast} {
     foreach {side check} {-max setup -min hold} {
         set slack [worst_slack $side -corner $corner]
-        puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns" $mode $corner $check $slack]
+        set total [total_negative_slack $side -corner $corner]
+        puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns, total %8.3f ns" $mode $corner $check $slack $total]
         if {$slack < 0 || $slack > 1e6} {
             set failed 1
         }
     }
+}
+foreach {side check} {max setup min hold} {
+    puts $out "$check failing endpoints, both corners: [sta::endpoint_violation_count $side]"
 }
 
 # Every driver but the tie cells must have parasitics, or a sector's SPEF missed its instance
