@@ -8,7 +8,7 @@ targets lie outside it, and we check those with short scripts of our own, run by
 sign-off last judged it (its ``final.v``, its extracted parasitics by corner and its
 current files). Before a level is signed off, the scan, reset and timing checks read
 the netlist and single SPEF of its final layout stage, or failing that its newest
-layout database (placement, clock tree, global or detailed route), written out as a
+layout database (placement, clock tree, global or detailed route, ECO), written out as a
 netlist with parasitics estimated from placement. The EM check has no such fallback
 and fails until the level's sign-off run has written its current files.
 
@@ -155,7 +155,7 @@ inverters to its flop and refuses logic on the way.
    * - Flat timing
      - ``tests/cases/flat_tight.sdc`` (the functional constraints with 9 ns setup and 2 ns hold uncertainty)
      - negative setup and hold slack at both corners
-     - setup -8.319 ns and hold -1.784 ns at slow, setup -6.558 ns and hold -1.953 ns at fast
+     - setup -7.857 ns and hold -1.746 ns at slow, setup -5.661 ns and hold -1.977 ns at fast
    * - Flat timing
      - ``tests/cases/no_nets.spef`` as the sector's parasitics in shift mode
      - drivers without parasitics
@@ -176,10 +176,8 @@ inverters to its flop and refuses logic on the way.
 Results
 -------
 
-The sector figures come from its sign-off run. The top has not reached its final
-stage yet, so its figures come from its global-route database with parasitics
-estimated from placement and propagated clocks. They are not sign-off figures for the
-top.
+Both levels are read as signed off: the routed netlists, the extracted parasitics by
+corner and, for EM, the current files of the sign-off IR run.
 
 .. list-table::
    :header-rows: 1
@@ -195,10 +193,16 @@ top.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.893 ns at slow and 2.828 ns at fast, hold 0.283 ns at slow and 0.004 ns at fast, no driver without parasitics
+     - failed on hold at fast: 123 endpoints, worst -0.027 ns (``link_inner_data[106]`` to ``u_link_capture.captured_inner[106]``), total -0.896 ns; setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.089 ns at fast, hold 0.204 ns at slow
    * - Flat timing, shift
-     - passed: setup 3.653 ns at slow and 6.231 ns at fast, hold 0.283 ns at slow and 0.004 ns at fast
+     - failed on the same 123 hold endpoints at fast; setup 4.034 ns at slow and 6.484 ns at fast, hold 0.204 ns at slow
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
-     - failed: no current file, as the top has no sign-off run yet
+     - failed: no current file, as the top's sign-off run had not reached its IR analysis when the checks ran
+
+The hold failures all end on the link capture registers (51 on ``captured_inner``, 41
+on ``captured_outer``, 30 on ``captured_middle`` and one on ``captured_valid``). The
+link inputs have a minimum input delay of 0 ns at the mean clock arrival, and the
+capture flops' clock arrives about 0.23 ns later at fast, so these paths need hold
+buffering at the link ports. The sector's own paths meet hold in the flat design.
