@@ -66,3 +66,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# register port crossing: a four-phase handshake of two levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge_level", "u_reg_port.request_level"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+# the holding registers stay still while the other side takes them on its synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_wdata", "u_reg_port.hold_write", "u_reg_port.hold_addr"]
+to = ["u_reg_core.cfg_wdata", "u_reg_core.access_write", "u_reg_core.access_addr"]
+reason = "register-side holding registers, taken by the core once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "core-side read data, taken by the register side once the synchronized acknowledge is seen"
+
+# resets: each pin into its own domain's synchronizer, and each synchronized reset into the other
+# domain's two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_n"]
+reason = "core reset pin, asserted and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.stage_n"]
+reason = "register reset pin, asserted and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage_n[1]", "u_register_reset.stage_n[1]"]
+reason = "each domain's synchronized reset reaches the other only through a two-flop synchronizer"
