@@ -4,3 +4,4 @@ sector_route_2,2026-12-25,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,26047
 sector_signoff_3,2026-12-25,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,260479,4a697c2
 top_route_1,2026-12-25,halfbeak_mtp,detailed route (2273 violations),-0.481,-1.048,0.091,242,2273,645850,2de4a93
 top_route_2,2026-12-25,halfbeak_mtp,GDS,1.959,0.000,0.108,3,0,619762,0b071f5
+top_signoff_1,2026-12-25,halfbeak_mtp,sign-off (running: electrical FAIL),1.959,0.000,0.108,3,0,619762,580b8c6
