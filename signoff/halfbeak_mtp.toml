@@ -23,6 +23,10 @@ model = ["tb/sram_model.sv"]
 # six taps a rail from the pad ring on the TopMetal2 ring sides, north and south, in line with the
 # west ring side, the centre channel and the east ring side
 [power]
+# activity over the sustained window of the workload run: every sector fed every cycle and
+# every SRAM read every cycle, the peak that the supply limits refer to
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 55.24, 25.72], ["TopMetal2", 1542.20, 25.72], ["TopMetal2", 3047.48, 25.72],
                ["TopMetal2", 55.24, 2480.42], ["TopMetal2", 1542.20, 2480.42], ["TopMetal2", 3047.48, 2480.42]]
 sources.VSS = [["TopMetal2", 155.24, 65.72], ["TopMetal2", 1560.20, 65.72], ["TopMetal2", 2947.48, 65.72],

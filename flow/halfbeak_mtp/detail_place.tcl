@@ -17,6 +17,9 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+# A buffer at every switching port, so that each pin sees one cell
+buffer_ports -inputs -outputs
+
 # The kit's own slew limit lets the reset spread over the spine on single
 # drive buffers, so repair works to a tighter one here.
 set_max_transition 0.6 [current_design]
