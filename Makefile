@@ -46,8 +46,8 @@ help:
 
 # CI
 ci-function:
-	signoff run signoff/mtp_sector.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_mtp_sector
-	signoff run signoff/halfbeak_mtp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_halfbeak_mtp
+	signoff run signoff/mtp_sector.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mtp_sector
+	signoff run signoff/halfbeak_mtp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_halfbeak_mtp
 
 ci-early: $(SECTOR_LAYOUT)/3_3_place.def views-sector $(TOP_NETLIST)
 	signoff run signoff/mtp_sector.toml --early $(SECTOR_LAYOUT)/3_3_place.def --out $(BUILD)/signoff/early_mtp_sector

@@ -311,3 +311,12 @@ Physical plan
 
 The floorplan, clocking, power grid and budgets are in the implementation
 document (Implementation).
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 482b4ae, the last change to ``rtl/``. Both
+levels have reached GDS and a full sign-off run from it, and the benches cover 90% of
+its lines and branches. A later change to the RTL needs a reason from a sign-off
+report, a review finding or a failing test, and the coverage check runs in CI from
+here on.
