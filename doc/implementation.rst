@@ -122,11 +122,19 @@ Metal4 (routing obstructions), and no straps below TopMetal1. Rows that touch it
 are split at its sides, so that no Metal1 rail ends inside it. Signals cross it
 on Metal5.
 
-The west end of the spine holds the link capture registers and the window
-table. A forward register east of the keep-out serves the east sectors, and
-every lane has the same number of stages. The register block sits where the
-centre channel meets the spine, and the sorter and output registers at the east
-end.
+The spine is split into placement regions while global placement spreads the
+logic, and the regions come out before the logic is legalised, so that the tree,
+repair buffers and diodes stay beside the logic they serve. The west end, up to the
+keep-out, holds the link capture registers, the window table with all five of its
+read ports, the lanes of the west sectors, the read stage of the east lanes and
+the core side of the register port, which reads and writes the table. Only the
+lanes' spine registers and the handshake levels cross the keep-out, register to
+register. East of the keep-out, the lanes of sector 1 run along the south side of
+the spine and those of sector 3 along the north side, with the register side of
+the register port and both reset synchronizers between them, where the centre
+channel meets the spine. The sorter and the output registers take the last 800 um
+of the east end. The corridors beside the keep-out and the centre channel have no
+rows, so that they stay free for wires.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -190,7 +198,8 @@ top, TopMetal2 straps 10 um wide at a pitch of 50 um run east to west over
 everything and reach the sectors' TopMetal1 pins. Because the sectors own
 TopMetal1 over their area, the top carries current north to south only on its
 own TopMetal1: the ring sides, one strap pair that fills the centre channel, and
-straps of 14 um in the spine. TopMetal2 lines wider than 5 um keep at least 5 um
+straps of 14 um in the spine. The sectors are blocked while the top's grid is
+built, so no top TopMetal1 strap crosses them. TopMetal2 lines wider than 5 um keep at least 5 um
 apart where they run side by side for over 50 um.
 
 The requirements allow a static drop of 2% a rail at 1.25 times peak power,
