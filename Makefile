@@ -53,7 +53,16 @@ ci-early: $(SECTOR_LAYOUT)/3_3_place.def views-sector $(TOP_NETLIST)
 	signoff run signoff/mtp_sector.toml --early $(SECTOR_LAYOUT)/3_3_place.def --out $(BUILD)/signoff/early_mtp_sector
 	signoff run signoff/halfbeak_mtp.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/early_halfbeak_mtp
 
-ci: ci-function test-sorter test-random-start ci-flow ci-early
+# Each step runs even after one fails, and the last line counts them
+CI_STEPS := ci-function test-sorter test-random-start ci-flow ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "CI step failed: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Sign-off of both levels; the own checks read what the sign-off runs write
 signoff: final-sector views-sector
