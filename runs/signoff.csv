@@ -1,5 +1,5 @@
 name,figure,value
-mtp_sector,bench_bist_cycles,5137
+mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
 mtp_sector,bench_sustained_end_ns,127800
