@@ -20,6 +20,22 @@ foreach region [$block getRegions] {
 # A buffer at every switching port, so that each pin sees one cell
 buffer_ports -inputs -outputs
 
+# The south pins reach the spine through the centre channel, which has no rows, so
+# the wire from each input pin to its buffer climbs some 900 um on top metal. A
+# buffer with four times the smallest one's gate area keeps that wire within the
+# antenna ratio, where a diode beside the buffer found no room.
+set south_edge [[[ord::get_db_block] getDieArea] yMin]
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [[$term getBBox] yMin] != $south_edge} continue
+    foreach iterm [[$term getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst swapMaster $strong_master
+        }
+    }
+}
+
 # The kit's own slew limit lets the reset spread over the spine on single
 # drive buffers, so repair works to a tighter one here.
 set_max_transition 0.6 [current_design]

@@ -30,6 +30,14 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc [stage_path 5_4_eco drc.rpt] -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 \
     -verbose 1
+
+# Wires that the route lengthened past the guides, such as those from the south pins up the
+# channel to their port buffers, get a diode or a bridge on the detailed route.
+if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc [stage_path 5_4_eco drc.rpt] -bottom_routing_layer Metal2 \
+        -top_routing_layer TopMetal2 -verbose 1
+}
 check_antennas -report_file [stage_path 5_4_eco antenna.rpt]
 
 save_stage 5_4_eco
