@@ -5,3 +5,4 @@ sector_signoff_3,2026-12-25,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,260
 top_route_1,2026-12-25,halfbeak_mtp,detailed route (2273 violations),-0.481,-1.048,0.091,242,2273,645850,2de4a93
 top_route_2,2026-12-25,halfbeak_mtp,GDS,1.959,0.000,0.108,3,0,619762,0b071f5
 top_signoff_1,2026-12-25,halfbeak_mtp,sign-off (running: electrical FAIL),1.959,0.000,0.108,3,0,619762,580b8c6
+top_signoff_2,2026-12-25,halfbeak_mtp,sign-off (incomplete: 18 checks pass),1.721,0.000,0.083,3,0,,67feda9
