@@ -1,0 +1,115 @@
+# Halfbeak-MTP
+
+Halfbeak-MTP is the endcap muon sagitta and pT processor of a second-stage
+trigger ASIC. It takes three 128-bit station links, forms one superpoint triplet
+per sector per cycle, measures each triplet's sagitta, corrects it with field and
+alignment coefficients interpolated from SRAM tables, turns it into charge and pT
+with a divider-free reciprocal, and sends the best four candidates of every bunch
+crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
+`halfbeak_mtp` with four copies of the hardened sector partition `mtp_sector`
+(four 512 x 32 SRAMs each, 16 in all).
+
+![Routed top level](runs/halfbeak_mtp_routed.png)
+
+*Routed `halfbeak_mtp` (run `top_route_2`, commit 0b071f5): four sectors around
+the spine, the monitor keep-out west of the centre channel, link logic and table at
+the west end, ranking at the east end. The routed sector is in
+[runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
+
+## Targets and results
+
+Figures come from the full sign-off run of the sector on commit 6a4e92a
+(`sector_signoff_4`, SIGNOFF PASS) and from the run of the top on commit 67feda9
+(`top_signoff_2`, not finished, see Status), unless a row names another run. The
+bench figures are the sign-off bench check's.
+
+| Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
+|---|---|---|---|
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.894 ns | +1.721 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.076 ns | +0.083 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +15.683 / +0.076 ns | +3.113 / +0.083 ns |
+| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.893 / +3.111 ns, hold +0.017 / +0.017 ns |
+| Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
+| Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
+| Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,278 own (22,400), `SORT_DEPTH` 12 |
+| Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
+| Channel between partitions | <= 40 um | | 40.00 um |
+| Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.62% (`top_signoff_1`), final layout not judged |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | not run: no current files yet |
+| Antenna | no violation | 0 | 0 |
+| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged / not judged |
+| Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
+| BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
+| Coverage, lines / branches | >= 90% | 99.3% / 96.4% | passes |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | not finished: 18 checks pass, 11 not judged |
+
+## Status
+
+The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
+antenna or timing violation in any mode or corner.
+
+Closed:
+- `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL.
+- The project's own checks pass on both levels where they could run: scan shift
+  through every chain, four-state reset, flat timing in both modes, and EM of the
+  sector.
+
+Open (each stands in [signoff/pending](signoff/pending)):
+- `halfbeak_mtp` is **not signed off**. Its full run on the final layout had not
+  finished routing, power, IR, equivalence, the RTL check, DRC, LVS, levels, goals
+  and record when the session ended, and a run of DRC and LVS alone had not finished
+  either. Every check that did finish passes (`runs/top_signoff_2.rst`).
+- The top's EM check waits for the current files of that run.
+- Clock slew at every tree pin is not checked by an own script, because neither
+  level's SDC sets a clock-path transition limit (`doc/verification.rst`).
+- The kit's stricter antenna deck for hardened blocks and the density rules were
+  not run.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on
+both levels, the sorter-depth and random-start reset tests, the sector flow through
+placement with its floorplan and scan check and an equivalence check of the placed
+netlist against the RTL, and the early sign-off of both levels. It takes about 8
+minutes on 15 cores and ends with a count of passed and failed steps.
+
+`make` builds both levels from RTL to GDS and writes the hand-off views (GDS, LEF,
+Liberty by corner, netlist, SPEF, SDC and pin order) into `build/handoff/`.
+`make signoff` runs the sign-off command on each level, sector first, then the
+project's own checks (scan shift through every chain, four-state reset, flat timing
+across the hierarchy, EM). `build/` should be a link to a folder with room, such as
+one under `/var/cache`.
+
+The project needs the `signoff` command, which is the sign-off of record, and the
+synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
+Verilator, OpenROAD and KLayout are used as installed.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | function, arithmetic, ranking, latency, resets, RTL freeze |
+| [doc/interface.rst](doc/interface.rst) | ports, words and registers |
+| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
+| [runs/](runs/) | run table, run records, layout pictures and sign-off excerpts |
+| [signoff/pending](signoff/pending) | items not met yet, with their figures |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `common/` wrappers, `sector/`, `top/` |
+| `model/`, `tb/`, `tests/` | reference model, testbenches, own tests and their inputs |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Tcl flow library and the stages of each level |
+| `scripts/` | floorplan check, own sign-off checks, pin order |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `tools/` | tool commands, synthesis script and tool versions |
