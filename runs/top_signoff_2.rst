@@ -37,10 +37,23 @@ had finished::
     PASS  clocks       16 of 16 items passed
     PASS  exceptions   3 of 3 items passed
 
-The only failure is the stale pending row, which is removed. Routing, power, IR, equivalence, the
-RTL check, mutants, DRC, LVS, levels and goals had not finished after 80 minutes (a run of DRC and
-LVS alone, started beside it, had not finished either), so they stay in the pending list as not
-judged.
+Later, at 5,078 s::
+
+    PASS  sdc          21 of 21 items passed
+    FAIL  equiv        5 of 6 items passed
+            fail macros: 16 of 664 macro inputs differ from the synthesised netlist:
+            u_sector3/scan_in[0], u_sector3/scan_in[1], ... and 11 more
+    PASS  power        4 of 4 items passed
+            note: activity is counted from 15609 to 40557 ns of the run's 43659
+
+The electrical failure is only the stale pending row, which is removed. The equivalence failure
+is the scan stitching: each sector scan input now takes the last flop of its top segment instead
+of the top's scan input port. An [[inserted]] entry can name only top ports (``u_sector*/scan_in*``
+was refused as matching no port), so it stands in the pending list as a tool row. The VDD
+analysis gave a static drop of 0.72% (8.66 mV) against 1.0% over the workload's sustained window.
+Routing, VSS, the RTL check, mutants, DRC, LVS, levels and goals had not finished after about 95
+minutes (a run of DRC and LVS alone, started beside it, had not finished either), so they stay in
+the pending list as not judged.
 
 .. list-table:: Worst slack by mode and corner (ns), from the run's timing reports
    :header-rows: 1

@@ -35,14 +35,14 @@ bench figures are the sign-off bench check's.
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.62% (`top_signoff_1`), final layout not judged |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.72% at the peak window; VSS not finished |
 | EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | not run: no current files yet |
 | Antenna | no violation | 0 | 0 |
 | Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged / not judged |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | passes |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | not finished: 18 checks pass, 11 not judged |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | not finished: 21 checks pass, equiv fails on the rewired sector scan inputs, 9 not judged |
 
 ## Status
 
@@ -57,9 +57,14 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending)):
 - `halfbeak_mtp` is **not signed off**. Its full run on the final layout had not
-  finished routing, power, IR, equivalence, the RTL check, DRC, LVS, levels, goals
-  and record when the session ended, and a run of DRC and LVS alone had not finished
-  either. Every check that did finish passes (`runs/top_signoff_2.rst`).
+  finished routing, IR on VSS, the RTL check, DRC, LVS, levels, goals and record
+  when the session ended, and a run of DRC and LVS alone had not finished either.
+  Every other check passes, power and sdc included, except equivalence
+  (`runs/top_signoff_2.rst`).
+- Equivalence of the top fails on 16 of 664 sector inputs, the sector scan inputs
+  that top-level stitching feeds from each top segment. The configuration cannot
+  declare a hardened block's rewired pins as inserted, so this stands as a tool
+  row; the scan shift check on the final netlist covers the chains.
 - The top's EM check waits for the current files of that run.
 - Clock slew at every tree pin is not checked by an own script, because neither
   level's SDC sets a clock-path transition limit (`doc/verification.rst`).
