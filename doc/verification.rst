@@ -176,8 +176,9 @@ inverters to its flop and refuses logic on the way.
 Results
 -------
 
-Both levels are read as signed off: the routed netlists, the extracted parasitics by
-corner and, for EM, the current files of the sign-off IR run.
+The sector is read as signed off (``sector_signoff_4``). The top is read from its full
+run on the final layout (``top_signoff_2``), whose netlist and parasitics by corner were
+written although the run had not ended.
 
 .. list-table::
    :header-rows: 1
@@ -193,16 +194,14 @@ corner and, for EM, the current files of the sign-off IR run.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - failed on hold at fast: 123 endpoints, worst -0.027 ns (``link_inner_data[106]`` to ``u_link_capture.captured_inner[106]``), total -0.896 ns; setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.089 ns at fast, hold 0.204 ns at slow
+     - passed: setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.183 ns at fast, hold 0.283 ns at slow and 0.017 ns at fast
    * - Flat timing, shift
-     - failed on the same 123 hold endpoints at fast; setup 4.034 ns at slow and 6.484 ns at fast, hold 0.204 ns at slow
+     - passed: setup 3.111 ns at slow and 6.129 ns at fast, hold 0.283 ns at slow and 0.017 ns at fast
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
-     - failed: no current file, as the top's sign-off run had not reached its IR analysis when the checks ran
+     - not run: the top's IR analysis had written the VDD current file only, and the check fails while a supply net has none
 
-The hold failures all end on the link capture registers (51 on ``captured_inner``, 41
-on ``captured_outer``, 30 on ``captured_middle`` and one on ``captured_valid``). The
-link inputs have a minimum input delay of 0 ns at the mean clock arrival, and the
-capture flops' clock arrives about 0.23 ns later at fast, so these paths need hold
-buffering at the link ports. The sector's own paths meet hold in the flat design.
+An earlier top layout (before the port buffers) failed flat hold at the fast corner on
+123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and
+its hold repair covers those paths, which now meet hold by 0.017 ns in the flat run.
