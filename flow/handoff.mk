@@ -19,3 +19,18 @@ handoff-sector: views-sector $(HANDOFF)/mtp_sector/mtp_sector.pins
 
 .PHONY: handoff handoff-sector
 handoff: handoff-sector
+
+# The top: its pin order needs the sector's abstract beside the kit's views
+$(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_FINAL)/final.def scripts/pin_order.tcl scripts/pin_order_of.tcl
+	mkdir -p $(dir $@)
+	PIN_EXTRA_LEFS=$(abspath $(TOP_SECTOR_LEF)) $(call pin_order,$(TOP_FINAL)/final.odb,$@)
+
+handoff-top: $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins
+	mkdir -p $(HANDOFF)/halfbeak_mtp
+	cp $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
+	cp $(TOP_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
+	cp $(TOP_FINAL)/final.spef $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
+	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc $(HANDOFF)/halfbeak_mtp/
+
+.PHONY: handoff-top
+handoff: handoff-top
