@@ -70,6 +70,7 @@ Open (each stands in [signoff/pending](signoff/pending)):
   level's SDC sets a clock-path transition limit (`doc/verification.rst`).
 - The kit's stricter antenna deck for hardened blocks and the density rules were
   not run.
+- The top's own LEF abstract and Liberty views are not built for hand-off yet.
 
 ## Building and testing
 
@@ -83,8 +84,9 @@ placement with its floorplan and scan check and an equivalence check of the plac
 netlist against the RTL, and the early sign-off of both levels. It takes about 8
 minutes on 15 cores and ends with a count of passed and failed steps.
 
-`make` builds both levels from RTL to GDS and writes the hand-off views (GDS, LEF,
-Liberty by corner, netlist, SPEF, SDC and pin order) into `build/handoff/`.
+`make` builds both levels from RTL to GDS and writes the hand-off views into
+`build/handoff/`: for the sector its GDS, LEF, Liberty by corner, netlist, SPEF,
+SDC and pin order, and for the top its GDS, netlist, SPEF, SDC and pin order.
 `make signoff` runs the sign-off command on each level, sector first, then the
 project's own checks (scan shift through every chain, four-state reset, flat timing
 across the hierarchy, EM). `build/` should be a link to a folder with room, such as
