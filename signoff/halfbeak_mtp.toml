@@ -16,6 +16,11 @@ sdc = ["constraints/halfbeak_mtp.sdc"]
 name = "shift"
 sdc = ["constraints/halfbeak_mtp_shift.sdc"]
 
+# The kit's main rules on the top, without its extra rules: the top has over 10,000 cells, where a
+# release leaves them out as well. The sector's own run checks its GDS with the extra rules too.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/sram_model.sv"]
