@@ -26,7 +26,11 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 }
 
 # neighbouring blocks
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's own timing views are written without the driver, which the model would count into
+# every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

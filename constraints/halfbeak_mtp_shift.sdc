@@ -20,7 +20,11 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # tester drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's own timing views are written without the driver, which the model would count into
+# every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

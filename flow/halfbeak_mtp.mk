@@ -101,3 +101,22 @@ $(TOP_FINAL)/final.png: $(TOP_FINAL)/final.def $(TOP_FLOW)/picture.tcl
 		$(call picture,$(TOP_FLOW)/picture.tcl,$(TOP_FINAL)/picture.log)
 
 final-top: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.png
+
+# Views of the top for the chip: abstract and a timing model for each corner, each in a session of
+# its own
+TOP_VIEWS := $(TOP)/views
+TOP_CORNERS := slow typ fast
+top_views_env = $(top_env) LEVEL_DIR=$(CURDIR)/$(TOP_FLOW) FINAL_DIR=$(CURDIR)/$(TOP_FINAL) VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS)
+
+$(TOP_VIEWS)/halfbeak_mtp.lef: $(TOP_FINAL)/final.def $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(top_views_env) $(call layout,$(TOP_FLOW)/abstract.tcl,$(TOP_VIEWS)/abstract.log) \
+		|| { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
+
+$(TOP_VIEWS)/halfbeak_mtp_%.lib: $(TOP_FINAL)/final.def $(TOP_FLOW)/views.tcl $(TOP_SECTOR_VIEWS)/mtp_sector_%.lib
+	mkdir -p $(TOP_VIEWS)
+	$(top_views_env) VIEW_CORNER=$* $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/views_$*.log) \
+		|| { tail -20 $(TOP_VIEWS)/views_$*.log; exit 1; }
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/halfbeak_mtp.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/halfbeak_mtp_$(corner).lib)

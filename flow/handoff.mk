@@ -25,9 +25,10 @@ $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_FINAL)/final.def scripts/pin_or
 	mkdir -p $(dir $@)
 	PIN_EXTRA_LEFS=$(abspath $(TOP_SECTOR_LEF)) $(call pin_order,$(TOP_FINAL)/final.odb,$@)
 
-handoff-top: $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins
+handoff-top: $(TOP_FINAL)/final.gds views-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins
 	mkdir -p $(HANDOFF)/halfbeak_mtp
 	cp $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
+	cp $(TOP_VIEWS)/halfbeak_mtp.lef $(TOP_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
 	cp $(TOP_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
 	cp $(TOP_FINAL)/final.spef $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
 	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc $(HANDOFF)/halfbeak_mtp/
