@@ -53,18 +53,4 @@ foreach net [dict keys $trunk_nets] {
 set ::clock_tree_built 1
 read_constraints
 
-# Repair
-# Hold is repaired with 0.1 ns in hand at the fast corner, against the sectors' own views.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage 4_1_cts
-report_clock_skew >> [stage_path 4_1_cts timing.rpt]
-report_worst_slack -min -digits 3 >> [stage_path 4_1_cts timing.rpt]
-
-save_stage 4_1_cts
+repair_after_tree

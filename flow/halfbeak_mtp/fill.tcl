@@ -24,9 +24,6 @@ if {$overflow > 100} {
     error "global route left $overflow tracks of overflow, see $congestion"
 }
 
-# Plain fillers only, because the kit's decap cells break rule M1.b beside some cells
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+place_fillers
 
 save_stage 5_2_fill

@@ -64,23 +64,5 @@ set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_report_file [stage_path 5_1_grt congestion.rpt] -allow_congestion -congestion_iterations 100 \
     -verbose
 
-# Timing on the routes
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-
-# Antennas
-repair_antennas sg13g2_antennanp -ratio_margin 10
-check_antennas -report_file [stage_path 5_1_grt antenna.rpt]
-
-estimate_parasitics -global_routing
-report_stage 5_1_grt
-report_worst_slack -min -digits 3 >> [stage_path 5_1_grt timing.rpt]
-
-save_stage 5_1_grt
+# Timing and antennas on the routes
+repair_on_routes

@@ -1,6 +1,7 @@
 # Loading, saving and reporting a flow stage
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] finish.tcl]
 
 set design $::env(DESIGN_NAME)
 set build_dir $::env(BUILD_DIR)

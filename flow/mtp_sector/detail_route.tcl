@@ -6,8 +6,7 @@ source $::env(LEVEL_DIR)/setup.tcl
 load_stage 5_2_fill
 
 set_routing_layers -signal $signal_layers
-detailed_route -output_drc [stage_path 5_3_route drc.rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -verbose 1
+route_detailed 5_3_route Metal5
 check_antennas -report_file [stage_path 5_3_route antenna.rpt]
 
 save_stage 5_3_route
