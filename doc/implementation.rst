@@ -236,3 +236,24 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 250 ps of uncertainty and
 5% on-chip variation, hold at the fast corner with 50 ps. Every top port is
 driven by ``sg13g2_buf_4`` and loaded with 20 fF, since its neighbours are other
 blocks of the ASIC.
+
+Hand-off views
+--------------
+
+``make`` writes both levels' views into ``build/handoff/``, one folder a level:
+the merged GDS, the netlist from the final database, its extracted parasitics,
+the SDC of each mode and the pin order by edge, and for each level an abstract
+LEF and a Liberty timing model at the slow, typical and fast corners.
+
+- Each timing model is written in a session that loads only its own corner,
+  because with several corners loaded every model takes the slow corner's clock
+  to output, which would hide hold misses above it.
+- The SDCs leave the input driver out when a model is written, since the model
+  would count the driver's delay into every arc. Every other constraint is the
+  sign-off one.
+- The top's model leaves out the bounded delays of the ``clk`` to ``reg_clk``
+  crossing, which have no counterpart in a model, so its arcs there are no
+  looser than the layout's.
+- The sector's abstract keeps TopMetal1 open over the die, where the top joins
+  its supply pins from TopMetal2. The top's abstract blocks every layer over the
+  die, with its pins at the edges and its supply pins on the TopMetal2 straps.
