@@ -108,6 +108,6 @@ $(SECTOR_LAYOUT)/check_floorplan.rpt: $(SECTOR_LAYOUT)/3_3_place.odb scripts/che
 
 $(SECTOR)/equivalence/passed: $(SECTOR_LAYOUT)/3_3_place.odb
 	$(call equivalence,mtp_sector,$(CURDIR)/$<,$(CURDIR)/$(SECTOR)/equivalence,$(SECTOR)/synth/stages,$(SECTOR_RTL)) \
-		|| { tail -20 $(SECTOR)/equivalence/run.log; exit 1; }
+		|| { tail -20 $(CURDIR)/$(SECTOR)/equivalence/run.log; exit 1; }
 
 ci-flow: $(SECTOR_LAYOUT)/check_floorplan.rpt $(SECTOR)/equivalence/passed
