@@ -38,6 +38,10 @@ Own checks
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
      - every supply wire and via carries at most 60% of its DC limit at 1.25 times the sign-off current
+   * - Equivalence of the top
+     - ``check-equivalence-top``
+     - the top's final database, the RTL, the sector's abstract and slow timing view
+     - the final netlist, with the sector scan inputs returned to their RTL ports, is proved equal to the RTL
 
 Scan shift
 ~~~~~~~~~~
@@ -107,6 +111,22 @@ supply wire fails the check. So does a supply net of the DEF without its own
    * - TopVia2
      - 6 mA a cut
 
+Equivalence of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-level stitching puts a segment of top flops ahead of each sector chain, so each
+sector's ``scan_in[j]`` is fed by the last flop of that segment instead of the top's
+``scan_in[4N+j]`` as in the RTL. The sign-off command compares the sectors' input pins
+and can declare only top ports as rewired by scan, so its ``equiv`` and ``rtl`` items on
+those pins stay open as tool rows in ``signoff/pending``. This check stands in for them.
+It writes the final netlist with the scan outputs removed, as for the sector's
+equivalence check in CI, and returns the 16 sector scan inputs to their RTL ports
+(``scripts/scan_inputs_to_ports.tcl``, which stops unless it finds exactly 16). The
+equivalence tool then compares it with the RTL with ``scan_en`` and ``scan_mode`` held
+low, both clocks listed, the sectors as boxes compared at their pins, and registers
+matched by behaviour. Glitches on clocks and resets are not looked for, since the
+design has two clocks.
+
 Clock slew
 ~~~~~~~~~~
 
@@ -172,6 +192,10 @@ inverters to its flop and refuses logic on the way.
      - the sector's ``VDD`` current file alone
      - no current file for ``VSS``
      - as expected
+   * - Equivalence of the top
+     - the top's final netlist as routed, without the sector scan inputs returned
+     - the sector scan input pins differ
+     - 16 points differ, ``u_sector0.scan_in[0]`` to ``u_sector3.scan_in[3]``
 
 Results
 -------
