@@ -201,8 +201,8 @@ Results
 -------
 
 The sector is read as signed off (``sector_signoff_4``). The top is read from its full
-run on the final layout (``top_signoff_2``), whose netlist and parasitics by corner were
-written although the run had not ended.
+run on the final layout (``top_signoff_3``), whose netlist, parasitics by corner and
+current files were written although routing and DRC had not finished.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,9 @@ written although the run had not ended.
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
-     - not run: the top's IR analysis had written the VDD current file only, and the check fails while a supply net has none
+     - passed: worst 80% of the derated limit (Metal1 at 0.483 mA/um in a cell supply pin in the spine), TopMetal1 27%, TopMetal2 11%, vias at most 23%, every current segment found on a supply wire
+   * - Equivalence of the top
+     - passed: equivalent, with the 16 sector scan inputs returned; 163 outputs and 664 sector input pins compared
 
 An earlier top layout (before the port buffers) failed flat hold at the fast corner on
 123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and

@@ -11,17 +11,18 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Routed `halfbeak_mtp` (run `top_route_2`, commit 0b071f5): four sectors around
-the spine, the monitor keep-out west of the centre channel, link logic and table at
-the west end, ranking at the east end. The routed sector is in
+*Final `halfbeak_mtp` layout (run `top_signoff_3`, layout of commit 67feda9): four
+sectors around the spine, the monitor keep-out west of the centre channel, link logic
+and table at the west end, ranking at the east end. The routed sector is in
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
 Figures come from the full sign-off run of the sector on commit 6a4e92a
-(`sector_signoff_4`, SIGNOFF PASS) and from the run of the top on commit 67feda9
-(`top_signoff_2`, not finished, see Status), unless a row names another run. The
-bench figures are the sign-off bench check's.
+(`sector_signoff_4`, SIGNOFF PASS) and from the sign-off runs of the top on commit
+6d549c3 (`top_signoff_3`: a full run that was stopped before routing and DRC had
+finished, and runs of single checks beside it; the layout is that of commit 67feda9),
+unless a row names another run. The bench figures are the sign-off bench check's.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
@@ -35,14 +36,15 @@ bench figures are the sign-off bench check's.
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.72% at the peak window; VSS not finished |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | not run: no current files yet |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.722%, VSS 0.699% at 227.8 mW |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 80% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
-| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged / not judged |
+| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged / pass |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | passes |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | not finished: 21 checks pass, equiv fails on the rewired sector scan inputs, 9 not judged |
+| Equivalence of the top with the RTL (own check, for the tool rows) | proved | | proved, with the sector scan inputs returned to their RTL ports |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: 26 checks pass; equiv and rtl open on tool rows; routing and drc not finished |
 
 ## Status
 
@@ -51,26 +53,31 @@ antenna or timing violation in any mode or corner.
 
 Closed:
 - `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL.
-- The project's own checks pass on both levels where they could run: scan shift
-  through every chain, four-state reset, flat timing in both modes, and EM of the
-  sector.
+- `halfbeak_mtp` passes 26 checks of its sign-off on the final layout, LVS, IR on
+  both supplies, levels and goals included, and its figures are recorded in
+  `runs/signoff.csv` (`runs/top_signoff_3.rst`).
+- The project's own checks pass on both levels: scan shift through every chain,
+  four-state reset, flat timing in both modes, EM of both levels, and the top's
+  equivalence with the RTL. Each fails on its bad input (`make checks-bad-inputs`).
+- Hand-off views of both levels, the top's LEF and Liberty by corner included.
 
 Open (each stands in [signoff/pending](signoff/pending)):
-- `halfbeak_mtp` is **not signed off**. Its full run on the final layout had not
-  finished routing, IR on VSS, the RTL check, DRC, LVS, levels, goals and record
-  when the session ended, and a run of DRC and LVS alone had not finished either.
-  Every other check passes, power and sdc included, except equivalence
-  (`runs/top_signoff_2.rst`).
-- Equivalence of the top fails on 16 of 664 sector inputs, the sector scan inputs
-  that top-level stitching feeds from each top segment. The configuration cannot
-  declare a hardened block's rewired pins as inserted, so this stands as a tool
-  row; the scan shift check on the final netlist covers the chains.
-- The top's EM check waits for the current files of that run.
+- `halfbeak_mtp` is **not signed off**. Its routing check had finished both its
+  tile passes and was still tracing opens and shorts after more than four hours, and
+  its DRC had not reached the kit's deck after more than four hours, in the full
+  run and in a run of DRC alone, when the runs were stopped. The router reports no
+  violation on that layout.
+- Tool rows: the sign-off command compares the sector input pins, and can declare
+  only top ports as rewired by scan, so the 16 sector scan inputs that top-level
+  stitching feeds from each top segment fail `equiv` and `rtl` (and with them the
+  `rtl` check leaves 7 sorter registers undecided). The own check
+  `check-equivalence-top` stands in: it returns those 16 pins to their RTL ports in
+  a copy of the final netlist and proves it equal to the RTL.
 - Clock slew at every tree pin is not checked by an own script, because neither
   level's SDC sets a clock-path transition limit (`doc/verification.rst`).
-- The kit's stricter antenna deck for hardened blocks and the density rules were
-  not run.
-- The top's own LEF abstract and Liberty views are not built for hand-off yet.
+- The density rules are not run: neither level has metal fill. The kit's antenna
+  deck in a stricter form (a net counts as protected only by a diode on it) was run
+  by hand on the top's GDS and found nothing; it is not part of the flow.
 
 ## Building and testing
 
@@ -84,12 +91,12 @@ placement with its floorplan and scan check and an equivalence check of the plac
 netlist against the RTL, and the early sign-off of both levels. It takes about 8
 minutes on 15 cores and ends with a count of passed and failed steps.
 
-`make` builds both levels from RTL to GDS and writes the hand-off views into
-`build/handoff/`: for the sector its GDS, LEF, Liberty by corner, netlist, SPEF,
-SDC and pin order, and for the top its GDS, netlist, SPEF, SDC and pin order.
-`make signoff` runs the sign-off command on each level, sector first, then the
-project's own checks (scan shift through every chain, four-state reset, flat timing
-across the hierarchy, EM). `build/` should be a link to a folder with room, such as
+`make` builds both levels from RTL to GDS and writes the hand-off views of each
+into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
+netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
+level, sector first, then the project's own checks (scan shift through every chain,
+four-state reset, flat timing across the hierarchy, EM, and the top's equivalence
+with the RTL). `build/` should be a link to a folder with room, such as
 one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
