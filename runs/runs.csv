@@ -6,4 +6,4 @@ top_route_1,2026-12-25,halfbeak_mtp,detailed route (2273 violations),-0.481,-1.0
 top_route_2,2026-12-25,halfbeak_mtp,GDS,1.959,0.000,0.108,3,0,619762,0b071f5
 top_signoff_1,2026-12-25,halfbeak_mtp,sign-off (running: electrical FAIL),1.959,0.000,0.108,3,0,619762,580b8c6
 top_signoff_2,2026-12-25,halfbeak_mtp,sign-off (incomplete: 18 checks pass),1.721,0.000,0.083,3,0,,67feda9
-top_signoff_3,2026-12-25,halfbeak_mtp,sign-off (not finished: 26 checks pass; routing and drc running),1.721,0.000,0.083,3,0,614866,6d549c3
+top_signoff_3,2026-12-25,halfbeak_mtp,sign-off (full run killed for memory in routing; 26 checks pass with the single-check runs; drc not finished),1.721,0.000,0.083,3,0,614866,6d549c3

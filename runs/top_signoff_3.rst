@@ -12,6 +12,11 @@ of the quick checks with ``--record`` (lock, design, size, placement, bench, par
 power, ir, constrained, exceptions, goals, levels) wrote the top's figures into
 ``runs/signoff.csv``. The verdict lines are in ``excerpts/halfbeak_mtp_signoff.txt``.
 
+At 22:52 the machine ran out of memory and killed the full run, 3 hours 55 minutes in, while its
+routing check held 29 GB; the run of drc alone held 26 GB beside it. The machine has 47 GB, and
+its notes ask for one whole sign-off run at a time. The full run had then judged 22 checks and
+had not reached drc, lvs, levels, goals or record; the runs beside it cover all of those but drc.
+
 Results
 -------
 
@@ -49,13 +54,12 @@ Results
        undecided without falling back on its random runs (tool rows)
      - ``--only rtl``
    * - routing
-     - not finished: both tile passes done, then its trace was still running when the run was
-       stopped
+     - not finished: both tile passes done, then still running in the command's own process
+       when the run was killed for want of memory
      - full run
    * - drc
-     - not finished: the comparison of the GDS with the database was still running, so the
-       deck had not started
-     - full run and ``--only drc``
+     - not finished: still in the command's own process, before the kit's deck, after more than four hours
+     - ``--only drc``
 
 Every item that failed or did not finish stands in ``signoff/pending``. The rows for ir, lvs,
 levels, goals and record are removed, since those checks passed; each had failed only on its

@@ -20,8 +20,9 @@ and table at the west end, ranking at the east end. The routed sector is in
 
 Figures come from the full sign-off run of the sector on commit 6a4e92a
 (`sector_signoff_4`, SIGNOFF PASS) and from the sign-off runs of the top on commit
-6d549c3 (`top_signoff_3`: a full run that was stopped before routing and DRC had
-finished, and runs of single checks beside it; the layout is that of commit 67feda9),
+6d549c3 (`top_signoff_3`: a full run that the machine killed for want of memory in
+its routing check, and runs of single checks beside it; the layout is that of commit
+67feda9),
 unless a row names another run. The bench figures are the sign-off bench check's.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
@@ -63,10 +64,10 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending)):
 - `halfbeak_mtp` is **not signed off**. Its routing check had finished both its
-  tile passes and was still tracing opens and shorts after more than four hours, and
-  its DRC had not reached the kit's deck after more than four hours, in the full
-  run and in a run of DRC alone, when the runs were stopped. The router reports no
-  violation on that layout.
+  tile passes and was still running when the machine ran out of memory and killed
+  the full run (29 GB, beside a run of DRC alone that held 26 GB), and DRC had not
+  reached the kit's deck after more than four hours in the run of DRC alone. The
+  router reports no violation on that layout, and LVS passes on its GDS.
 - Tool rows: the sign-off command compares the sector input pins, and can declare
   only top ports as rewired by scan, so the 16 sector scan inputs that top-level
   stitching feeds from each top segment fail `equiv` and `rtl` (and with them the
