@@ -97,7 +97,9 @@ into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
 four-state reset, flat timing across the hierarchy, EM, and the top's equivalence
-with the RTL). `build/` should be a link to a folder with room, such as
+with the RTL). The top's run is long: its routing check held 29 GB and its DRC had
+not reached the kit's deck after four hours (`runs/top_signoff_3.rst`), so run one
+sign-off at a time on a machine of 47 GB. `build/` should be a link to a folder with room, such as
 one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
