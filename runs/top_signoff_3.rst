@@ -58,7 +58,8 @@ Results
        when the run was killed for want of memory
      - full run
    * - drc
-     - not finished: still in the command's own process, before the kit's deck, after more than four hours
+     - not finished: still in the command's own process, before the kit's deck, when it was
+       stopped at 00:03 after 4 hours 4 minutes, holding 29 GB
      - ``--only drc``
 
 Every item that failed or did not finish stands in ``signoff/pending``. The rows for ir, lvs,
