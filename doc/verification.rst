@@ -38,10 +38,6 @@ Own checks
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
      - every supply wire and via carries at most 60% of its DC limit at 1.25 times the sign-off current
-   * - Equivalence of the top
-     - ``check-equivalence-top``
-     - the top's final database, the RTL, the sector's abstract and slow timing view
-     - the final netlist, with the sector scan inputs returned to their RTL ports, is proved equal to the RTL
 
 Scan shift
 ~~~~~~~~~~
@@ -112,20 +108,17 @@ supply wire fails the check. So does a supply net of the DEF without its own
      - 6 mA a cut
 
 Equivalence of the top
-~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~
 
 Top-level stitching puts a segment of top flops ahead of each sector chain, so each
 sector's ``scan_in[j]`` is fed by the last flop of that segment instead of the top's
-``scan_in[4N+j]`` as in the RTL. The sign-off command compares the sectors' input pins
-and can declare only top ports as rewired by scan, so its ``equiv`` and ``rtl`` items on
-those pins stay open as tool rows in ``signoff/pending``. This check stands in for them.
-It writes the final netlist with the scan outputs removed, as for the sector's
-equivalence check in CI, and returns the 16 sector scan inputs to their RTL ports
-(``scripts/scan_inputs_to_ports.tcl``, which stops unless it finds exactly 16). The
-equivalence tool then compares it with the RTL with ``scan_en`` and ``scan_mode`` held
-low, both clocks listed, the sectors as boxes compared at their pins, and registers
-matched by behaviour. Glitches on clocks and resets are not looked for, since the
-design has two clocks.
+``scan_in[4N+j]`` as in the RTL. The sign-off configuration holds those 16 sector pins
+low under ``[[inserted]]``, beside ``scan_en`` and ``scan_mode``: with ``scan_en`` low no
+sector flop selects its scan input, so in functional mode the pins carry nothing. The
+sign-off command's ``equiv`` and ``rtl`` checks then compare the final netlist with the
+synthesized netlist and with the RTL, and no own check is needed. Until that hold was
+found, an own equivalence check of the top stood in for them; it was removed when
+``equiv`` and ``rtl`` passed (``runs/top_signoff_4.rst``).
 
 Clock slew
 ~~~~~~~~~~
@@ -192,10 +185,6 @@ inverters to its flop and refuses logic on the way.
      - the sector's ``VDD`` current file alone
      - no current file for ``VSS``
      - as expected
-   * - Equivalence of the top
-     - the top's final netlist as routed, without the sector scan inputs returned
-     - the sector scan input pins differ
-     - 16 points differ, ``u_sector0.scan_in[0]`` to ``u_sector3.scan_in[3]``
 
 Results
 -------
@@ -225,8 +214,6 @@ current files were written although routing and DRC had not finished.
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
      - passed: worst 80% of the derated limit (Metal1 at 0.483 mA/um in a cell supply pin in the spine), TopMetal1 27%, TopMetal2 11%, vias at most 23%, every current segment found on a supply wire
-   * - Equivalence of the top
-     - passed: equivalent, with the 16 sector scan inputs returned; 163 outputs and 664 sector input pins compared
 
 An earlier top layout (before the port buffers) failed flat hold at the fast corner on
 123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and

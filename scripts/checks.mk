@@ -126,28 +126,10 @@ check-em-sector:
 check-em-top:
 	$(call em,halfbeak_mtp,$(TOP_EM_DEF),$(TOP_EM_CURRENTS),$(abspath $(BUILD)/mtp_sector/views/mtp_sector.lef))
 
-# Equivalence of the top's final netlist with the RTL, standing in for the sign-off items that cannot
-# declare the sector scan inputs that top stitching feeds: those pins are returned to their RTL ports
-# in the copy that is compared (scripts/scan_inputs_to_ports.tcl). The sectors are compared at their
-# pins.
-TOP_EQUIVALENCE_DB = $(BUILD)/halfbeak_mtp/final/final.odb
-TOP_EQUIVALENCE_EDIT = $(abspath scripts/scan_inputs_to_ports.tcl)
-check-equivalence-top:
-	@test -f $(TOP_EQUIVALENCE_DB) || { echo "no final database of halfbeak_mtp"; exit 1; }
-	$(call equivalence,halfbeak_mtp,$(abspath $(TOP_EQUIVALENCE_DB)),$(abspath $(CHECKS)/halfbeak_mtp/equivalence),\
-		$(BUILD)/halfbeak_mtp/synth/stages,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))) \
-		|| { tail -8 $(abspath $(CHECKS))/halfbeak_mtp/equivalence/run.log; exit 1; }
-	tail -3 $(CHECKS)/halfbeak_mtp/equivalence/run.log
-
-check-equivalence-top: EQUIVALENCE_LIBS = $(SYNTH_LIBS) $(abspath $(BUILD)/mtp_sector/views/mtp_sector_slow.lib)
-check-equivalence-top: EQUIVALENCE_LEFS = $(abspath $(BUILD)/mtp_sector/views/mtp_sector.lef)
-check-equivalence-top: EQUIVALENCE_CLOCKS = clk reg_clk
-check-equivalence-top: EQUIVALENCE_EDIT = $(TOP_EQUIVALENCE_EDIT)
-
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
-	check-flat-timing-shift check-em-sector check-em-top check-equivalence-top
+	check-flat-timing-shift check-em-sector check-em-top
 
 checks:
 	status=0; for target in $(CHECK_TARGETS); do $(CHECKS_MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
@@ -188,9 +170,6 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
 	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/mtp_sector/ir/VDD.current.csv
 	grep -q "no current file for supply net VSS" $(BAD)/mtp_sector/em.log
-	! $(CHECKS_MAKE) check-equivalence-top CHECKS=$(BAD) TOP_EQUIVALENCE_EDIT=
-	test ! -e $(BAD)/halfbeak_mtp/equivalence/passed
-	grep -q "u_sector[0-3].scan_in" $(BAD)/halfbeak_mtp/equivalence/run.log
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)

@@ -71,10 +71,10 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_sector*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; top stitching feeds each sector scan input from the last flop of a top segment, and with scan_en low no sector flop selects it"
 
 # register port crossing: a four-phase handshake of two levels, each into a two-flop synchronizer
 [[crossing]]
