@@ -1,11 +1,8 @@
 # Layout netlist for eqcheck: the scan outputs come off, as they do off the reference
 
 source $::env(FLOW_LIB)/kit.tcl
-read_kit_views $::env(EQUIVALENCE_LEFS)
+read_kit_views
 read_db $::env(EQUIVALENCE_DB)
-if {$::env(EQUIVALENCE_EDIT) ne ""} {
-    source $::env(EQUIVALENCE_EDIT)
-}
 
 foreach port [[ord::get_db_block] getBTerms] {
     if {[string match "scan_out*" [$port getName]]} {

@@ -22,21 +22,13 @@ picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THR
 
 # Equivalence of a layout netlist with the RTL: $(call equivalence,TOP,DB,FOLDER,STAGES,RTL)
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with
-# its inputs one level below. Scan outputs come off both sides and scan_en is held low. A level with
-# hardened blocks gives their views in EQUIVALENCE_LEFS and EQUIVALENCE_LIBS, every clock in
-# EQUIVALENCE_CLOCKS (with several, glitches on clocks and resets are not looked for), and may name an
-# OpenROAD script in EQUIVALENCE_EDIT that edits the layout netlist before it is written.
-EQUIVALENCE_LIBS ?= $(SYNTH_LIBS)
-EQUIVALENCE_CLOCKS ?= clk
-EQUIVALENCE_LEFS ?=
-EQUIVALENCE_EDIT ?=
+# its inputs one level below. Scan outputs come off both sides and scan_en is held low.
 define equivalence
 rm -rf $(3) && mkdir -p $(3)/in
-$(SYNTHESIS) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
 	--ignore-assertions -o $(3)/in/reference.v --findings $(3)/reference.findings $(5) > $(3)/reference.log 2>&1
 cp -r $(4) $(3)/in/stages
-EQUIVALENCE_DB=$(2) EQUIVALENCE_NETLIST=$(3)/in/netlist.v EQUIVALENCE_LEFS="$(EQUIVALENCE_LEFS)" \
-	EQUIVALENCE_EDIT="$(EQUIVALENCE_EDIT)" \
+EQUIVALENCE_DB=$(2) EQUIVALENCE_NETLIST=$(3)/in/netlist.v \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/equivalence_netlist.tcl > $(3)/netlist.log 2>&1
 printf '%s\n' \
 	"input_paths:" \
@@ -44,12 +36,11 @@ printf '%s\n' \
 	"  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" \
 	"verilog_design2_top: $(1)" \
-	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]" \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
-	"clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)'))]" \
-	$(if $(word 2,$(EQUIVALENCE_CLOCKS)),"control_rule: off") \
+	"clock: ['clk']" \
 	"constants: {scan_en: 0, scan_mode: 0}" \
 	"hints: ['in/stages']" \
 	"threads: $(THREADS)" \
