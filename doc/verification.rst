@@ -3,7 +3,7 @@ Verification
 
 The sign-off command judges the bench on RTL and netlists, equivalence, crossings,
 timing of each level, the electrical rules, the layout, IR drop, DRC and LVS. A few
-targets lie outside it, and we check those with short scripts of our own, run by
+targets lie outside it; short scripts of the project's own check those, run by
 ``make checks`` after the sign-off command. Each reads the layout of a level as
 sign-off last judged it (its ``final.v``, its extracted parasitics by corner and its
 current files). Before a level is signed off, the scan, reset and timing checks read
@@ -126,6 +126,49 @@ Clock slew
 Neither level's constraints set ``set_max_transition -clock_path``, so there is no
 clock-path slew limit of our own to measure. The clock-pin slew at the typical corner
 is judged by the sign-off command.
+
+Bench checks and mutants
+------------------------
+
+Two checks were added to the benches for mutants that the sign-off mutant check
+left alive:
+
+- The SRAM model (``tb/sram_model.sv``, the macro's model in both benches and in
+  the netlist simulations) ends the run at any clock edge with neither ``A_MEN`` nor
+  ``A_BIST_MEN`` high, since the wrapper gates each macro's clock with its access
+  enables. It caught the top's mutant 92 (the clock gate of one bank held open), in
+  the run ``bcr``, the first to fail.
+- The top bench run ``bist_drops`` clears ``DROPS`` in every sector, starts BIST in
+  all four under full traffic and reads back exactly 5,126 drops in each, the busy
+  window of the specification's BIST section. The words of the crossings around
+  the windows are not judged, since the bench does not know the cycle in which each
+  window opens; the words after BIST are, with every table word zero. It caught the
+  top's mutant 103 (the drain before BIST cut to no cycles).
+
+These mutants survive, each with its reason; no bench run can catch them, since each
+changes nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Why no run catches it
+   * - ``mtp_sector`` 11
+     - ``A_BIST_REN`` of one macro held high
+     - BIST writes then also read the written word (write-through), but the capture
+       register samples only after BIST reads, and the last march element is a read
+   * - ``mtp_sector`` 24
+     - the capture register's clock gate held open
+     - the macro's output holds between reads, so the register takes the same value
+   * - ``halfbeak_mtp`` 18
+     - ``u_output.pick_step`` without its reset
+     - its input ``read_step`` is reset, and the reset synchronizer holds the core in
+       reset for two or more clock edges, so it is zero whenever reset ends
+   * - ``halfbeak_mtp`` 28
+     - ``!acknowledge_level`` held high in the register port's start condition
+     - proved equivalent by the mutant check in run ``top_quick4``; undecided (a
+       survivor) in a run made beside a DRC run
 
 Floorplan targets
 -----------------
