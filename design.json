@@ -49,7 +49,6 @@
       "+test=reset_core",
       "+test=reset_table",
       "+test=reset_reg",
-      "+test=bist_drops",
       "+test=bist_fault +sram_fault=u_sector1*g_bank[3]:511:31:0",
       "+test=bist_fault +sram_alias=g_bank[1]:0:511"
     ]

@@ -138,12 +138,14 @@ left alive:
   ``A_BIST_MEN`` high, since the wrapper gates each macro's clock with its access
   enables. It caught the top's mutant 92 (the clock gate of one bank held open), in
   the run ``bcr``, the first to fail.
-- The top bench run ``bist_drops`` clears ``DROPS`` in every sector, starts BIST in
-  all four under full traffic and reads back exactly 5,126 drops in each, the busy
-  window of the specification's BIST section. The words of the crossings around
-  the windows are not judged, since the bench does not know the cycle in which each
-  window opens; the words after BIST are, with every table word zero. It caught the
-  top's mutant 103 (the drain before BIST cut to no cycles).
+- The top bench run ``bist_coeff`` now begins by clearing ``DROPS`` in every sector,
+  starting BIST in all four under full traffic and reading back exactly 5,126 drops
+  in each, the busy window of the specification's BIST section. The words of the
+  crossings around the windows are not judged, since the bench does not know the
+  cycle in which each window opens; the words after BIST are, with every table word
+  zero. It caught the top's mutant 103 (the drain before BIST cut to no cycles), first
+  in a run of its own (``bist_drops``) and then in ``bist_coeff``, into which it was
+  folded because the limits allow 12 bench runs.
 
 These mutants survive, each with its reason; no bench run can catch them, since each
 changes nothing at the ports:
@@ -167,8 +169,8 @@ changes nothing at the ports:
        reset for two or more clock edges, so it is zero whenever reset ends
    * - ``halfbeak_mtp`` 28
      - ``!acknowledge_level`` held high in the register port's start condition
-     - proved equivalent by the mutant check in run ``top_quick4``; undecided (a
-       survivor) in a run made beside a DRC run
+     - proved equivalent by the mutant check in runs ``top_quick4`` and ``top_quick6``;
+       left undecided, and so a survivor, in one run in between (``top_bench5``)
 
 Floorplan targets
 -----------------

@@ -15,6 +15,7 @@ halfbeak_mtp,power_mw,227.769
 halfbeak_mtp,setup_slack_ns,1.7209
 halfbeak_mtp,synth_cells,24406
 halfbeak_mtp,timed_endpoints,24724
+halfbeak_mtp,wire_length_um,3.47389e+06
 mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
