@@ -11,18 +11,19 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout (run `top_signoff_3`, layout of commit 67feda9): four
+*Final `halfbeak_mtp` layout (run `top_signoff_3`, layout of commit 67feda9, judged in
+`top_signoff_4`): four
 sectors around the spine, the monitor keep-out west of the centre channel, link logic
 and table at the west end, ranking at the east end. The routed sector is in
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
-Figures come from the full sign-off run of the sector on commit 6a4e92a
-(`sector_signoff_4`, SIGNOFF PASS) and from the sign-off runs of the top on commit
-6d549c3 (`top_signoff_3`: a full run that the machine killed for want of memory in
-its routing check, and runs of single checks beside it; the layout is that of commit
-67feda9),
+Figures come from the full sign-off run of the sector on commit b2f1114
+(`sector_signoff_5`, SIGNOFF PASS) and from the sign-off runs of the top
+(`top_signoff_4`, [runs/top_signoff_4.rst](runs/top_signoff_4.rst)): 28 checks in one
+run on commit 7d7f2de, routing and DRC each alone, and LVS from `top_signoff_3` on the
+same GDS. Both levels' layouts are those of commit 67feda9, rebuilt bit for bit since,
 unless a row names another run. The bench figures are the sign-off bench check's.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
@@ -40,12 +41,13 @@ unless a row names another run. The bench figures are the sign-off bench check's
 | Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.722%, VSS 0.699% at 227.8 mW |
 | EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 80% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
-| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged / pass |
+| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged yet / pass |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
-| Coverage, lines / branches | >= 90% | 99.3% / 96.4% | passes |
-| Equivalence of the top with the RTL (own check, for the tool rows) | proved | | proved, with the sector scan inputs returned to their RTL ports |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: 26 checks pass; equiv and rtl open on tool rows; routing and drc not finished |
+| Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
+| Mutants caught, all / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: every check passes but DRC, which has not finished |
 
 ## Status
 
@@ -53,27 +55,28 @@ The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router
 antenna or timing violation in any mode or corner.
 
 Closed:
-- `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL.
-- `halfbeak_mtp` passes 26 checks of its sign-off on the final layout, LVS, IR on
-  both supplies, levels and goals included, and its figures are recorded in
-  `runs/signoff.csv` (`runs/top_signoff_3.rst`).
+- `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL
+  (`sector_signoff_5`).
+- `halfbeak_mtp` passes every check of its sign-off but DRC on the final layout:
+  28 checks in one run, routing alone and LVS (`runs/top_signoff_4.rst`). Its
+  figures are recorded in `runs/signoff.csv`.
+- The 16 sector scan inputs that top-level stitching feeds are held low under
+  `[[inserted]]` in the functional comparison (with `scan_en` low no sector flop
+  selects them), so `equiv` and `rtl` pass at the top and the own equivalence
+  check that stood in for them is gone.
 - The project's own checks pass on both levels: scan shift through every chain,
-  four-state reset, flat timing in both modes, EM of both levels, and the top's
-  equivalence with the RTL. Each fails on its bad input (`make checks-bad-inputs`).
+  four-state reset, flat timing in both modes and EM of both levels. Each fails on
+  its bad input (`make checks-bad-inputs`).
 - Hand-off views of both levels, the top's LEF and Liberty by corner included.
 
 Open (each stands in [signoff/pending](signoff/pending)):
-- `halfbeak_mtp` is **not signed off**. Its routing check had finished both its
-  tile passes and was still running when the machine ran out of memory and killed
-  the full run (29 GB, beside a run of DRC alone that held 26 GB), and DRC had not
-  reached the kit's deck after more than four hours in the run of DRC alone. The
-  router reports no violation on that layout, and LVS passes on its GDS.
-- Tool rows: the sign-off command compares the sector input pins, and can declare
-  only top ports as rewired by scan, so the 16 sector scan inputs that top-level
-  stitching feeds from each top segment fail `equiv` and `rtl` (and with them the
-  `rtl` check leaves 7 sorter registers undecided). The own check
-  `check-equivalence-top` stands in: it returns those 16 pins to their RTL ports in
-  a copy of the final netlist and proves it equal to the RTL.
+- `halfbeak_mtp` is **not signed off**: its DRC has no verdict. A run of DRC alone
+  was still in the command's own handling of the merged GDS, before the kit's deck,
+  after 3 h 25 min (27 GB). The router reports no violation, and LVS passes on the
+  same GDS.
+- Mutants that no bench run can catch, since each changes nothing at the ports
+  (two in the sector, one at the top), are listed with their reasons in
+  [doc/verification.rst](doc/verification.rst).
 - Clock slew at every tree pin is not checked by an own script, because neither
   level's SDC sets a clock-path transition limit (`doc/verification.rst`).
 - The density rules are not run: neither level has metal fill. The kit's antenna
@@ -89,17 +92,18 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on
 both levels, the sorter-depth and random-start reset tests, the sector flow through
 placement with its floorplan and scan check and an equivalence check of the placed
-netlist against the RTL, and the early sign-off of both levels. It takes about 8
+netlist against the RTL, and the early sign-off of both levels. It takes about 7
 minutes on 15 cores and ends with a count of passed and failed steps.
 
 `make` builds both levels from RTL to GDS and writes the hand-off views of each
 into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
-four-state reset, flat timing across the hierarchy, EM, and the top's equivalence
-with the RTL). The top's run is long: its routing check held 29 GB and its DRC had
-not reached the kit's deck after four hours (`runs/top_signoff_3.rst`), so run one
-sign-off at a time on a machine of 47 GB. `build/` should be a link to a folder with room, such as
+four-state reset, flat timing across the hierarchy and EM). The top's run is long:
+its DRC spends hours in the command's own handling of the merged GDS, which holds
+64 SRAM layouts, before the kit's deck (`runs/top_signoff_4.rst`), and two large
+sign-off runs side by side ran a machine of 47 GB out of memory, so run one at a
+time. `build/` should be a link to a folder with room, such as
 one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
