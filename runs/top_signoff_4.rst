@@ -43,7 +43,8 @@ Runs
    * - ``--only drc`` (``top_drc``), started 00:30
      - drc
      - not judged: still in the command's own handling of the merged GDS, before the kit's
-       deck, after 3 h 25 min (27 GB)
+       deck, when the machine's out-of-memory killer stopped it after 4 h 42 min (35 GB,
+       growing by about 1 GB in 20 minutes); see below
    * - ``--only lvs`` of ``top_signoff_3`` on the same GDS
      - lvs
      - pass, 102,107 instances, 34,290 nets and 643 ports compared (8,349 s)
@@ -87,6 +88,13 @@ The run of drc alone spends hours in the command's own handling of the merged GD
 kit's deck starts: the GDS holds the sector four times, and each sector sixteen of the kit's SRAM
 layouts of about 23 million cell instances each (counted with the layout library). The routing
 check, which reads the database and not the GDS, took 7 minutes alone.
+
+At 04:52 the kit's DRC deck (main rules, the kit's deep mode, two rule tables at a time) was
+started by hand on the same GDS, outside the project, to see whether it could stand in. Its
+KLayout processes grew to 20 GB and more each, and at 05:22 the machine ran out of memory and
+killed the sign-off run of drc first. The hand run was then stopped; it had finished two of
+about forty rule tables (``schottkydiode`` in 403 s and ``activ``), both with no marker. Each
+table rereads and derives the whole layout, so the hand run would have taken over two hours.
 
 Own checks
 ----------

@@ -72,8 +72,9 @@ Closed:
 Open (each stands in [signoff/pending](signoff/pending)):
 - `halfbeak_mtp` is **not signed off**: its DRC has no verdict. A run of DRC alone
   was still in the command's own handling of the merged GDS, before the kit's deck,
-  after 3 h 25 min (27 GB). The router reports no violation, and LVS passes on the
-  same GDS.
+  after 4 h 42 min, when the machine ran out of memory and killed it (35 GB): a run
+  of the kit's deck by hand had been started beside it and held over 20 GB. The
+  router reports no violation, and LVS passes on the same GDS.
 - Mutants that no bench run can catch, since each changes nothing at the ports
   (two in the sector, one at the top), are listed with their reasons in
   [doc/verification.rst](doc/verification.rst).
@@ -100,10 +101,10 @@ into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
 four-state reset, flat timing across the hierarchy and EM). The top's run is long:
-its DRC spends hours in the command's own handling of the merged GDS, which holds
-64 SRAM layouts, before the kit's deck (`runs/top_signoff_4.rst`), and two large
-sign-off runs side by side ran a machine of 47 GB out of memory, so run one at a
-time. `build/` should be a link to a folder with room, such as
+its DRC spent more than 4 h 40 min and 35 GB in the command's own handling of the
+merged GDS, which holds 64 SRAM layouts, without reaching the kit's deck
+(`runs/top_signoff_4.rst`), and a second large run beside it ran a machine of 47 GB
+out of memory twice, so give that run the machine to itself. `build/` should be a link to a folder with room, such as
 one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
