@@ -65,7 +65,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off of both levels; the own checks read what the sign-off runs write
-signoff: final-sector views-sector
+signoff: final-sector views-sector final-top
 	signoff run signoff/mtp_sector.toml --out $(BUILD)/signoff/mtp_sector
 	signoff run signoff/halfbeak_mtp.toml --out $(BUILD)/signoff/halfbeak_mtp
 	$(MAKE) checks

@@ -91,9 +91,14 @@ $(TOP_FINAL)/final.def: $(TOP_FINAL)/final.md5
 	$(top_env) FINAL_DIR=$(CURDIR)/$(TOP_FINAL) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_FINAL)/final.log) \
 		|| { tail -20 $(TOP_FINAL)/final.log; exit 1; }
 
-$(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.def $(TOOLS_DIR)/gds.tcl $(TOP_SECTOR_GDS)
+# The stream adds the sector's copies of the kit's cells to the kit's own, which draws each shared
+# cell twice; the merge puts the sector's GDS in whole, each of its cells replacing the streamed one,
+# and checks that every cell under the sector is the sector's own.
+$(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.def $(TOOLS_DIR)/gds.tcl $(TOP_SECTOR_GDS) flow/lib/merge_blocks.py
 	GDS_LEFS=$(abspath $(TOP_SECTOR_LEF)) GDS_CELLS=$(abspath $(TOP_SECTOR_GDS)) \
-		$(call stream_gds,$(CURDIR)/$(TOP_FINAL)/final.odb,$(CURDIR)/$@,$(TOP_FINAL)/gds.log)
+		$(call stream_gds,$(CURDIR)/$(TOP_FINAL)/final.odb,$(CURDIR)/$(TOP_FINAL)/stream.gds,$(TOP_FINAL)/gds.log)
+	$(PYTHON_EXE) flow/lib/merge_blocks.py $(TOP_FINAL)/stream.gds $@ $(TOP_SECTOR_GDS) > $(TOP_FINAL)/merge.log 2>&1 \
+		|| { tail -20 $(TOP_FINAL)/merge.log; rm -f $@; exit 1; }
 
 # Routed picture with the supply nets hidden, so that the sectors, the keep-out and the spine logic show
 $(TOP_FINAL)/final.png: $(TOP_FINAL)/final.def $(TOP_FLOW)/picture.tcl

@@ -139,7 +139,7 @@ checks:
 # The bad netlists are one edit each to the checked sector netlist, on an instance found by what it
 # does, and the edit script stops if the netlist changed in any other way.
 BAD := $(CHECKS)/bad
-checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/final.gds
 	rm -rf $(BAD)
 	mkdir -p $(BAD)
 
@@ -170,6 +170,10 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
 	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/mtp_sector/ir/VDD.current.csv
 	grep -q "no current file for supply net VSS" $(BAD)/mtp_sector/em.log
+
+	# the router's stream of the top, in which every cell shared with the sector is drawn twice
+	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_FINAL)/stream.gds $(SECTOR_FINAL)/final.gds > $(BAD)/merge.log
+	grep -q "cell sg13g2_inv_1 differs from the block's" $(BAD)/merge.log
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
