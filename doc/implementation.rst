@@ -199,8 +199,21 @@ everything and reach the sectors' TopMetal1 pins. Because the sectors own
 TopMetal1 over their area, the top carries current north to south only on its
 own TopMetal1: the ring sides, one strap pair that fills the centre channel, and
 straps of 14 um in the spine. The sectors are blocked while the top's grid is
-built, so no top TopMetal1 strap crosses them. TopMetal2 lines wider than 5 um keep at least 5 um
-apart where they run side by side for over 50 um.
+built, so no top TopMetal1 strap crosses them.
+
+The kit's rule TM2.bR keeps TopMetal2 lines 5 um apart where one of them is wider
+than 2.5 um and they run side by side for over 50 um (this document gave the width as
+5 um; the kit's figure holds). The straps keep 15 um apart. The technology LEF
+gives the router only the 2 um minimum spacing, and in the first full layout 27
+signal wires on TopMetal2 ran 2 to 4 um beside a strap or a ring rail. Before
+global routing the top therefore lays a TopMetal2 obstruction 2 to 3 um off each
+side of every supply line wider than 2.5 um: with the router's 2 um spacing to it,
+a signal wire keeps 5 um from the line, and no wire fits between the obstruction
+and the line. A 15 um gap between straps keeps one track where a track lies 6 um
+or more from both straps; the 10 um gap between the two rails of a ring side keeps
+none. Without those tracks the antenna repair found no jumper for eight input
+wires that climb to TopMetal1 from a port to a buffer in the spine, so the ECO
+stage places a diode beside each gate that the antenna check still names.
 
 The requirements allow a static drop of 2% a rail at 1.25 times peak power,
 which is 1.6% at peak. The top takes 1.0% and each sector 0.6%, since their drops

@@ -497,7 +497,8 @@ proc check_halfbeak_mtp {} {
     }
     expect "no top TopMetal1 over a sector" [expr {$over_sectors == 0}] "$over_sectors shapes"
 
-    # The kit's TM2.bR: lines wider than 5 um keep 5 um apart where they run side by side over 50 um
+    # The kit's TM2.bR: where a line is wider than 2.5 um, lines keep 5 um apart if they run side by
+    # side over 50 um
     set lines [lsort -integer -index 1 [lmap shape [supply_shapes TopMetal2] {
         set wire [lindex $shape 1]
         list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
@@ -511,7 +512,7 @@ proc check_halfbeak_mtp {} {
             if {$v1 - $y2 >= 5 * $dbu} break
             set gap [expr {$v1 - $y2}]
             set run [expr {min($x2, $u2) - max($x1, $u1)}]
-            set wide [expr {max($y2 - $y1, $v2 - $v1) > 5 * $dbu}]
+            set wide [expr {max($y2 - $y1, $v2 - $v1) > 2.5 * $dbu}]
             if {$gap > 0 && $wide && $run > 50 * $dbu} {
                 incr close
                 set narrowest [format "%.2f um gap over %.1f um at y %.2f" [um $gap] [um $run] [um $y2]]

@@ -51,6 +51,43 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# TopMetal2 beside the wide supply lines
+# The kit's rule TM2.bR keeps TopMetal2 5 um from any line wider than 2.5 um where the two run side by
+# side for more than 50 um, and the technology LEF gives the router only the 2 um minimum spacing, so
+# the first full layout had 27 signal wires 2 to 4 um from a strap or ring rail. An obstruction 3 um
+# beyond each wide TopMetal2 supply shape, plus the router's 2 um spacing to it, keeps every signal
+# wire 5 um away. A 15 um gap between two straps keeps one track wherever a track lies 6 um or more
+# from both; the 10 um gap between the two rails of a ring side keeps none. Each obstruction is a
+# strip 2 to 3 um off its line, so that it keeps the router's 2 um spacing to the supply wire itself,
+# and no wire fits between the two.
+set dbu [$block getDbUnitsPerMicron]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set wide [expr {round(2.5 * $dbu)}]
+set reach [expr {round(3.0 * $dbu)}]
+set off [expr {round(2.0 * $dbu)}]
+set tm2_blocked 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+            if {min([$wire getDX], [$wire getDY]) <= $wide} continue
+            set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+            if {[$wire getDX] >= [$wire getDY]} {
+                set sides [list [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y0 - $off}]] \
+                               [list [expr {$x0 - $reach}] [expr {$y1 + $off}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
+            } else {
+                set sides [list [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x0 - $off}] [expr {$y1 + $reach}]] \
+                               [list [expr {$x1 + $off}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
+            }
+            foreach side $sides {
+                odb::dbObstruction_create $block $tm2 {*}$side
+                incr tm2_blocked
+            }
+        }
+    }
+}
+puts "TopMetal2 obstructions beside wide supply lines: $tm2_blocked"
+
 # Global route
 # The spine's cells stand far apart beside the sectors', so Metal2 and Metal3 keep less in hand for
 # pin access than in a sector. The sector values (0.65 and 0.5) left a third more overflow. The
