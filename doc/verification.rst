@@ -183,6 +183,20 @@ the keep-out (no cells, rows, Metal1 to Metal4 or supply below TopMetal1), its
 corridors, the centre channel, the clock pin, the supply taps, TopMetal2 spacing
 (TM2.bR), and the scan chains, their balance and the top segments.
 
+GDS merge
+---------
+
+The top's GDS is the router's stream with the sector's GDS put in over it, each cell
+of the sector's file replacing the streamed cell of the same name
+(``flow/lib/merge_blocks.py``). The stream alone had drawn 196 of the 212 cells under
+the sector twice, because its writer adds the sector's copies of the kit's cell and
+SRAM layouts to the kit's own. The merge then compares every cell under the sector
+with the sector's file, shape by shape on each layer and instance by instance with
+its placement, and checks that each cell it replaced held no shape or instance that
+the sector's cell lacks. It writes nothing on a fault. The sign-off command holds the
+sector inside the top to the GDS of the sector's own passing run, and takes it as a
+black box only when the two are drawn alike.
+
 Bad inputs
 ----------
 
@@ -230,6 +244,10 @@ inverters to its flop and refuses logic on the way.
      - the sector's ``VDD`` current file alone
      - no current file for ``VSS``
      - as expected
+   * - GDS merge
+     - the router's stream of the top, before the merge
+     - cells under the sector that differ from the sector's GDS, ``sg13g2_inv_1`` among them
+     - 196 cells differ, ``sg13g2_inv_1`` with 44 shapes more
 
 Results
 -------

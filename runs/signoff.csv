@@ -3,19 +3,19 @@ halfbeak_mtp,bench_block_latency_cycles,32
 halfbeak_mtp,bench_candidates_per_crossing,12
 halfbeak_mtp,bench_workload_end_ns,40557
 halfbeak_mtp,bench_workload_start_ns,15609
-halfbeak_mtp,cell_area_um2,614866
+halfbeak_mtp,cell_area_um2,614795
 halfbeak_mtp,core_area_um2,1.75402e+06
 halfbeak_mtp,die_area_um2,7.77585e+06
 halfbeak_mtp,excepted_endpoints,352
 halfbeak_mtp,exceptions,18
-halfbeak_mtp,hold_slack_ns,0.083403
+halfbeak_mtp,hold_slack_ns,0.081844
 halfbeak_mtp,max_delays_ns,36.632
 halfbeak_mtp,period_ns,8.316
-halfbeak_mtp,power_mw,227.769
-halfbeak_mtp,setup_slack_ns,1.7209
+halfbeak_mtp,power_mw,227.834
+halfbeak_mtp,setup_slack_ns,1.48252
 halfbeak_mtp,synth_cells,24406
 halfbeak_mtp,timed_endpoints,24724
-halfbeak_mtp,wire_length_um,3.47389e+06
+halfbeak_mtp,wire_length_um,3.47284e+06
 mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
