@@ -252,9 +252,9 @@ inverters to its flop and refuses logic on the way.
 Results
 -------
 
-The sector is read as signed off (``sector_signoff_4``). The top is read from its full
-run on the final layout (``top_signoff_3``), whose netlist, parasitics by corner and
-current files were written although routing and DRC had not finished.
+The sector is read as signed off (``sector_signoff_4``, the same GDS and netlist as
+``sector_signoff_5``). The top is read from its full run on the final layout
+(``top_signoff_5``, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +270,9 @@ current files were written although routing and DRC had not finished.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.183 ns at fast, hold 0.283 ns at slow and 0.017 ns at fast
+     - passed: setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.207 ns at fast, hold 0.283 ns at slow and 0.016 ns at fast
    * - Flat timing, shift
-     - passed: setup 3.111 ns at slow and 6.129 ns at fast, hold 0.283 ns at slow and 0.017 ns at fast
+     - passed: setup 3.104 ns at slow and 6.131 ns at fast, hold 0.283 ns at slow and 0.016 ns at fast
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
@@ -280,4 +280,4 @@ current files were written although routing and DRC had not finished.
 
 An earlier top layout (before the port buffers) failed flat hold at the fast corner on
 123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and
-its hold repair covers those paths, which now meet hold by 0.017 ns in the flat run.
+its hold repair covers those paths, which now meet hold by 0.016 ns in the flat run.

@@ -9,3 +9,5 @@ top_signoff_2,2026-12-25,halfbeak_mtp,sign-off (incomplete: 18 checks pass),1.72
 top_signoff_3,2026-12-25,halfbeak_mtp,sign-off (full run killed for memory in routing; 26 checks pass with the single-check runs; drc not finished),1.721,0.000,0.083,3,0,614866,6d549c3
 sector_signoff_5,2026-12-26,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,260479,b2f1114
 top_signoff_4,2026-12-26,halfbeak_mtp,sign-off (28 checks pass in one run and routing and lvs alone; drc killed for memory at 4 h 42 min before the deck),1.721,0.000,0.083,3,0,614866,7d7f2de
+top_drc6,2026-12-26,halfbeak_mtp,drc alone on the merged GDS (27 markers of TM2.bR),1.721,0.000,0.083,3,27,614866,afe5a8f
+top_signoff_5,2026-12-26,halfbeak_mtp,sign-off (PASS),1.483,0.000,0.082,6,0,614795,778cd9c

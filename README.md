@@ -11,43 +11,41 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout (run `top_signoff_3`, layout of commit 67feda9, judged in
-`top_signoff_4`): four
+*Final `halfbeak_mtp` layout (layout of commit f6f01b1, signed off in run `top_signoff_5`): four
 sectors around the spine, the monitor keep-out west of the centre channel, link logic
 and table at the west end, ranking at the east end. The routed sector is in
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
-Figures come from the full sign-off run of the sector on commit b2f1114
-(`sector_signoff_5`, SIGNOFF PASS) and from the sign-off runs of the top
-(`top_signoff_4`, [runs/top_signoff_4.rst](runs/top_signoff_4.rst)): 28 checks in one
-run on commit 7d7f2de, routing and DRC each alone, and LVS from `top_signoff_3` on the
-same GDS. Both levels' layouts are those of commit 67feda9, rebuilt bit for bit since,
-unless a row names another run. The bench figures are the sign-off bench check's.
+Figures come from the full sign-off run of each level: the sector on commit b2f1114
+(`sector_signoff_5`, SIGNOFF PASS; its layout is that of commit 67feda9, rebuilt bit for
+bit since) and the top on commit 778cd9c (`top_signoff_5`, SIGNOFF PASS, layout of commit
+f6f01b1, [runs/top_signoff_5.rst](runs/top_signoff_5.rst)). The own checks' figures come from
+`make checks` on those two runs. The bench figures are the sign-off bench check's.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.894 ns | +1.721 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.076 ns | +0.083 ns |
-| Scan shift at 25 MHz, setup / hold | slack >= 0 | +15.683 / +0.076 ns | +3.113 / +0.083 ns |
-| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.893 / +3.111 ns, hold +0.017 / +0.017 ns |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.894 ns | +1.483 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.076 ns | +0.082 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +15.683 / +0.076 ns | +3.108 / +0.082 ns |
+| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.893 / +3.104 ns, hold +0.016 / +0.016 ns |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
 | Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,278 own (22,400), `SORT_DEPTH` 12 |
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.722%, VSS 0.699% at 227.8 mW |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.727%, VSS 0.702% at 227.8 mW |
 | EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 80% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
-| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / not judged yet / pass |
+| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
 | Mutants caught, all / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: every check passes but DRC, which has not finished |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 ## Status
 
@@ -57,9 +55,17 @@ antenna or timing violation in any mode or corner.
 Closed:
 - `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL
   (`sector_signoff_5`).
-- `halfbeak_mtp` passes every check of its sign-off but DRC on the final layout:
-  28 checks in one run, routing alone and LVS (`runs/top_signoff_4.rst`). Its
-  figures are recorded in `runs/signoff.csv`.
+- `halfbeak_mtp` is signed off: SIGNOFF PASS, 30 checks, in one full run of 14.5
+  minutes (`top_signoff_5`, [runs/top_signoff_5.rst](runs/top_signoff_5.rst)). Its
+  figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+- The top's GDS holds the sector exactly as the sector's sign-off judged it: the
+  sector's GDS is merged in whole over the router's stream, which had drawn every
+  cell shared with the kit's layouts twice. A check in the merge fails on that
+  stream. The top's DRC then took the sector as a black box and ran in 10 to 15
+  minutes, where it had run for hours before.
+- TopMetal2 signal wires keep 5 um from every supply line wider than 2.5 um (the
+  kit's TM2.bR), by obstructions beside those lines before global routing
+  ([doc/implementation.rst](doc/implementation.rst), Power grid).
 - The 16 sector scan inputs that top-level stitching feeds are held low under
   `[[inserted]]` in the functional comparison (with `scan_en` low no sector flop
   selects them), so `equiv` and `rtl` pass at the top and the own equivalence
@@ -69,12 +75,10 @@ Closed:
   its bad input (`make checks-bad-inputs`).
 - Hand-off views of both levels, the top's LEF and Liberty by corner included.
 
-Open (each stands in [signoff/pending](signoff/pending)):
-- `halfbeak_mtp` is **not signed off**: its DRC has no verdict. A run of DRC alone
-  was still in the command's own handling of the merged GDS, before the kit's deck,
-  after 4 h 42 min, when the machine ran out of memory and killed it (35 GB): a run
-  of the kit's deck by hand had been started beside it and held over 20 GB. The
-  router reports no violation, and LVS passes on the same GDS.
+Open, with nothing on the pending list:
+- The kit's extra DRC rules are not run on the top, which has over 10,000 cells
+  (`decks.extra_rules = false`, as a release does); the sector's run checks its GDS
+  with them, and the top holds the sector unchanged.
 - Mutants that no bench run can catch, since each changes nothing at the ports
   (two in the sector, one at the top), are listed with their reasons in
   [doc/verification.rst](doc/verification.rst).
@@ -82,7 +86,8 @@ Open (each stands in [signoff/pending](signoff/pending)):
   level's SDC sets a clock-path transition limit (`doc/verification.rst`).
 - The density rules are not run: neither level has metal fill. The kit's antenna
   deck in a stricter form (a net counts as protected only by a diode on it) was run
-  by hand on the top's GDS and found nothing; it is not part of the flow.
+  by hand on the GDS of `top_signoff_4`, before the last top layout, and found
+  nothing; it is not part of the flow and was not run again.
 
 ## Building and testing
 
@@ -100,12 +105,10 @@ minutes on 15 cores and ends with a count of passed and failed steps.
 into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
-four-state reset, flat timing across the hierarchy and EM). The top's run is long:
-its DRC spent more than 4 h 40 min and 35 GB in the command's own handling of the
-merged GDS, which holds 64 SRAM layouts, without reaching the kit's deck
-(`runs/top_signoff_4.rst`), and a second large run beside it ran a machine of 47 GB
-out of memory twice, so give that run the machine to itself. `build/` should be a link to a folder with room, such as
-one under `/var/cache`.
+four-state reset, flat timing across the hierarchy and EM). On 15 cores the sector's
+run takes about 16 minutes and the top's about 15; run one at a time, since each
+holds several GB. `build/` should be a link to a folder with room, such as one under
+`/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
