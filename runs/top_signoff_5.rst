@@ -100,3 +100,13 @@ levels with no control output unknown, and flat timing in both modes. Flat timin
 levels passed, the top's worst at 80% of the derated limit in a Metal1 cell pin.
 ``make checks-bad-inputs`` saw every check fail on its bad input, the new GDS merge check
 included.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A fresh clone of commit 778cd9c, with ``build/`` linked to an empty folder, ran ``make signoff`` in
+43 minutes on 15 cores. It synthesized and laid out both levels and wrote both GDS files. It ran the
+sign-off command in full on the sector and then on the top, and then the own checks. Both runs
+gave SIGNOFF PASS (29 and 30 checks; ``lock`` had no locked copy to compare with there),
+and every own check passed. The sector's GDS and the top's GDS and DEF came out bit for bit equal
+to those judged above.

@@ -105,9 +105,10 @@ minutes on 15 cores and ends with a count of passed and failed steps.
 into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
-four-state reset, flat timing across the hierarchy and EM). On 15 cores the sector's
-run takes about 16 minutes and the top's about 15; run one at a time, since each
-holds several GB. `build/` should be a link to a folder with room, such as one under
+four-state reset, flat timing across the hierarchy and EM). From a clean checkout it
+took 43 minutes on 15 cores, with SIGNOFF PASS on both levels and every own check
+passed ([runs/top_signoff_5.rst](runs/top_signoff_5.rst)). Each level's sign-off run holds
+several GB, so run one at a time. `build/` should be a link to a folder with room, such as one under
 `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
