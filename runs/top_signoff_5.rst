@@ -110,3 +110,19 @@ sign-off command in full on the sector and then on the top, and then the own che
 gave SIGNOFF PASS (29 and 30 checks; ``lock`` had no locked copy to compare with there),
 and every own check passed. The sector's GDS and the top's GDS and DEF came out bit for bit equal
 to those judged above.
+
+The kit's extra rules, once (``top_drc_extra``)
+------------------------------------------------
+
+The top's configuration leaves out the kit's extra rules, as a release of over 10,000 cells does.
+To see what they would find, ``--only drc`` was run once on the final GDS with an uncommitted copy
+of ``signoff/halfbeak_mtp.toml`` that sets ``decks.extra_rules = true``. The run took 1,880 s
+and its KLayout processes held about 2 GB each when sampled. It gave FAIL on one rule: **4 markers of
+Slt.c.TM1** (TopMetal1 wider than 30 um needs slits). The markers are the four TopMetal1 ring
+rails, each 90 um wide: x 10.24 to 100.24 and 110.24 to 200.24 on the west side, and 2902.48 to
+2992.48 and 3002.48 to 3092.48 on the east side. No other extra rule found anything, the
+latch-up rules included. The sector inside was a black box; its own run passes the extra rules.
+
+A first try at drawing each rail as three lines of 28 um, each line a ring of one net, left the
+middle lines floating in the grid generator, which removed them. The rails stay as they are,
+and the item is listed as open in the README.

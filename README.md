@@ -76,9 +76,15 @@ Closed:
 - Hand-off views of both levels, the top's LEF and Liberty by corner included.
 
 Open, with nothing on the pending list:
-- The kit's extra DRC rules are not run on the top, which has over 10,000 cells
-  (`decks.extra_rules = false`, as a release does); the sector's run checks its GDS
-  with them, and the top holds the sector unchanged.
+- The kit's extra DRC rules are not part of the top's sign-off, which has over
+  10,000 cells (`decks.extra_rules = false`, as a release does); the sector's run
+  checks its GDS with them, and the top holds the sector unchanged. Run once on the
+  final top (`top_drc_extra`, 31 minutes, with a copy of the configuration that sets
+  them), they find 4 markers of one rule, Slt.c.TM1: the four TopMetal1 ring rails
+  are 90 um wide, and the kit wants TopMetal1 wider than 30 um slit. Every other
+  extra rule, latch-up included, finds nothing. Not fixed: each rail would have to
+  be drawn as lines of 30 um or less, with the vias to it redrawn; a first try with
+  three rings a net left the middle lines floating.
 - Mutants that no bench run can catch, since each changes nothing at the ports
   (two in the sector, one at the top), are listed with their reasons in
   [doc/verification.rst](doc/verification.rst).
