@@ -11,7 +11,7 @@ halfbeak_mtp,exceptions,18
 halfbeak_mtp,hold_slack_ns,0.081844
 halfbeak_mtp,max_delays_ns,36.632
 halfbeak_mtp,period_ns,8.316
-halfbeak_mtp,power_mw,227.834
+halfbeak_mtp,power_mw,227.833
 halfbeak_mtp,setup_slack_ns,1.48252
 halfbeak_mtp,synth_cells,24406
 halfbeak_mtp,timed_endpoints,24724

@@ -547,13 +547,16 @@ proc check_halfbeak_mtp {} {
                     }
                 }
             }
-            set fed 0
+            # The ring rails are slit into lines between their via rows, so a column is the
+            # TopMetal1 of the net over the tap, in pieces that together reach over the core
+            set column 0
             foreach shape [supply_shapes TopMetal1] {
                 lassign $shape shape_net wire
-                if {$shape_net eq $net && [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire getDY] > [$core dy]} {
-                    set fed 1
+                if {$shape_net eq $net && [$wire xMin] <= $x && $x <= [$wire xMax]} {
+                    incr column [$wire getDY]
                 }
             }
+            set fed [expr {$column > [$core dy]}]
             incr placed [expr {$on_wire && $fed}]
             incr north [expr {$y > [$core yMax]}]
         }

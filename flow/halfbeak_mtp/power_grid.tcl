@@ -106,4 +106,73 @@ foreach net_name {VDD VSS} {
 }
 close $taps
 
+# Slits in the TopMetal1 ring rails
+# The kit wants TopMetal1 wider than 30 um slit (Slt.c.TM1, an extra rule), and each ring rail is
+# 90 um. Between the rows of vias to TopMetal2, each rail is drawn as three lines of 28 um with slits
+# of 3 um; the via rows keep the full width, so that every via stands on whole metal. The taps above
+# were found on the whole rails.
+set slit [expr {round(3.0 * $dbu)}]
+set widest [expr {round(30.0 * $dbu)}]
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set slit_rails 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set rails {}
+        set rows {}
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "TopMetal1" || [[$via getTopLayer] getName] eq "TopMetal1"} {
+                    lappend rows [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                }
+            } elseif {[[$wire getTechLayer] getName] eq "TopMetal1" && [$wire getDX] > $widest && \
+                      [$wire getDY] > [$wire getDX]} {
+                lappend rails $wire
+            }
+        }
+        foreach rail $rails {
+            set x0 [$rail xMin]
+            set x1 [$rail xMax]
+            set y0 [$rail yMin]
+            set y1 [$rail yMax]
+            set type [$rail getWireShapeType]
+            set bands {}
+            foreach row [lsort -integer -index 1 $rows] {
+                lassign $row u0 v0 u1 v1
+                if {$u1 <= $x0 || $u0 >= $x1 || $v1 <= $y0 || $v0 >= $y1} continue
+                set v0 [expr {max($v0, $y0)}]
+                set v1 [expr {min($v1, $y1)}]
+                if {[llength $bands] > 0 && $v0 <= [lindex $bands end 1]} {
+                    lset bands end 1 [expr {max($v1, [lindex $bands end 1])}]
+                } else {
+                    lappend bands [list $v0 $v1]
+                }
+            }
+            set count [expr {int(ceil(double($x1 - $x0 + $slit) / ($widest + $slit)))}]
+            set width [expr {($x1 - $x0 - ($count - 1) * $slit) / $count}]
+            odb::dbSBox_destroy $rail
+            set y $y0
+            foreach band [concat $bands [list [list $y1 $y1]]] {
+                lassign $band low high
+                if {$low > $y} {
+                    for {set line 0} {$line < $count} {incr line} {
+                        set left [expr {$x0 + $line * ($width + $slit)}]
+                        set right [expr {$line == $count - 1 ? $x1 : $left + $width}]
+                        odb::dbSBox_create $swire $tm1 $left $y $right $low $type
+                    }
+                }
+                if {$high > $low} {
+                    odb::dbSBox_create $swire $tm1 $x0 $low $x1 $high $type
+                }
+                set y [expr {max($y, $high)}]
+            }
+            incr slit_rails
+        }
+    }
+}
+puts "TopMetal1 ring rails with slits: $slit_rails"
+
 save_stage 2_2_power_grid
