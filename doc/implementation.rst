@@ -215,6 +215,14 @@ none. Without those tracks the antenna repair found no jumper for eight input
 wires that climb to TopMetal1 from a port to a buffer in the spine, so the ECO
 stage places a diode beside each gate that the antenna check still names.
 
+The ring rails of TopMetal1 are 90 um wide, and the kit wants TopMetal1 wider than
+30 um slit (Slt.c.TM1, one of its extra rules). Between the rows of vias to
+TopMetal2, each rail is therefore three lines of 28 um with slits of 3 um; the via
+rows, 10 um under each strap and 30 um at the corners, keep the full width, so that
+every via stands on whole metal. The taps are found on the whole rails before the
+slits are cut. The slits raise the static drop from 0.727% to 0.804% on VDD and from
+0.702% to 0.765% on VSS (runs ``top_signoff_5`` and ``top_signoff_6``).
+
 The requirements allow a static drop of 2% a rail at 1.25 times peak power,
 which is 1.6% at peak. The top takes 1.0% and each sector 0.6%, since their drops
 add. Every supply wire and via is held to 60% of the technology LEF's DC limit

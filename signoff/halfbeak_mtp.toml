@@ -16,10 +16,8 @@ sdc = ["constraints/halfbeak_mtp.sdc"]
 name = "shift"
 sdc = ["constraints/halfbeak_mtp_shift.sdc"]
 
-# The kit's main rules on the top, without its extra rules: the top has over 10,000 cells, where a
-# release leaves them out as well. The sector's own run checks its GDS with the extra rules too.
-[decks]
-extra_rules = false
+# DRC of the top runs the kit's main and extra rules, although the top has over 10,000 cells, where a
+# release would leave the extra ones out; they add about 20 minutes to the run.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
