@@ -254,7 +254,7 @@ Results
 
 The sector is read as signed off (``sector_signoff_4``, the same GDS and netlist as
 ``sector_signoff_5``). The top is read from its full run on the final layout
-(``top_signoff_5``, SIGNOFF PASS).
+(``top_signoff_6``, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ The sector is read as signed off (``sector_signoff_4``, the same GDS and netlist
    * - EM, sector
      - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
-     - passed: worst 80% of the derated limit (Metal1 at 0.483 mA/um in a cell supply pin in the spine), TopMetal1 27%, TopMetal2 11%, vias at most 23%, every current segment found on a supply wire
+     - passed: worst 79% of the derated limit (Metal1 at 0.477 mA/um in a cell supply pin in the spine), TopMetal1 30%, TopMetal2 12%, vias at most 23%, every current segment found on a supply wire
 
 An earlier top layout (before the port buffers) failed flat hold at the fast corner on
 123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and

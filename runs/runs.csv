@@ -11,3 +11,4 @@ sector_signoff_5,2026-12-26,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,260
 top_signoff_4,2026-12-26,halfbeak_mtp,sign-off (28 checks pass in one run and routing and lvs alone; drc killed for memory at 4 h 42 min before the deck),1.721,0.000,0.083,3,0,614866,7d7f2de
 top_drc6,2026-12-26,halfbeak_mtp,drc alone on the merged GDS (27 markers of TM2.bR),1.721,0.000,0.083,3,27,614866,afe5a8f
 top_signoff_5,2026-12-26,halfbeak_mtp,sign-off (PASS),1.483,0.000,0.082,6,0,614795,778cd9c
+top_signoff_6,2026-12-26,halfbeak_mtp,sign-off (PASS; extra DRC rules pass alone in top_drc_extra2),1.483,0.000,0.082,6,0,614795,cd3ddbb

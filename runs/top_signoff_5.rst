@@ -124,5 +124,6 @@ rails, each 90 um wide: x 10.24 to 100.24 and 110.24 to 200.24 on the west side,
 latch-up rules included. The sector inside was a black box; its own run passes the extra rules.
 
 A first try at drawing each rail as three lines of 28 um, each line a ring of one net, left the
-middle lines floating in the grid generator, which removed them. The rails stay as they are,
-and the item is listed as open in the README.
+middle lines floating in the grid generator, which removed them. The rails were then slit after
+the grid was built (commit cd3ddbb), and the extra rules pass on that layout: see
+``top_signoff_6.rst``.

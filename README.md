@@ -11,7 +11,7 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout (layout of commit f6f01b1, signed off in run `top_signoff_5`): four
+*Final `halfbeak_mtp` layout (layout of commit cd3ddbb, signed off in run `top_signoff_6`): four
 sectors around the spine, the monitor keep-out west of the centre channel, link logic
 and table at the west end, ranking at the east end. The routed sector is in
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
@@ -20,9 +20,10 @@ and table at the west end, ranking at the east end. The routed sector is in
 
 Figures come from the full sign-off run of each level: the sector on commit b2f1114
 (`sector_signoff_5`, SIGNOFF PASS; its layout is that of commit 67feda9, rebuilt bit for
-bit since) and the top on commit 778cd9c (`top_signoff_5`, SIGNOFF PASS, layout of commit
-f6f01b1, [runs/top_signoff_5.rst](runs/top_signoff_5.rst)). The own checks' figures come from
-`make checks` on those two runs. The bench figures are the sign-off bench check's.
+bit since) and the top on the layout of commit cd3ddbb (`top_signoff_6`, SIGNOFF PASS,
+[runs/top_signoff_6.rst](runs/top_signoff_6.rst); the kit's extra DRC rules pass on the same GDS
+in `top_drc_extra2`). The own checks' figures come from `make checks` on those two runs. The
+bench figures are the sign-off bench check's.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
@@ -36,10 +37,10 @@ f6f01b1, [runs/top_signoff_5.rst](runs/top_signoff_5.rst)). The own checks' figu
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.727%, VSS 0.702% at 227.8 mW |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 80% (Metal1, in a cell pin) |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.804%, VSS 0.765% at 227.8 mW |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 79% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
-| Router DRC / kit DRC / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
+| Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
@@ -55,9 +56,13 @@ antenna or timing violation in any mode or corner.
 Closed:
 - `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL
   (`sector_signoff_5`).
-- `halfbeak_mtp` is signed off: SIGNOFF PASS, 30 checks, in one full run of 14.5
-  minutes (`top_signoff_5`, [runs/top_signoff_5.rst](runs/top_signoff_5.rst)). Its
+- `halfbeak_mtp` is signed off: SIGNOFF PASS, 30 checks, in one full run of about 16
+  minutes (`top_signoff_6`, [runs/top_signoff_6.rst](runs/top_signoff_6.rst)). Its
   figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+- The kit's extra DRC rules pass on the top as well (`top_drc_extra2`, 33 minutes),
+  and the top's configuration now runs them. The four 90 um TopMetal1 ring rails,
+  which broke Slt.c.TM1 before, are slit into three 28 um lines between their via
+  rows ([doc/implementation.rst](doc/implementation.rst), Power grid).
 - The top's GDS holds the sector exactly as the sector's sign-off judged it: the
   sector's GDS is merged in whole over the router's stream, which had drawn every
   cell shared with the kit's layouts twice. A check in the merge fails on that
@@ -76,15 +81,6 @@ Closed:
 - Hand-off views of both levels, the top's LEF and Liberty by corner included.
 
 Open, with nothing on the pending list:
-- The kit's extra DRC rules are not part of the top's sign-off, which has over
-  10,000 cells (`decks.extra_rules = false`, as a release does); the sector's run
-  checks its GDS with them, and the top holds the sector unchanged. Run once on the
-  final top (`top_drc_extra`, 31 minutes, with a copy of the configuration that sets
-  them), they find 4 markers of one rule, Slt.c.TM1: the four TopMetal1 ring rails
-  are 90 um wide, and the kit wants TopMetal1 wider than 30 um slit. Every other
-  extra rule, latch-up included, finds nothing. Not fixed: each rail would have to
-  be drawn as lines of 30 um or less, with the vias to it redrawn; a first try with
-  three rings a net left the middle lines floating.
 - Mutants that no bench run can catch, since each changes nothing at the ports
   (two in the sector, one at the top), are listed with their reasons in
   [doc/verification.rst](doc/verification.rst).
