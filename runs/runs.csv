@@ -12,3 +12,4 @@ top_signoff_4,2026-12-26,halfbeak_mtp,sign-off (28 checks pass in one run and ro
 top_drc6,2026-12-26,halfbeak_mtp,drc alone on the merged GDS (27 markers of TM2.bR),1.721,0.000,0.083,3,27,614866,afe5a8f
 top_signoff_5,2026-12-26,halfbeak_mtp,sign-off (PASS),1.483,0.000,0.082,6,0,614795,778cd9c
 top_signoff_6,2026-12-26,halfbeak_mtp,sign-off (PASS; extra DRC rules pass alone in top_drc_extra2),1.483,0.000,0.082,6,0,614795,cd3ddbb
+clean_signoff_6,2026-12-26,both,make signoff from a clean checkout (PASS on both levels; top DRC with the extra rules),1.483,0.000,0.082,6,0,614795,0ed88f1

@@ -35,7 +35,7 @@ Runs
    * - ``make signoff`` from a clean checkout of commit 0ed88f1, whose configuration runs the extra
        rules on the top
      - both levels and the own checks
-     - see the end of this record
+     - SIGNOFF PASS on both levels, own checks passed; see below
 
 Figures of ``top_signoff_6``
 ----------------------------
@@ -60,3 +60,14 @@ supply figures:
 ``make checks`` on ``top_signoff_6`` and the sector's run passed in 2.3 minutes. Scan shift and
 the four-state reset came out as before. Flat timing gave func setup +0.893 ns and hold +0.016 ns,
 and shift +3.104 ns and +0.016 ns.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A fresh clone of commit 0ed88f1, with ``build/`` linked to an empty folder, ran ``make signoff`` in
+58 minutes on 15 cores. It synthesized and laid out both levels, ran the sign-off command in full
+on the sector and then on the top, and ran the own checks. Both runs gave SIGNOFF PASS, 29 and 30
+checks (``lock`` had no locked copy to compare with there). The top's DRC ran the kit's main and
+extra rules, took 2,010 s, and found no marker. Every own check passed. Both GDS files came out bit
+for bit equal to those judged above. Setup +1.483 ns, hold +0.082 ns and 227.8 mW are as in
+``top_signoff_6``.

@@ -108,8 +108,9 @@ into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
 netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
 level, sector first, then the project's own checks (scan shift through every chain,
 four-state reset, flat timing across the hierarchy and EM). From a clean checkout it
-took 43 minutes on 15 cores, with SIGNOFF PASS on both levels and every own check
-passed ([runs/top_signoff_5.rst](runs/top_signoff_5.rst)). Each level's sign-off run holds
+took 58 minutes on 15 cores, with SIGNOFF PASS on both levels and every own check
+passed ([runs/top_signoff_6.rst](runs/top_signoff_6.rst)); the top's DRC, with the kit's
+extra rules, is the longest check at about 34 minutes. Each level's sign-off run holds
 several GB, so run one at a time. `build/` should be a link to a folder with room, such as one under
 `/var/cache`.
 
