@@ -66,8 +66,9 @@ Closed:
 - The top's GDS holds the sector exactly as the sector's sign-off judged it: the
   sector's GDS is merged in whole over the router's stream, which had drawn every
   cell shared with the kit's layouts twice. A check in the merge fails on that
-  stream. The top's DRC then took the sector as a black box and ran in 10 to 15
-  minutes, where it had run for hours before.
+  stream. The top's DRC then took the sector as a black box and ran in 10 to 16
+  minutes with the main rules (about 34 with the extra ones), where it had run for
+  hours before.
 - TopMetal2 signal wires keep 5 um from every supply line wider than 2.5 um (the
   kit's TM2.bR), by obstructions beside those lines before global routing
   ([doc/implementation.rst](doc/implementation.rst), Power grid).
