@@ -1,7 +1,7 @@
 top_signoff_5: the top's full sign-off, SIGNOFF PASS
 =====================================================
 
-Commit 778cd9c: the layout of commit f6f01b1 (the top from global routing on; the sector
+Commit 778cd9c: the layout of commit 5ed65e1 (the top from global routing on; the sector
 unchanged since ``sector_signoff_5``) and the configuration of commit 778cd9c, with the empty
 pending list. One full run of ``signoff run signoff/halfbeak_mtp.toml --record`` into
 ``build/signoff/halfbeak_mtp``, started at 06:34 with nothing else running: **SIGNOFF PASS,
@@ -33,7 +33,7 @@ What changed since ``top_signoff_4``
    The technology LEF gives the router only the 2 um minimum spacing. LVS passed on the same
    GDS in 593 s (``top_lvs6``).
 
-3. **The fix, from global routing on** (commit f6f01b1). Before global routing the top lays a
+3. **The fix, from global routing on** (commit 5ed65e1). Before global routing the top lays a
    TopMetal2 obstruction 2 to 3 um off each side of every supply line wider than 2.5 um. With
    the router's 2 um spacing to it, a signal wire then keeps 5 um from the line. After this, the
    antenna repair found no jumper for eight input wires that climb to TopMetal1 from a south
