@@ -37,10 +37,10 @@ The sector is smaller than estimated because its datapath is narrow (16-bit
 coefficients, a 16 by 16 multiply per stage) and its 17 stages carry few side
 signals. The top is larger because the road window table is 2,048 flip-flops
 with four lane read ports and one register read port (about 6,700 cells of read
-multiplexers), and the four input stages hold about 1,800 flip-flops. The sorter
-depth moves the top by about 700 cells a step of four entries (24,339 at 12,
-27,168 at 16 and 30,664 at 24 in a first synthesis with the sector as a black
-box), so it is set to 12, the depth nearest the estimate. The specification's
+multiplexers), and the four input stages hold about 1,800 flip-flops. Each step
+of four entries in the sorter depth adds about 1,750 to 2,800 cells to the top
+(24,339 at 12, 27,168 at 16 and 30,664 at 24 in a first synthesis with the sector
+as a black box), so it is set to 12, the depth nearest the estimate. The specification's
 ranking rules make every depth send the same words.
 
 Sector floorplan

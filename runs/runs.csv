@@ -7,9 +7,17 @@ top_route_2,2026-12-25,halfbeak_mtp,GDS,1.959,0.000,0.108,3,0,619762,0b071f5
 top_signoff_1,2026-12-25,halfbeak_mtp,sign-off (running: electrical FAIL),1.959,0.000,0.108,3,0,619762,580b8c6
 top_signoff_2,2026-12-25,halfbeak_mtp,sign-off (incomplete: 18 checks pass),1.721,0.000,0.083,3,0,,67feda9
 top_signoff_3,2026-12-25,halfbeak_mtp,sign-off (full run killed for memory in routing; 26 checks pass with the single-check runs; drc not finished),1.721,0.000,0.083,3,0,614866,6d549c3
+sector_signoff_4,2026-12-25,mtp_sector,sign-off (PASS; the run that the own checks of the sector read),0.894,0.000,0.076,0,0,260479,6a4e92a
+top_quick4,2026-12-26,halfbeak_mtp,sign-off without drc and lvs (28 checks pass; mutants 29 of 30 and control 18 of 20),1.721,0.000,0.083,3,,614866,uncommitted (on 6a28118; committed as ea29d59)
+top_bench5,2026-12-26,halfbeak_mtp,"coverage, mutants and gatesim (pass; mutants 28 of 30 with mutant 28 undecided)",,,,,,,uncommitted (on bb01cf4; committed as b2f1114)
+top_quick6,2026-12-26,halfbeak_mtp,sign-off without drc and lvs (28 checks pass),1.721,0.000,0.083,3,,614866,uncommitted (on b2f1114; committed as 7d7f2de)
 sector_signoff_5,2026-12-26,mtp_sector,sign-off (PASS),0.894,0.000,0.076,0,0,260479,b2f1114
 top_signoff_4,2026-12-26,halfbeak_mtp,sign-off (28 checks pass in one run and routing and lvs alone; drc killed for memory at 4 h 42 min before the deck),1.721,0.000,0.083,3,0,614866,7d7f2de
 top_drc6,2026-12-26,halfbeak_mtp,drc alone on the merged GDS (27 markers of TM2.bR),1.721,0.000,0.083,3,27,614866,afe5a8f
+top_lvs6,2026-12-26,halfbeak_mtp,lvs alone on the merged GDS (pass),,,,,,,afe5a8f
+top_lvs7,2026-12-26,halfbeak_mtp,"routing, antenna and lvs alone (pass)",,,,,0,,5ed65e1
+top_drc7,2026-12-26,halfbeak_mtp,drc alone (no marker; FAIL only on a stale pending row),,,,,0,,5ed65e1
 top_signoff_5,2026-12-26,halfbeak_mtp,sign-off (PASS),1.483,0.000,0.082,6,0,614795,778cd9c
 top_signoff_6,2026-12-26,halfbeak_mtp,sign-off (PASS; extra DRC rules pass alone in top_drc_extra2),1.483,0.000,0.082,6,0,614795,cd3ddbb
+top_drc_extra2,2026-12-26,halfbeak_mtp,drc alone with the kit's extra rules (pass),,,,,0,,cd3ddbb
 clean_signoff_6,2026-12-26,both,make signoff from a clean checkout (PASS on both levels; top DRC with the extra rules),1.483,0.000,0.082,6,0,614795,0ed88f1
