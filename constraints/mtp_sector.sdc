@@ -8,6 +8,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
+# Clock-path slew
+# The limit follows the corner whose Liberty is loaded. Sign-off times one corner a session, and the
+# layout flow loads slow and fast together, so it takes the slow limit. The limits are derived in
+# the document Implementation, section Clocks.
+if {[llength [get_libs -quiet sg13g2_stdcell_slow_1p08V_125C]]} {
+    set clock_slew_limit 0.225
+} elseif {[llength [get_libs -quiet sg13g2_stdcell_typ_1p20V_25C]]} {
+    set clock_slew_limit 0.150
+} elseif {[llength [get_libs -quiet sg13g2_stdcell_fast_1p32V_m40C]]} {
+    set clock_slew_limit 0.105
+} else {
+    error "no standard-cell Liberty of the slow, typical or fast corner is loaded"
+}
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

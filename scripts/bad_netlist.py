@@ -12,6 +12,7 @@ from scan_bench import parse  # noqa: E402
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)\w*$")
 FLOP = re.compile(r"sg13g2_s?dfrbp\w*$")
+DRIVE = re.compile(r"(sg13g2_(buf|inv))_(\d+)$")
 
 
 def fail(message):
@@ -57,8 +58,18 @@ def edit(text, instance, changes):
     return text[:start] + new_body + text[end:], body, new_body
 
 
-def verify(before, after, top, instance, changes):
-    """Both netlists alike but for the named pins of one instance."""
+def swap_cell(text, instance, cell, new_cell):
+    """Text with one instance's cell replaced, and the changed statement before and after."""
+    start, end = statement(text, instance)
+    body = text[start:end]
+    new_body, count = re.subn(r"^(\s*)" + re.escape(cell) + r"(\s)", r"\g<1>" + new_cell + r"\g<2>", body)
+    if count != 1:
+        fail(f"{instance}: cell {cell} not found at the start of its statement")
+    return text[:start] + new_body + text[end:], body, new_body
+
+
+def verify(before, after, top, instance, changes, swapped_cell=None):
+    """Both netlists alike but for the named pins, or the cell, of one instance."""
     old, new = parse(before), parse(after)
     if old.keys() != new.keys():
         fail("the edit changed the set of modules")
@@ -69,8 +80,10 @@ def verify(before, after, top, instance, changes):
         if len(first.instances) != len(second.instances):
             fail(f"the edit changed the instance count of {name}")
         for (cell, label, pins), (new_cell, new_label, new_pins) in zip(first.instances, second.instances):
+            if swapped_cell and (name, label) == (top, instance):
+                cell = swapped_cell
             if (cell, label) != (new_cell, new_label):
-                fail(f"the edit moved instance {label} of {name}")
+                fail(f"the edit moved or changed instance {label} of {name}")
             changed = {pin for pin in pins.keys() | new_pins.keys() if pins.get(pin) != new_pins.get(pin)}
             expected = set(changes) if (name, label) == (top, instance) else set()
             if changed != expected:
@@ -127,28 +140,47 @@ def reset_lost(text, module, port):
     return instance, {"RESET_B": "1'b1", "D": held}
 
 
+def clock_root_weak(module, port):
+    """The buffer or inverter that the clock port drives takes the smallest drive of its kind."""
+    net = module.find(port)
+    roots = [(cell, instance) for cell, instance, pins in module.instances
+             if DRIVE.match(cell) and pins.get("A") and module.find(pins["A"][0]) == net]
+    if len(roots) != 1:
+        fail(f"port {port} drives {len(roots)} buffers and inverters, one expected")
+    cell, instance = roots[0]
+    smallest = DRIVE.match(cell).group(1) + "_1"
+    if cell == smallest:
+        fail(f"{instance} is already {smallest}")
+    print(f"{port} -> {instance}: {cell} swapped for {smallest}")
+    return instance, cell, smallest
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("scan-enable-cut", "reset-lost"))
+    parser.add_argument("kind", choices=("scan-enable-cut", "reset-lost", "clock-root-weak"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--flops", help="chain trace written by the scan check")
     parser.add_argument("--chain", type=int, default=0)
-    parser.add_argument("--port", default="cand_valid")
+    parser.add_argument("--port", default="cand_valid", help="output port for reset-lost, clock port for clock-root-weak")
     arguments = parser.parse_args()
 
     text = Path(arguments.netlist).read_text()
     modules = parse(text)
     if arguments.top not in modules:
         fail(f"{arguments.netlist} holds no module {arguments.top}")
-    if arguments.kind == "scan-enable-cut":
-        instance, changes = scan_enable_cut(text, arguments.top, arguments.flops, arguments.chain)
+    if arguments.kind == "clock-root-weak":
+        instance, cell, smallest = clock_root_weak(modules[arguments.top], arguments.port)
+        edited, body, new_body = swap_cell(text, instance, cell, smallest)
+        verify(text, edited, arguments.top, instance, {}, swapped_cell=smallest)
     else:
-        instance, changes = reset_lost(text, modules[arguments.top], arguments.port)
-
-    edited, body, new_body = edit(text, instance, changes)
-    verify(text, edited, arguments.top, instance, changes)
+        if arguments.kind == "scan-enable-cut":
+            instance, changes = scan_enable_cut(text, arguments.top, arguments.flops, arguments.chain)
+        else:
+            instance, changes = reset_lost(text, modules[arguments.top], arguments.port)
+        edited, body, new_body = edit(text, instance, changes)
+        verify(text, edited, arguments.top, instance, changes)
     Path(arguments.output).write_text(edited)
     print(f"before: {' '.join(body.split())}")
     print(f"after:  {' '.join(new_body.split())}")

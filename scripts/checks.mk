@@ -1,10 +1,11 @@
-# The project's own sign-off checks: scan shift, four-state reset, flat timing and EM
+# The project's own sign-off checks: scan shift, four-state reset, flat timing, EM and clock slew
 
 -include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 SIGNOFF_DIR := $(BUILD)/signoff
 SLOW_CORNER := slow_1p08V_125C
+TYPICAL_CORNER := typ_1p20V_25C
 FAST_CORNER := fast_1p32V_m40C
 # Newest layout database of a level, from placement on
 LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco
@@ -126,10 +127,36 @@ check-em-sector:
 check-em-top:
 	$(call em,halfbeak_mtp,$(TOP_EM_DEF),$(TOP_EM_CURRENTS),$(abspath $(BUILD)/mtp_sector/views/mtp_sector.lef))
 
+# Clock-path slew at every pin of each level's clock network, each corner and mode in a session of
+# its own, because the constraints pick their limit by the corner that is loaded
+# $(call clock_slew,LEVEL,NETLIST,EXTRA_LIBS), where EXTRA_LIBS name the corner as CORNER
+CLOCK_SLEW_CORNERS := slow:$(SLOW_CORNER) typ:$(TYPICAL_CORNER) fast:$(FAST_CORNER)
+CLOCK_SLEW_MODES := func: shift:_shift
+define clock_slew
+mkdir -p $(CHECKS)/$(1)
+rm -f $(CHECKS)/$(1)/clock_slew_*
+status=0; $(foreach corner,$(CLOCK_SLEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(call clock_slew_run,$(1),$(2),$(3),$(subst :, ,$(corner)),$(subst :, ,$(mode))))) \
+	grep -h "^$(1)\|^clock-path\|^clock network\|^pins over\|^worst\|^OVER" $(CHECKS)/$(1)/clock_slew_*.rpt; exit $$status
+endef
+
+# $(call clock_slew_run,LEVEL,NETLIST,EXTRA_LIBS,CORNER SPEF_CORNER,MODE SDC_SUFFIX)
+clock_slew_stem = $(CHECKS)/$(1)/clock_slew_$(firstword $(5))_$(firstword $(4))
+clock_slew_run = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_CORNER=$(firstword $(4)) CLOCK_SLEW_MODE=$(firstword $(5)) \
+	CLOCK_SLEW_NETLIST=$(2) CLOCK_SLEW_SPEF=$(call level_spef,$(1),$(word 2,$(4))) \
+	CLOCK_SLEW_SDC=constraints/$(1)$(word 2,$(5)).sdc CLOCK_SLEW_LIBS="$(subst CORNER,$(firstword $(4)),$(3))" \
+	CLOCK_SLEW_REPORT=$(clock_slew_stem).rpt $(call layout,scripts/check_clock_slew.tcl,$(clock_slew_stem).log) \
+	|| { status=1; grep -h "Error" $(clock_slew_stem).log; };
+
+check-clock-slew-sector: $(SECTOR_CHECK_NETLIST)
+	$(call clock_slew,mtp_sector,$(SECTOR_CHECK_NETLIST))
+
+check-clock-slew-top: $(TOP_CHECK_NETLIST)
+	$(call clock_slew,halfbeak_mtp,$(TOP_CHECK_NETLIST),$(abspath $(BUILD)/mtp_sector/views/mtp_sector_CORNER.lib))
+
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
-	check-flat-timing-shift check-em-sector check-em-top
+	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top
 
 checks:
 	status=0; for target in $(CHECK_TARGETS); do $(CHECKS_MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
@@ -170,6 +197,12 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
 	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/mtp_sector/ir/VDD.current.csv
 	grep -q "no current file for supply net VSS" $(BAD)/mtp_sector/em.log
+
+	python3 scripts/bad_netlist.py clock-root-weak $(SECTOR_CHECK_NETLIST) $(BAD)/clock_root_weak.v --top mtp_sector \
+		--port clk
+	! $(CHECKS_MAKE) check-clock-slew-sector SECTOR_CHECK_NETLIST=$(BAD)/clock_root_weak.v CHECKS=$(BAD)
+	test $$(grep -l "pins over the limit: [1-9]" $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
+	test $$(grep -l "^OVER .* sg13g2_buf_1 " $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
 
 	# the router's stream of the top, in which every cell shared with the sector is drawn twice
 	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_FINAL)/stream.gds $(SECTOR_FINAL)/final.gds > $(BAD)/merge.log

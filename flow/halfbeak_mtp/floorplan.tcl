@@ -78,13 +78,30 @@ foreach row [$block getRows] {
 # the rails' via stacks took its tracks, so global routing overflowed there.
 set channel_x1 [expr {round(($core_x + $sector_width) * $dbu)}]
 set channel_x2 [expr {round($east_x * $dbu)}]
+set clock_row {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set outside_spine [expr {[$box yMax] <= round($spine_bottom * $dbu) || [$box yMin] >= round($spine_top * $dbu)}]
     if {$outside_spine && [$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2} {
+        if {[$box yMin] == [[$block getCoreArea] yMin]} {
+            set clock_row [list [$row getSite] [$row getOrient] [$box yMin]]
+        }
         odb::dbRow_destroy $row
     }
 }
+
+# The bottom row of the channel keeps room for two sg13g2_buf_16 alone, one for
+# each clock pin. The clk and reg_clk pins are some 830 um south of the spine, and
+# without a buffer at the pin the wire up the channel hangs on the chip's driver,
+# which at the boundary's strength reaches the root with too slow an edge. The row
+# is exactly two buffers wide, so no other cell finds room in it.
+if {$clock_row eq {}} {
+    error "no row at the foot of the centre channel"
+}
+set clock_sites 50
+set clock_row_x [expr {round(($core_x + floor(($sector_width + $channel / 2 - 7.0) / $site_width) * $site_width) * $dbu)}]
+lassign $clock_row site orient clock_row_y
+odb::dbRow_create $block clock_pin_row $site $clock_row_x $clock_row_y $orient HORIZONTAL $clock_sites [$site getWidth]
 
 # keep-out for the process and temperature monitor
 set keepout_x1 [expr {$core_x + round(0.38 * $core_width / $site_width) * $site_width - $keepout / 2}]

@@ -3,10 +3,49 @@
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Clock nets are sized to four fifths of the constraints' clock-path limit at the slow corner
+# (0.225 ns), since the wires grow from estimate to route and the sign-off extraction takes the
+# largest RC.
+set clock_slew_aim 0.18
+
+# A clock buffer or inverter whose net reaches a pin beyond the aim, on the parasitics that the
+# session holds, is swapped for the next size of its family. The tree builder sizes its cells on
+# its own estimate and leaves some long branches slow.
+proc size_clock_drivers {} {
+    global clock_slew_aim
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set swaps {}
+        foreach inst [get_cells -hierarchical *] {
+            if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [get_property $inst ref_name] -> family size] || $size >= 16} {
+                continue
+            }
+            set output [get_pins -of_objects $inst -filter "direction == output"]
+            if {![sta::is_clock $output]} continue
+            set worst [get_property $output slew_max]
+            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $load slew_max])}]
+            }
+            if {$worst > $clock_slew_aim} {
+                lappend swaps [list $inst ${family}_[expr {$size * 2}] $worst]
+            }
+        }
+        if {[llength $swaps] == 0} break
+        foreach swap $swaps {
+            lassign $swap inst master worst
+            puts [format "clock driver %s to %s, slew %.3f ns" [get_full_name $inst] $master $worst]
+            replace_cell $inst $master
+        }
+        incr resized [llength $swaps]
+    }
+    puts "clock drivers resized: $resized"
+}
+
 # Timing repair once the tree is built, on wires estimated from placement. Hold is repaired with
 # 0.1 ns in hand, which the SRAM inputs need at the fast corner.
 proc repair_after_tree {} {
     estimate_parasitics -placement
+    size_clock_drivers
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup
     repair_timing -hold -hold_margin 0.1
@@ -26,6 +65,7 @@ proc repair_on_routes {} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     global_route -start_incremental
+    size_clock_drivers
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup
     repair_timing -hold -hold_margin 0.1
@@ -74,6 +114,7 @@ proc eco_on_routes {top_layer} {
 
     remove_fillers
     global_route -start_incremental
+    size_clock_drivers
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup
     repair_timing -hold -hold_margin 0.05

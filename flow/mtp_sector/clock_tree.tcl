@@ -11,7 +11,9 @@ unset_dont_use sg13g2_slgcp_1
 # Tree
 # Fanout is limited to 8 in the kit, on clock nets too, so no cluster takes more sinks.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -no_gate_clones
+# The tree aims at 80 ps at the registers. Left to itself it takes the constraints' clock-path
+# limit as its aim, and its inner nets then reached that limit once routed.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.08 -apply_ndr none -no_gate_clones
 
 # Trunk at double width and spacing
 # The trunk is the net from the clk pin to the root buffer, and the root buffer's output where it
@@ -29,6 +31,18 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
     puts "trunk net $net"
+}
+
+# Branches at the same rule
+# Every other clock net that drives only cells of the tree takes the rule as well. Such a net can
+# run far beyond the tree builder's estimate, as into the SRAM pin channel, which it can enter only
+# from its open end, and at single width its slew then nears the clock-path limit.
+foreach net [get_nets -hierarchical clknet_*] {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0 || [get_name $net] in $trunk_nets} continue
+    if {[llength [get_cells -of_objects $loads -filter "is_sequential || is_memory || is_macro"]] > 0} continue
+    assign_ndr -ndr clock_trunk -net [get_name $net]
+    puts "branch net [get_name $net]"
 }
 
 # Port budgets follow the tree
