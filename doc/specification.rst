@@ -178,6 +178,26 @@ cycle with no access. Triplets presented while ``busy`` is high are dropped and
 counted. A table access whose ``cfg_req`` comes while ``busy`` is high makes no
 SRAM access, reads zero and is acknowledged as usual.
 
+SRAM access
+~~~~~~~~~~~
+
+Each bank is one macro behind the wrapper ``mtp_sram_512x32``. The functional port
+serves the coefficient reads and the table accesses, and the BIST port serves the
+march. ``A_BIST_EN`` selects the port in use. In functional mode (``scan_en`` low)
+these rules hold for every macro, in normal operation, table access, BIST and
+reset alike:
+
+- The macro's clock is gated by its access enables, so it gets an edge only when
+  ``A_MEN`` or ``A_BIST_MEN`` is high.
+- Every access is a read or a write, never both. The write and read enables of the
+  port in use (``A_WEN`` and ``A_REN``, or ``A_BIST_WEN`` and ``A_BIST_REN``) are
+  never high together, so the macro's write-through is never used. Coefficient
+  reads and table reads raise only the read enable, and table writes and the
+  march's writes only the write enable.
+- The read data register at the SRAM pins (P4) is clocked only at the edge after a
+  read of one of the four banks, where it takes the read data. In every other cycle
+  its clock gate stays closed and it holds the last data read.
+
 Top ranking
 -----------
 
