@@ -64,8 +64,33 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels; the own checks read what the sign-off runs write
-signoff: final-sector views-sector final-top
-	signoff run signoff/mtp_sector.toml --out $(BUILD)/signoff/mtp_sector
-	signoff run signoff/halfbeak_mtp.toml --out $(BUILD)/signoff/halfbeak_mtp
+# Sign-off of both levels, the sector first, then the own checks, which read what the runs write
+signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
+	touch $(CHECKS_PASSED)
+
+$(CHECKS_PASSED): $(SECTOR_SIGNED) $(TOP_SIGNED)
+	$(MAKE) checks
+	touch $@
+
+# A run takes up to 45 minutes, so it is redone only where a file that it judges has changed. Each
+# level's inputs stamp holds the sums of the files that its report.json lists and of its
+# configuration. The run's recipe first asks whether the last report still covers them all, and
+# afterwards writes the stamp from the sums that the report recorded.
+signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
+
+$(BUILD)/signoff/mtp_sector.inputs: FORCE final-sector views-sector
+	@$(call signoff_inputs,mtp_sector) --stamp $@
+
+$(SECTOR_SIGNED): $(BUILD)/signoff/mtp_sector.inputs
+	$(call signoff_inputs,mtp_sector) --covered || signoff run signoff/mtp_sector.toml --out $(BUILD)/signoff/mtp_sector
+	$(call signoff_inputs,mtp_sector) --stamp $< --recorded
+	touch $@
+
+$(BUILD)/signoff/halfbeak_mtp.inputs: FORCE final-top $(SECTOR_SIGNED)
+	@$(call signoff_inputs,halfbeak_mtp) --stamp $@
+
+$(TOP_SIGNED): $(BUILD)/signoff/halfbeak_mtp.inputs $(SECTOR_SIGNED)
+	$(call signoff_inputs,halfbeak_mtp) --covered || signoff run signoff/halfbeak_mtp.toml --out $(BUILD)/signoff/halfbeak_mtp
+	$(call signoff_inputs,halfbeak_mtp) --stamp $< --recorded
+	touch $@
