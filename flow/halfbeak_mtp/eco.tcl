@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_top_stage 5_3_route
 
-eco_on_routes TopMetal2
+# Hold keeps 0.1 ns in hand here, as in the stages before. The port budgets count from the mean
+# clock arrival of the registers that the session sees, and across the hierarchy, with the sectors'
+# own registers counted, that mean came 80 ps earlier at the fast corner, so link inputs repaired
+# with 0.05 ns in hand missed hold there by 4 ps.
+eco_on_routes TopMetal2 0.1
 
 # Gates that the antenna repair left exposed
 # With TopMetal2 kept clear beside the supply lines, the repair found no jumper for the longest input

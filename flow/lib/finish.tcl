@@ -105,7 +105,7 @@ proc extract_stage {spef} {
 # Timing ECO on the routed database, judged on extracted wires. Fillers come out so that new cells
 # find room, and only the nets that changed are routed again. Wires that the route lengthened past
 # the guides get a diode or a bridge on the detailed route.
-proc eco_on_routes {top_layer} {
+proc eco_on_routes {top_layer {hold_margin 0.05}} {
     extract_stage [stage_path 5_3_route spef]
     set report [stage_path 5_4_eco timing.rpt]
     report_worst_slack -max -digits 3 > $report
@@ -117,7 +117,7 @@ proc eco_on_routes {top_layer} {
     size_clock_drivers
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     repair_antennas sg13g2_antennanp -ratio_margin 10
