@@ -3,33 +3,33 @@ halfbeak_mtp,bench_block_latency_cycles,32
 halfbeak_mtp,bench_candidates_per_crossing,12
 halfbeak_mtp,bench_workload_end_ns,40557
 halfbeak_mtp,bench_workload_start_ns,15609
-halfbeak_mtp,cell_area_um2,614795
-halfbeak_mtp,core_area_um2,1.75402e+06
+halfbeak_mtp,cell_area_um2,601387
+halfbeak_mtp,core_area_um2,3.99471e+06
 halfbeak_mtp,die_area_um2,7.77585e+06
-halfbeak_mtp,excepted_endpoints,352
+halfbeak_mtp,excepted_endpoints,356
 halfbeak_mtp,exceptions,18
-halfbeak_mtp,hold_slack_ns,0.081844
+halfbeak_mtp,hold_slack_ns,0.101598
 halfbeak_mtp,max_delays_ns,36.632
 halfbeak_mtp,period_ns,8.316
-halfbeak_mtp,power_mw,227.833
-halfbeak_mtp,setup_slack_ns,1.48252
-halfbeak_mtp,synth_cells,24406
-halfbeak_mtp,timed_endpoints,24724
-halfbeak_mtp,wire_length_um,3.47284e+06
+halfbeak_mtp,power_mw,226.686
+halfbeak_mtp,setup_slack_ns,0.152487
+halfbeak_mtp,synth_cells,24471
+halfbeak_mtp,timed_endpoints,24726
+halfbeak_mtp,wire_length_um,3.57528e+06
 mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
 mtp_sector,bench_sustained_end_ns,127800
 mtp_sector,bench_sustained_start_ns,102852
-mtp_sector,cell_area_um2,260479
+mtp_sector,cell_area_um2,260176
 mtp_sector,core_area_um2,1.06678e+06
 mtp_sector,die_area_um2,1.09851e+06
 mtp_sector,excepted_endpoints,0
 mtp_sector,exceptions,4
-mtp_sector,hold_slack_ns,0.0762
+mtp_sector,hold_slack_ns,0.089512
 mtp_sector,period_ns,8.316
-mtp_sector,power_mw,46.3192
-mtp_sector,setup_slack_ns,0.893569
+mtp_sector,power_mw,45.7511
+mtp_sector,setup_slack_ns,0.922593
 mtp_sector,synth_cells,12381
 mtp_sector,timed_endpoints,10074
-mtp_sector,wire_length_um,874944
+mtp_sector,wire_length_um,835775
