@@ -38,6 +38,10 @@ Own checks
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
      - every supply wire and via carries at most 60% of its DC limit at 1.25 times the sign-off current
+   * - Clock slew
+     - ``check-clock-slew-sector``, ``check-clock-slew-top``
+     - netlist of the level, its parasitics and Liberty of each corner (at the top with the sector's timing view), its constraints of each mode
+     - no pin of the clock network has a slew above the constraints' clock-path limit, at the slow, typical and fast corners in both modes
 
 Scan shift
 ~~~~~~~~~~
@@ -123,15 +127,29 @@ found, an own equivalence check of the top stood in for them; it was removed whe
 Clock slew
 ~~~~~~~~~~
 
-Neither level's constraints set ``set_max_transition -clock_path``, so there is no
-clock-path slew limit of our own to measure. The clock-pin slew at the typical corner
-is judged by the sign-off command.
+Both levels' constraints limit the slew on clock paths, to 225 ps at the slow corner,
+150 ps at the typical and 105 ps at the fast (the document Implementation derives them
+in its section Clocks). The sign-off command's electrical check does not hold propagated
+clocks to that limit: on the top's layout of ``top_signoff_6`` it passed with four
+pins over, which this check found. This check measures it. ``scripts/check_clock_slew.tcl`` runs in the router, one corner and mode a
+session, because the constraints pick the limit by the Liberty that is loaded. It
+reads the corner's Liberty, the netlist, the mode's constraints with the clocks
+propagated and the corner's SPEF. It then reads each clock's limit back from the
+constraints that the timer holds, and the worst slew (late, rise or fall) at every
+pin that the timer places on a clock network. Those are the clock ports, the pins of
+every buffer, inverter, clock gate and mux on the way, the register and SRAM clock
+pins, and at the top the sectors' ``clk`` pins. The report
+(``clock_slew_MODE_CORNER.rpt``) counts the pins of each kind and names the worst pin
+and every pin over the limit. The check also fails on a clock without a limit, on a
+network without pins, on a clock network driver without parasitics and on a file that
+can't be read.
 
 Bench checks and mutants
 ------------------------
 
-Two checks were added to the benches for mutants that the sign-off mutant check
-left alive:
+Four checks were added to the benches for mutants that the sign-off mutant check
+left alive. Mutant numbers are those of the named runs, and they can change with
+the RTL or the sign-off command.
 
 - The SRAM model (``tb/sram_model.sv``, the macro's model in both benches and in
   the netlist simulations) ends the run at any clock edge with neither ``A_MEN`` nor
@@ -146,9 +164,54 @@ left alive:
   zero. It caught the top's mutant 103 (the drain before BIST cut to no cycles), first
   in a run of its own (``bist_drops``) and then in ``bist_coeff``, into which it was
   folded because the limits allow 12 bench runs.
+- The SRAM model also ends the run at an access in which the port in use has its
+  write and read enables high together (specification, SRAM access). It judges
+  accesses once both enables and both write enables have been low, as reset leaves
+  them, because a random start state can hold any pin values. It caught the
+  sector's mutant 11 (``A_BIST_REN`` of one macro held high, so BIST writes also
+  read) in the mutant run ``sector_mutants_7``, first in the bench run ``reset``.
+- The SRAM model records the time of every read under the path of its sector's
+  banks instance. ``sram_capture_check``, in the same file, is bound to every
+  instance of the kit's clock gate cell and judges the one named ``u_capture_gate``.
+  It ends the run when that gate lets through an edge that does not follow a read
+  of one of the sector's macros at the edge before (specification, SRAM access).
+  It starts at the 16th clock edge, because every bench holds the core reset from
+  time zero for longer than that and a random start state can open the gate before
+  reset has acted. It caught the sector's mutant 24 (the capture register's clock
+  gate held open) in ``sector_mutants_7``, first in the bench run ``parity``.
 
-These mutants survive, each with its reason; no bench run can catch them, since each
-changes nothing at the ports:
+The capture check runs wherever the clock gates are cells: on RTL, in the mutant
+check's flattened RTL, and in the top's netlist simulations, whose sectors are RTL.
+The sector's netlist simulations flatten the clock gates into latches, so there
+the capture rule is checked on RTL only. The access check runs in every
+simulation, netlists included. On a copy of the sector's final netlist with
+``A_BIST_REN`` of one macro tied high, it ended the bench run ``bist`` from a random
+and from an all-ones start. Both checks were seen to fail on their mutant, and
+every bench run of both levels passed with them in ``sector_mutants_7`` and
+``top_mutants_7`` (checks ``design``, ``bench``, ``coverage`` and ``mutants``). The
+sign-off ``gatesim`` check was not run with them. Its runs of ``sector_signoff_5``
+and ``top_signoff_6`` were repeated from their command files with the new model, on
+the synthesized and the final netlist, and every run passed (44 a netlist for the
+sector, 48 for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant run
+     - All caught
+     - Control caught
+     - Survivors
+   * - ``sector_mutants_7``
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``top_mutants_7``
+     - 28 of 30
+     - 20 of 20
+     - 18, 28
+
+The survivors are both at the top. Neither can be caught by a bench run, since
+neither changes anything at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -156,21 +219,17 @@ changes nothing at the ports:
    * - Level, mutant
      - Change
      - Why no run catches it
-   * - ``mtp_sector`` 11
-     - ``A_BIST_REN`` of one macro held high
-     - BIST writes then also read the written word (write-through), but the capture
-       register samples only after BIST reads, and the last march element is a read
-   * - ``mtp_sector`` 24
-     - the capture register's clock gate held open
-     - the macro's output holds between reads, so the register takes the same value
    * - ``halfbeak_mtp`` 18
      - ``u_output.pick_step`` without its reset
      - its input ``read_step`` is reset, and the reset synchronizer holds the core in
        reset for two or more clock edges, so it is zero whenever reset ends
+       (survivor in ``top_signoff_6`` and ``top_mutants_7``)
    * - ``halfbeak_mtp`` 28
      - ``!acknowledge_level`` held high in the register port's start condition
-     - proved equivalent by the mutant check in runs ``top_quick4`` and ``top_quick6``;
-       left undecided, and so a survivor, in one run in between (``top_bench5``)
+     - proved equivalent by the mutant check in ``top_quick4`` to ``top_quick6`` and
+       in ``top_signoff_6``, where the proof took about 15 s of the roughly 20 s of
+       CPU time that the check gives it, and left undecided, so counted as a
+       survivor, in ``top_bench5`` and ``top_mutants_7``
 
 Floorplan targets
 -----------------
@@ -207,7 +266,9 @@ It picks the instance by its function, edits one or two pins, and stops unless t
 parsed netlists differ in exactly those pins of that instance. The scan edit takes
 the first flop of chain 0 from the chain trace and refuses a flop whose ``D`` and
 ``SCD`` share a net. The reset edit follows ``cand_valid`` back through buffers and
-inverters to its flop and refuses logic on the way.
+inverters to its flop and refuses logic on the way. The clock edit changes a cell
+instead of pins. It takes the one buffer or inverter that the ``clk`` port drives and
+swaps it for the smallest drive of its kind.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +309,24 @@ inverters to its flop and refuses logic on the way.
      - the router's stream of the top, before the merge
      - cells under the sector that differ from the sector's GDS, ``sg13g2_inv_1`` among them
      - 196 cells differ, ``sg13g2_inv_1`` with 44 shapes more
+   * - Clock slew
+     - sector ``final.v`` with the root buffer that ``clk`` drives (``clkbuf_0_clk``, ``sg13g2_buf_8``) swapped for ``sg13g2_buf_1``
+     - pins over the limit in all six runs, the swapped buffer among them
+     - 5 pins over in each run (the buffer's output and the four buffers it drives), 1.025 ns at slow, 0.634 ns at typical and 0.392 ns at fast
+   * - IR report of the hand-off
+     - the sector's sign-off IR output with one value of the ``VDD`` voltage file made unreadable
+     - the line named, as a value that is not a number
+     - "VDD.voltage.csv:5: '1.2x' is not a number"
+   * - Resolved constraints of the hand-off
+     - the sector's resolved functional constraints at slow with the clock period cut from 8.316 to 7.316 ns after writing
+     - the read-back session's worst setup slack differs from the source constraints'
+     - -0.077 ns read back against +0.923 ns
 
 Results
 -------
 
-The sector is read as signed off (``sector_signoff_4``, the same GDS and netlist as
-``sector_signoff_5``). The top is read from its full run on the final layout
-(``top_signoff_6``, SIGNOFF PASS).
+The checks read the sector as signed off in ``sector_signoff_7`` and the top as signed
+off in ``top_signoff_8`` (both SIGNOFF PASS), the layouts of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +342,22 @@ The sector is read as signed off (``sector_signoff_4``, the same GDS and netlist
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.893 ns at slow (inside ``u_sector1/u_interp``) and 3.207 ns at fast, hold 0.283 ns at slow and 0.016 ns at fast
+     - passed: setup 0.151 ns at slow (link capture to ``g_lane[1].u_lane.read_window``) and 2.925 ns at fast, hold 0.246 ns at slow and 0.019 ns at fast
    * - Flat timing, shift
-     - passed: setup 3.104 ns at slow and 6.131 ns at fast, hold 0.283 ns at slow and 0.016 ns at fast
+     - passed: setup 3.525 ns at slow and 6.272 ns at fast, hold 0.246 ns at slow and 0.019 ns at fast
    * - EM, sector
-     - passed: worst 43% of the derated limit (Metal1 at 0.259 mA/um in a cell supply pin), vias at most 8%, every current segment found on a supply wire
+     - passed: worst 45% of the derated limit (Metal1 in a cell supply pin), vias at most 8%, every current segment found on a supply wire
    * - EM, top
-     - passed: worst 79% of the derated limit (Metal1 at 0.477 mA/um in a cell supply pin in the spine), TopMetal1 30%, TopMetal2 12%, vias at most 23%, every current segment found on a supply wire
+     - passed with 1% in hand: worst 99% of the derated limit (Metal1 at 0.594 mA/um in the supply pin of a ``sg13g2_buf_1`` that drives a long net of the window table), TopMetal1 30%, TopMetal2 12%, vias at most 24%, every current segment found on a supply wire
+   * - Clock slew, sector
+     - passed: 3,278 pins a run, worst 166 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
+   * - Clock slew, top
+     - passed: 7,918 pins a run, worst 178 ps at slow, 122 ps at typical and 98 ps at fast, in both modes
 
-An earlier top layout (before the port buffers) failed flat hold at the fast corner on
-123 link capture endpoints by up to 0.027 ns. The final layout buffers every port and
-its hold repair covers those paths, which now meet hold by 0.016 ns in the flat run.
+The first run on the rebuilt top (``top_signoff_7``) failed flat hold at the fast
+corner on six link capture endpoints by up to 0.004 ns, because the top's ECO had
+repaired hold with only 0.05 ns in hand against the top's own mean clock arrival.
+With 0.1 ns the final layout meets it by 0.019 ns. Flat setup fell from 0.893 ns on
+the layout of ``top_signoff_6`` to 0.151 ns. The worst path ends in the window
+table's read multiplexer, whose last gates drive wires of 400 to 850 um at up to
+1.8 ns of slew, within the kit's limit, so no repair buffered them.

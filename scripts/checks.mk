@@ -204,6 +204,24 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 	test $$(grep -l "pins over the limit: [1-9]" $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
 	test $$(grep -l "^OVER .* sg13g2_buf_1 " $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
 
+	# the IR report on a voltage file with a value that does not parse
+	mkdir -p $(BAD)/ir_run/ir $(BAD)/ir_run/layout
+	cp $(SIGNOFF_DIR)/mtp_sector/report.json $(BAD)/ir_run/
+	ln -sf $(abspath $(SIGNOFF_DIR)/mtp_sector/layout/final.def) $(BAD)/ir_run/layout/final.def
+	cp $(SIGNOFF_DIR)/mtp_sector/ir/VDD.* $(SIGNOFF_DIR)/mtp_sector/ir/VSS.* $(BAD)/ir_run/ir/
+	sed -i '5s/,[^,]*$$/,1.2x/' $(BAD)/ir_run/ir/VDD.voltage.csv
+	! python3 scripts/ir_report.py mtp_sector $(BAD)/ir_run $(BAD)/ir 2> $(BAD)/ir.log
+	grep -q "VDD.voltage.csv:5: '1.2x' is not a number" $(BAD)/ir.log
+
+	# resolved constraints whose clock period was changed after they were written
+	mkdir -p $(BAD)/handoff/logs
+	$(call resolved_env,$(BAD)/handoff,mtp_sector,func_slow_1p08V_125C) \
+		$(call layout,scripts/write_resolved_sdc.tcl,$(BAD)/resolved.log)
+	sed -i 's/-period 8.316000/-period 7.316000/' $(BAD)/handoff/mtp_sector_func_slow_1p08V_125C.sdc
+	! $(call resolved_env,$(BAD)/handoff,mtp_sector,func_slow_1p08V_125C) RESOLVED_READ_BACK=1 \
+		$(call layout,scripts/write_resolved_sdc.tcl,$(BAD)/read_back.log)
+	grep -q "gives a worst setup slack of" $(BAD)/read_back.log
+
 	# the router's stream of the top, in which every cell shared with the sector is drawn twice
 	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_FINAL)/stream.gds $(SECTOR_FINAL)/final.gds > $(BAD)/merge.log
 	grep -q "cell sg13g2_inv_1 differs from the block's" $(BAD)/merge.log
