@@ -134,7 +134,9 @@ the spine and those of sector 3 along the north side, with the register side of
 the register port and both reset synchronizers between them, where the centre
 channel meets the spine. The sorter and the output registers take the last 800 um
 of the east end. The corridors beside the keep-out and the centre channel have no
-rows, so that they stay free for wires.
+rows, so that they stay free for wires. The one exception is a row of two
+``sg13g2_buf_16`` widths at the foot of the channel, which holds the buffers of the
+``clk`` and ``reg_clk`` pins (Clocks).
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -167,6 +169,81 @@ own small tree in the register block.
 Every SRAM clock pin and its BIST clock pin take one gated core clock, which
 must arrive no later than the clock of the registers that capture the read
 data, because the read path leaves little of the cycle.
+
+The constraints of both levels limit the slew at every pin of the clock network
+(``set_max_transition -clock_path``). The sign-off command holds register clock pins
+to 150 ps at the typical corner. We take that figure for the whole network and scale
+it to the other corners by how much the trees' own buffers and inverters slow down.
+For each of the 1,837 buffers and inverters in both trees as built, the kit's Liberty
+gives its output transition at its load and at its typical input slew. The slow to
+typical ratio has a median of 1.50 (1.25 to 1.57), and the fast to typical ratio a
+median of 0.69 (0.65 to 0.81). This gives 225 ps at slow, 150 ps at typical and
+105 ps at fast. Since the layout flow loads the slow and fast Liberty together and
+sign-off loads one corner a session, the constraints pick the limit by the
+standard-cell library that is loaded, the slow one first, and stop with an error if
+none of the three is.
+
+The limit is not met by the tree builder alone, so the flow builds the trees to it
+in four ways:
+
+- Each of the top's clock pins drives a ``sg13g2_buf_16`` in a row kept for them at
+  the foot of the centre channel (``clock_pin_row``, two buffers wide, so that no other
+  cell finds room in it). The buffer drives the double-width wire up the channel to
+  the root in the spine. Without it the boundary's ``sg13g2_buf_4`` drove the 830 um
+  to the root alone, and reached it at 268 ps at slow (``clk``) and 256 ps
+  (``reg_clk``).
+- The tree builder aims at 80 ps at the registers. Left to itself it takes the
+  constraints' clock-path limit as its aim, and its inner nets then came out at the
+  limit once routed.
+- Every clock net that drives only cells of the tree, not registers or macros, is
+  routed at the trunks' double width and spacing. In the sector the branch into the
+  SRAM pin channel can enter it only from its open end, and ran 1,400 um where the
+  tree builder had planned some 300; at single width its far end reached 243 ps at
+  slow.
+- After the tree, on the global routes and in the ECO on extracted wires, a clock
+  buffer or inverter whose net reaches a pin beyond 0.18 ns, four fifths of the slow
+  limit, is swapped for the next size of its family.
+
+The table gives the worst slew before these changes, on the layouts of
+``top_signoff_6`` and ``sector_signoff_5``, and on the final layouts of
+``sector_signoff_7`` and ``top_signoff_8``, each read by the own clock slew check with
+the sign-off extraction of its corner. Both modes give the same figures.
+
+At the fast corner the final trees keep only 7% to 10% in hand. The scaling above
+follows the cells, and the worst pins there are at the end of long wires, whose
+delay falls less than a cell's from slow to fast.
+
+.. list-table:: Worst clock network slew against the limit (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Limit
+     - Sector before
+     - Top before, pins to roots
+     - Top before, below the roots
+     - Sector, final
+     - Top, final
+   * - Slow
+     - 225
+     - 161
+     - 268
+     - 186
+     - 166
+     - 178
+   * - Typical
+     - 150
+     - 105
+     - 168
+     - 120
+     - 115
+     - 122
+   * - Fast
+     - 105
+     - 72
+     - 109
+     - 88
+     - 95
+     - 98
 
 Power grid
 ----------
@@ -261,10 +338,47 @@ blocks of the ASIC.
 Hand-off views
 --------------
 
-``make`` writes both levels' views into ``build/handoff/``, one folder a level:
-the merged GDS, the netlist from the final database, its extracted parasitics,
-the SDC of each mode and the pin order by edge, and for each level an abstract
-LEF and a Liberty timing model at the slow, typical and fast corners.
+``make handoff``, which ``make`` runs, writes both levels' views into
+``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
+lists its files and names the commit at which it was written, and whether the
+working tree was clean.
+
+.. list-table:: Hand-off files of a level (``LEVEL`` is ``mtp_sector`` or ``halfbeak_mtp``)
+   :header-rows: 1
+
+   * - Files
+     - Contents
+     - Written from
+   * - ``LEVEL.gds``
+     - layout, at the top with the sector's GDS merged in
+     - the final database
+   * - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - abstract and timing models
+     - the final database
+   * - ``LEVEL.v``, ``LEVEL.pins``
+     - netlist and pin order
+     - the final database
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - the sign-off run
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - source constraints of each mode, as signed off
+     - ``constraints/``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - resolved constraints of each mode and corner, the reference for integration
+     - the sign-off run's layout and parasitics
+   * - ``LEVEL_ir.rpt``, ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``
+     - worst static drop of each rail with its place, the power, the supply
+       sources, and a map of the drop
+     - the sign-off run's drop analysis
+   * - ``LEVEL_em.rpt``
+     - worst use of the derated EM limit on each supply layer, with its rail,
+       place and current
+     - the own EM check
+   * - ``LEVEL_tests.rpt``
+     - BIST runs on the final netlist and the scan shift through every chain,
+       with sign-off's record of the files that it judged
+     - the sign-off run's netlist simulations and the own scan check
 
 - Each timing model is written in a session that loads only its own corner,
   because with several corners loaded every model takes the slow corner's clock
@@ -278,3 +392,44 @@ LEF and a Liberty timing model at the slow, typical and fast corners.
 - The sector's abstract keeps TopMetal1 open over the die, where the top joins
   its supply pins from TopMetal2. The top's abstract blocks every layer over the
   die, with its pins at the edges and its supply pins on the TopMetal2 straps.
+
+The source SDCs are what we sign off with, but they read only where the sign-off
+command is installed, because they take the port budgets from its procedures in
+``/opt/signoff/sdc.tcl``. These place each budget on the clock pin of a
+register near the mean clock arrival of the built tree, and the SDCs choose the
+clock-path slew limit by the Liberty that is loaded, so they resolve to a
+different register and limit at each corner. Sign-off reads them one mode and
+corner a session. ``scripts/write_resolved_sdc.tcl`` does the same on the
+sign-off run's layout and parasitics of each corner and writes what the timer
+holds. A second session reads each written file alone and must give the same
+worst setup and hold slack. These resolved files are the reference for
+integration. They carry no comments, so the reasons for the exceptions stay in
+the source files.
+
+Sign-off extracts the parasitics once, and its three SPEF files differ only in
+their capacitance unit, 1.12 pF at slow (maximum RC), 1 pF at typical and 0.88 pF
+at fast (minimum RC). The IR report takes the worst drop of each rail from the
+voltage at every supply pin, at the power of the workload run, and also gives it
+at 1.25 times that power, since a static drop scales with the load. The EM
+report adds the rail and the current to the own check's lines, found from the
+sign-off run's current files.
+
+At the top, sign-off simulates the sectors under the top's final netlist as
+their RTL, so the top's BIST results come from that mix. Each sector netlist is
+simulated on its own in the sector's sign-off run.
+
+Since the hand-off takes these files from the sign-off runs and the own checks,
+``make handoff`` depends on them. Each level's run is a target of its own, the
+stamp ``build/signoff/LEVEL.signed``, and the sector's comes first. A run takes
+up to 45 minutes, so it is redone only when a file that it judges has changed.
+The stamp ``build/signoff/LEVEL.inputs`` holds the sums of the files that the
+run's ``report.json`` lists under ``inputs`` and of its configuration, and it is
+rewritten only when one of them changes. Before a run, ``scripts/signoff_inputs.py``
+asks whether the last report still covers the checkout: its verdict is PASS or
+OPEN, it left no check out, it came from the installed version of the command,
+every file has the sum that it recorded, and no configuration file is newer. If
+so, the report is taken over without a run, which also covers a run started by
+hand into the same folder. ``make signoff`` brings both runs up to date, runs
+``make checks`` and writes ``build/checks/passed``, on which the EM and scan
+items depend. To run a level's sign-off again regardless, remove its
+``report.json``.
