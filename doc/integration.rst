@@ -1,0 +1,720 @@
+Integration notes
+=================
+
+``halfbeak_mtp`` is placed on the die as one hard block of 3102.72 x 2506.14 um. It
+contains the four sector partitions (``mtp_sector``), its own supply ring and a square
+keep-out for the process and temperature monitor, which the chip places inside the
+block's outline. The block has two asynchronous clocks (``clk`` at 120.24 MHz and
+``reg_clk`` at 20 MHz), two asynchronous resets, one supply pair (``VDD``, ``VSS``) and
+641 signal pins. These notes give the chip team what it needs to place, power, clock,
+reset, test and sign off the block. The behaviour is in the specification, the ports
+and registers in Interface, and the derivation of sizes and budgets in Implementation.
+
+Each table names the run that its figures come from. Release 1.0 is signed off on
+exactly two layouts. The top's figures are those of the sign-off run ``top_signoff_8``
+(the layout of commit fe1e093, SIGNOFF PASS with 30 checks) and the sector's those of
+``sector_signoff_7`` (the layout of commit c244b57, SIGNOFF PASS with 29 checks). A few
+figures were measured on the layout of ``top_signoff_8`` and are marked as measured.
+Coordinates are in um from the lower-left corner of the die, with the block in R0.
+
+Placement
+---------
+
+The block is laid out for placement in R0. Its abstract has no ``SYMMETRY`` statement,
+and the pin sides below hold only in R0. The block uses every layer up to TopMetal2, and
+its abstract obstructs all seven routing layers over the whole die, so no chip wire
+crosses it.
+
+.. list-table:: Outline (layout of ``top_signoff_8``)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - Value
+   * - Die
+     - 3102.72 x 2506.14 um (7.776 mm2)
+   * - Core
+     - 2682.24 x 2324.70 um, lower-left corner at (210.24, 90.72)
+   * - Supply ring
+     - between the core and the die edge, with the outer rails 10.24 um inside the west and east die edges and 10.72 um inside the north and south ones
+   * - Sectors, 1320.96 x 831.60 um each
+     - ``u_sector0`` at (210.24, 90.72) and ``u_sector1`` at (1571.20, 90.72) in R0, ``u_sector2`` at (210.24, 1583.82) and ``u_sector3`` at (1571.20, 1583.82) in MX
+   * - Layers
+     - Metal1 to TopMetal2 at the top, Metal1 to Metal5 and TopMetal1 in the sectors
+
+.. list-table:: Pin sides (layout of ``top_signoff_8``)
+   :header-rows: 1
+   :widths: 10 12 26 40 12
+
+   * - Edge
+     - Layer
+     - Span along the edge
+     - Ports
+     - Pins
+   * - west
+     - Metal3
+     - y 933.12 to 1573.44
+     - ``link_inner_*``, ``link_middle_*``, ``link_outer_*``, ``link_bcr``
+     - 388
+   * - east
+     - Metal3
+     - y 1008.00 to 1468.80
+     - ``cand_valid``, ``cand_first``, ``cand_data``
+     - 130
+   * - south
+     - Metal2
+     - x 1311.24 to 1790.88
+     - ``clk`` (at x 1551.06), ``rst_n``, ``reg_clk`` (at x 1336.44), ``reg_rst_n``, ``reg_*``, ``scan_*``
+     - 123
+   * - north
+     -
+     -
+     - none (supply taps only)
+     - 0
+
+Pins are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2, and ``clk`` is 0.30 x
+1.00 um. The pin placer chose the order within each side, so the bits are not in index
+order along an edge. The abstract gives each pin's antenna areas.
+
+The exact order is in the pin order file that ``make handoff`` writes for each level
+(``build/handoff/halfbeak_mtp/halfbeak_mtp.pins`` and
+``build/handoff/mtp_sector/mtp_sector.pins``, by ``scripts/pin_order.tcl`` from the final
+database). It has one line a signal pin, grouped by edge and ordered along it (west to
+east on the north and south edges, south to north on the west and east ones), with the
+direction, layer and centre of each pin.
+
+Supply
+------
+
+The ring has TopMetal1 rails of 90 um on the west and east sides and TopMetal2 rails of
+30 um on the north and south sides, with ``VDD`` outside and ``VSS`` inside
+(Implementation, Power grid). The abstract's supply pins are the TopMetal2 ring rails
+and straps. Supply enters at six taps a rail on the TopMetal2 rails, three on the north
+edge and three on the south, in line with the west ring side, the centre channel and the
+east ring side. The sign-off IR analysis puts an ideal source on a 30 x 30 um square of
+the rail centred on each tap and on nowhere else, so the chip's connections from the pad
+ring must land on these squares. A tap moved along the rail changes the drop, which was
+analysed for these points only.
+
+.. list-table:: Supply taps on TopMetal2 and their current at peak (measured, ``top_signoff_8``)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - y
+     - x = 55.24 (VDD), 155.24 (VSS)
+     - x = 1542.20 (VDD), 1560.20 (VSS)
+     - x = 3047.48 (VDD), 2947.48 (VSS)
+   * - ``VDD``
+     - south
+     - 25.72
+     - 37.52 mA
+     - 20.30 mA
+     - 37.47 mA
+   * - ``VDD``
+     - north
+     - 2480.42
+     - 36.75 mA
+     - 19.36 mA
+     - 37.51 mA
+   * - ``VSS``
+     - south
+     - 65.72
+     - 38.15 mA
+     - 19.00 mA
+     - 38.09 mA
+   * - ``VSS``
+     - north
+     - 2440.42
+     - 37.33 mA
+     - 18.24 mA
+     - 38.10 mA
+
+The tap currents were measured from the current files of the sign-off IR run, as the
+current that leaves each source square. That is the current in every resistor that
+joins a TopMetal2 node inside the square to any other node, a wire across the edge of
+the square or a via down to TopMetal1. They add up to 188.9 mA a rail, the total below.
+
+.. list-table:: Power and current at peak
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at peak, typical corner (1.20 V, 25 C), workload run's sustained window
+     - 226.7 mW
+     - ``top_signoff_8``
+   * - of which each sector
+     - 45.75 mW
+     - ``sector_signoff_7``
+   * - Current a rail at peak, at 1.20 V
+     - 188.9 mA
+     - ``top_signoff_8``
+   * - Current a rail at 1.25 times peak
+     - 236.1 mA
+     - ``top_signoff_8``
+   * - EM at 1.25 times peak, worst use of the derated limit (60% of the LEF DC limit), top
+     - 99% (Metal1, in a cell pin), TopMetal1 30%, TopMetal2 12%, vias at most 24%
+     - ``top_signoff_8``, own EM check
+   * - the same in a sector
+     - 45% (Metal1, in a cell pin), Metal4 and Metal5 4%, vias at most 8%
+     - ``sector_signoff_7``, own EM check
+
+Note that the power figure is taken at the typical corner, not at slow (1.08 V, 125 C),
+because the sign-off power check reads the typical corner. The IR analysis applies
+1.20 V to that power. Peak is the sustained workload with every sector fed and every SRAM
+read in every cycle. Its activity comes from a simulation without cell delays, so glitch
+power is not included.
+
+The top's EM passes with 1% to spare. Its worst segment is Metal1 in the supply pin of a
+``sg13g2_buf_1`` in the west end of the spine, at 0.594 mA/um against a derated limit of
+0.6 mA/um, so the block's supply metal has no room for more current than the peak
+given here.
+
+IR drop share
+~~~~~~~~~~~~~
+
+The requirements allow a static drop of 2% a rail at 1.25 times peak power, which is
+1.6% at peak, and the levels share it because their drops add. The specification gives
+1.0% at peak to the top and 0.6% to a sector (Implementation, Power grid). Those shares
+add up to the whole 1.6%, so the specification leaves no share to the chip's supply
+network between the pads and the taps. The measured drops are below the shares, and
+what they leave is the most that the chip may add at the taps without the total going
+over 2%.
+
+.. list-table:: Static drop at peak, 1.20 V, ideal sources at the taps
+   :header-rows: 1
+
+   * - Part
+     - ``VDD``
+     - ``VSS``
+     - Share at peak
+     - Run
+   * - top, from the taps
+     - 0.787% (9.45 mV)
+     - 0.712% (8.55 mV)
+     - 1.0%
+     - ``top_signoff_8``
+   * - sector, from its TopMetal1 pins
+     - 0.092% (1.10 mV)
+     - 0.113% (1.35 mV)
+     - 0.6%
+     - ``sector_signoff_7``
+   * - both levels, worst points added
+     - 0.879%
+     - 0.825%
+     - 1.6%
+     -
+   * - left to the chip at peak
+     - 0.721% (8.7 mV)
+     - 0.775% (9.3 mV)
+     - none
+     -
+   * - left to the chip at 1.25 times peak, of the 2%
+     - 0.901% (10.8 mV)
+     - 0.969% (11.6 mV)
+     - none
+     -
+
+Adding the two worst points is pessimistic, because the top's worst points are not at a
+sector pin. Both lie in the west end of the spine, ``VDD`` at (211.17, 1545.85) and
+``VSS`` at (215.01, 1572.27).
+
+Monitor keep-out
+----------------
+
+The keep-out is a square of 5% of the core, centred on the spine at 0.38 of the core
+width, west of the centre channel (Implementation, Top floorplan). Corridors of about
+50 um above and below it, up to the sectors, hold no rows.
+
+.. list-table:: Keep-out (layout of ``top_signoff_8``)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - Value
+   * - Corners
+     - (950.16, 972.32) and (1508.40, 1530.56)
+   * - Size
+     - 558.24 x 558.24 um, 311,632 um2, 5.00% of the core
+   * - Centre
+     - (1229.28, 1251.44), at 0.380 of the core width
+   * - Corridors
+     - 50.00 um below (from y 922.32) and 53.26 um above (to y 1583.82)
+
+The layout holds a placement blockage and routing obstructions on Metal1 to Metal4 over
+the square, and no supply strap below TopMetal1 crosses it. What the final layout leaves
+in the square was measured on the DEF of ``top_signoff_8``, in a router session that
+clips every cell, row, supply shape, signal wire and via to the square.
+
+.. list-table:: Contents of the keep-out, by layer (measured, ``top_signoff_8``)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Inside the square
+   * - cells and rows
+     - none
+   * - Metal1 to Metal4, Via1 to Via4
+     - nothing
+   * - Metal5
+     - signal wires of 524 nets (51,966 um2, 17% of the square)
+   * - TopVia1
+     - 1,651 signal vias
+   * - TopMetal1
+     - the spine's supply straps (81,235 um2) and signal wires of 298 nets (30,649 um2)
+   * - TopVia2
+     - 127 supply vias and 28 signal vias
+   * - TopMetal2
+     - supply straps (127,413 um2) and signal wires of 16 nets (4,239 um2)
+
+So the monitor has Metal1 to Metal4 of the square to itself, and Metal5 and above belong
+to the block. The block reserves no path into the square on Metal1 to Metal4, because the
+corridors and the spine around it carry the block's own wires on Metal2 to Metal4. The
+abstract also obstructs every layer over the whole die, the keep-out included. How the
+monitor's quiet supply and its signals reach it is not settled yet, and the abstract
+needs an opening at the keep-out before the chip's tools can place the monitor there.
+
+Clocks
+------
+
+``clk`` enters on the south edge at x 1551.06, on the centre line of the centre channel.
+The pin drives a ``sg13g2_buf_16`` in a row kept for the two clock pin buffers at the foot
+of the channel (``clock_pin_row``, Implementation, Top floorplan), and that buffer drives
+the trunk up the channel to the root buffer in the spine, about 850 um north. The trunk
+from the pin through the pin buffer, the root buffer and three further buffer levels to
+the four sector clock pins (ten nets) is routed with the non-default rule
+``clock_trunk``, at twice the kit's minimum width and spacing (0.40 and 0.42 um on Metal2
+to Metal5). In each sector the trunk from its pin to its first buffer level is routed the
+same way. The top's 5,505 core clock registers hang off the same root, balanced to the
+clock latency of the sector's timing view (Implementation, Clocks). ``reg_clk`` enters on
+the south edge at x 1336.44 and drives the second ``sg13g2_buf_16`` of that row, which
+feeds its own small tree in the register block for its 89 registers.
+
+The chip's clock driver at each pin therefore sees only the input of the pin buffer and
+the wire to it. We measured that load on the layout of ``top_signoff_8`` in a timing
+session of the router (``report_net`` on the run's DEF and the SPEF of each corner). It
+is the wire's capacitance from the sign-off extraction and the buffer's input capacitance
+from the kit's Liberty of the corner, taken at the larger of rise and fall. The
+``reg_clk`` pin has more wire than ``clk``, because the pin placer put it 220 um west of
+its buffer, where the ``clk`` pin is fixed beside its own.
+
+.. list-table:: Load of the clock pins (measured, ``top_signoff_8``), fF
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pin
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk``, total
+     - 27.0
+     - 26.9
+     - 27.1
+   * - ``clk``, of which wire
+     - 10.8
+     - 9.6
+     - 8.4
+   * - ``reg_clk``, total
+     - 47.0
+     - 44.8
+     - 42.8
+   * - ``reg_clk``, of which wire
+     - 30.8
+     - 27.5
+     - 24.2
+
+The constraints of both modes and both levels limit the transition at every pin of the
+clock network to 225 ps at slow, 150 ps at typical and 105 ps at fast (Implementation,
+Clocks, derives them). The limit holds at the clock pins too, so the chip's driver must
+deliver ``clk`` and ``reg_clk`` within it. With the ``sg13g2_buf_4`` and 20 fF that the
+constraints put on each pin, the transition at the pin buffers is 95 ps (``clk``) and
+127 ps (``reg_clk``) at slow. Inside the block, the own clock slew check (Verification,
+Clock slew) finds at most 178 ps at slow, 122 ps at typical and 98 ps at fast at the top,
+and 166, 115 and 95 ps in the sector, in both modes, with no pin over the limit.
+
+.. list-table:: Clock arrival after the pin, ns
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+     - Run
+   * - ``clk`` at the top's registers, mean
+     - 1.970
+     - 1.262
+     - 0.858
+     - ``top_signoff_8``
+   * - ``clk`` at the top's registers, earliest to latest
+     - 1.850 to 2.066
+     - 1.182 to 1.318
+     - 0.803 to 0.892
+     - ``top_signoff_8``
+   * - ``clk`` skew among the top's registers
+     - 0.216
+     - 0.136
+     - 0.088
+     - ``top_signoff_8``
+   * - ``clk`` at the four sector clock pins
+     - 0.922 to 0.974
+     - 0.602 to 0.632
+     - 0.418 to 0.434
+     - measured on ``top_signoff_8``
+   * - ``clk`` from a sector pin to its registers, mean
+     - 0.958
+     - 0.610
+     - 0.415
+     - ``sector_signoff_7``
+   * - ``clk`` from a sector pin to its registers, earliest to latest
+     - 0.907 to 1.035
+     - 0.577 to 0.668
+     - 0.386 to 0.465
+     - ``sector_signoff_7``
+   * - ``reg_clk`` at its registers, earliest to latest (mean)
+     - 0.978 to 0.993 (0.985)
+     - 0.622 to 0.632 (0.626)
+     - 0.410 to 0.418 (0.413)
+     - ``top_signoff_8``
+
+These arrivals are taken as the sign-off takes them, with a ``sg13g2_buf_4`` driving the
+pin, 20 fF on it and no on-chip variation derate. The sector pin arrivals were measured in
+the same router session as the pin loads, under the same conditions, and that session
+gives the sign-off's mean, earliest and latest top register arrivals to within 1 ps at
+all three corners. The sector's earliest and latest arrivals, and its figures at typical
+and fast, were read from the timing files of a later sign-off run on the same sector
+GDS, which gives the same mean (0.958 ns) and skew (0.129 ns) at slow as
+``sector_signoff_7``. A sector register thus sees the clock about 1.91 ns after
+the pin at slow, within the spread of the top's own registers. The Liberty views give the
+insertion delay of ``clk`` and ``reg_clk`` as minimum and maximum clock tree path arcs,
+for the chip's clock tree to balance against.
+
+Port budgets
+------------
+
+Every functional port is registered inside the block. The link inputs go straight into
+capture registers at the west edge, and the candidate words leave straight from the
+output register at the east edge. The constraints count each budget from the clock edge
+as the block's registers see it, not from the ``clk`` pin. Every input and output delay
+refers to the register clock pin nearest the mean arrival of its clock
+(``-reference_pin`` in the resolved constraints), which is 1.970 ns after the pin at
+slow. A chip clock tree that delivers the edge to the neighbouring blocks' registers at
+the same time as to ours therefore sees the budgets below as plain input and output
+delays. The Liberty views state the same constraints at the pins, with the insertion
+delay included.
+
+Every port was timed with a ``sg13g2_buf_4`` driving it and 20 fF of load, since its
+neighbours are other blocks of the ASIC. The chip must check its own drivers and loads
+with the Liberty views.
+
+.. list-table:: Functional mode budgets and worst slack (``top_signoff_8``)
+   :header-rows: 1
+   :widths: 30 10 24 18 18
+
+   * - Ports
+     - Clock
+     - Budget, max and min
+     - Setup slack at slow
+     - Hold slack at fast
+   * - ``link_*`` inputs (388)
+     - ``clk``
+     - input 3.7 and 0.0 ns
+     - +2.280 ns
+     - +0.102 ns
+   * - ``cand_*`` outputs (130)
+     - ``clk``
+     - output 3.3 and 0.0 ns
+     - +3.806 ns
+     - +0.251 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 25.0 and 0.0 ns
+     - +22.340 ns
+     - +0.244 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 25.0 and 0.0 ns
+     - +22.183 ns
+     - +0.408 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - at most 8.316 ns to the first synchronizer stage
+     - +5.017 and +6.218 ns
+     - not checked
+
+The link inputs have the smallest margin of the block, 0.102 ns of hold at fast, since
+the top's ECO repairs hold with 0.1 ns in hand. Their minimum input delay is zero, so
+link data must not change more than 0.102 ns before the clock edge reaches our
+registers. Across the hierarchy, with both levels' netlists and parasitics, the sectors'
+registers count in the mean that the budgets start from, and at fast it comes 65 ps
+earlier. The own flat timing check (Verification, Flat timing) then gives the link
+inputs +0.019 ns of hold at fast, and a chip analysis of the whole hierarchy should
+expect a figure near that. The sign-off clocks check finds the clock arrivals of the
+port registers within 0.093 ns of their mean at slow (534 ``clk`` port registers), and
+within 0.008 ns for ``reg_clk`` (84).
+
+Inside the block ``clk`` and ``reg_clk`` meet only in the register port's four-phase
+handshake, which is bounded by one core period and has no hold check (Implementation,
+Timing budgets). The chip must treat the two clocks as asynchronous. The top's Liberty
+views leave those bounded paths out.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is asserted and released through a
+synchronizer inside the block, so the chip needs no timing between a reset edge and
+either clock. The clock of the domain must run for the whole minimum length.
+
+.. list-table:: Resets (Specification, Resets)
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Pin
+     - Minimum length
+     - What it clears
+     - Applied alone
+   * - ``rst_n``
+     - 24 ``clk`` cycles, with ``clk`` running
+     - every core register, the pipelines, the sorter, the window table and the counters, but not the SRAM contents
+     - Links are ignored until the next ``link_bcr``, the candidate outputs are low and no ``reg_ack`` is given. A register request that is open is carried out once after the reset.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, with ``reg_clk`` running
+     - the register side of the port crossing
+     - The open request ends without an acknowledge, an access that the core has started completes, and a new request is taken once the core's acknowledge is low.
+
+The resets need no order. Either may be applied alone, in mid-traffic or in any cycle of
+a register transfer, and both may be applied together (top bench runs ``reset_traffic``,
+``reset_core`` and ``reset_reg``, passed on the top's final netlist in
+``top_signoff_8``). The top's registers are in reset from the second ``clk`` edge after
+``rst_n`` falls to the second edge after it rises, and the sectors follow two cycles
+later. ``scan_mode`` must be
+held low in function, because with it high the internal resets follow the pins directly.
+
+Register port and BIST
+----------------------
+
+The register port is a request and acknowledge handshake on ``reg_clk`` (Interface,
+Register port). The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` until it samples ``reg_ack`` high, which lasts one cycle with
+``reg_rdata``, then keeps ``reg_req`` low for at least one cycle. An access takes 6 to 9
+``reg_clk`` cycles, plus 5 core cycles when it goes to a sector. No request is
+acknowledged while either domain is in reset.
+
+Table words have no reset and the SRAM contents are unknown at power-up, so the tables
+are loaded after BIST, which leaves every word at zero. A start-up sequence after both
+resets is:
+
+#. Write 1 to ``BIST_CTRL`` of each sector. The four sectors may run at once, each
+   testing its four banks in parallel for 5,126 core cycles (42.6 us).
+#. Read ``BIST_STATUS`` of each sector until ``done`` is set, and check ``fail`` and
+   the failing bank mask.
+#. Write the coefficient tables, ``CHORD`` and the road windows.
+#. Give ``link_bcr``. Triplets that arrive while BIST runs are dropped and counted in
+   ``DROPS``.
+
+.. list-table:: Registers used at start-up, for sector ``s`` from 0 to 3 (Interface, Sector address space)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Register
+     - ``reg_addr``
+     - Use
+   * - ``BIST_CTRL``
+     - 0x8801 + 0x1000 s
+     - write bit 0 = 1 to start
+   * - ``BIST_STATUS``
+     - 0x8802 + 0x1000 s
+     - bit 0 busy, bit 1 done, bit 2 fail, bits 7:4 failing banks
+   * - table word
+     - 0x8000 + 0x1000 s + a
+     - 2,048 coefficients a sector, ``a`` = 0x000 to 0x7FF
+   * - ``CHORD``
+     - 0x8800 + 0x1000 s
+     - inner chord weight
+   * - ``DROPS``
+     - 0x8803 + 0x1000 s
+     - dropped triplets
+   * - ``WINDOW[road]``
+     - 0x0000 to 0x003F
+     - road windows
+
+On the top's final netlist, the top bench run ``bist_coeff`` starts BIST in all four
+sectors under full traffic, reads back 5,126 drops in each and then a coefficient written
+to each of the 16 SRAMs, and two ``bist_fault`` runs find an injected SRAM fault and an
+address alias (``top_signoff_8``). In these runs sign-off simulates the sectors as RTL
+under the top's netlist. The sector's own netlist is simulated in the sector's sign-off,
+where the sector bench runs ``bist`` and five ``bist_fault`` runs pass
+(``sector_signoff_7``).
+
+Scan
+----
+
+Both levels have full scan. ``scan_en`` is the shift enable and the test enable of every
+clock gate, and ``scan_mode`` makes the internal resets follow the reset pins. In shift
+both are high and both clocks run at 25 MHz (40 ns), and the tester changes the resets
+only while the clocks are still. In function both must be held low.
+
+.. list-table:: Scan chains (own scan check on the final netlists of ``top_signoff_8`` and ``sector_signoff_7``)
+   :header-rows: 1
+   :widths: 12 12 26 16 34
+
+   * - Chains
+     - Clock
+     - Pins
+     - Length, flops
+     - Path
+   * - 0 to 15
+     - ``clk``
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 885 to 887
+     - a top segment, then chain ``k mod 4`` of sector ``k / 4`` (542, 542, 542 and 543 flops)
+   * - 16
+     - ``reg_clk``
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - 86
+     - the top's register clock flops
+
+No chain crosses between the clocks. The scan inputs and outputs sit on the south edge
+in two groups (x 1339.80 to 1352.40 and 1774.92 to 1790.88), with ``scan_mode`` at
+x 1489.32 and ``scan_en`` at x 1716.96. The own scan check shifted random data through
+every chain of the top's and the sector's final netlists together and found every bit
+one chain length later (Verification, Scan shift). No test patterns are part of the
+hand-off.
+
+.. list-table:: Shift mode budgets and worst slack (``top_signoff_8``)
+   :header-rows: 1
+   :widths: 30 10 24 18 18
+
+   * - Ports
+     - Clock
+     - Budget, max and min
+     - Setup slack at slow
+     - Hold slack at fast
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - input 20.0 and 0.0 ns
+     - +17.681 ns
+     - +0.166 ns
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - output 20.0 and 0.0 ns
+     - +17.648 ns
+     - +0.457 ns
+   * - ``scan_in[16]``
+     - ``reg_clk``
+     - input 20.0 and 0.0 ns
+     - +18.361 ns
+     - +0.249 ns
+   * - ``scan_out[16]``
+     - ``reg_clk``
+     - output 20.0 and 0.0 ns
+     - +18.358 ns
+     - +0.370 ns
+   * - whole block
+     - both
+     - every other port 20.0 ns each side, register port 25.0 ns
+     - +3.386 ns
+     - +0.102 ns
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of each level into ``build/handoff/halfbeak_mtp/`` and
+``build/handoff/mtp_sector/``. The top's GDS already contains the sector, and its netlist
+instantiates ``mtp_sector``, so the sector's folder is needed for a flat netlist, LVS of
+the whole block or flat timing.
+
+.. list-table:: Hand-off views of each level (``LEVEL`` is ``halfbeak_mtp`` or ``mtp_sector``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout, the top's with the sector's GDS in it exactly as the sector's sign-off judged it
+   * - ``LEVEL.lef``
+     - the abstract, which for the top has its pins at the edges, its supply pins on the TopMetal2 ring rails and straps, and every layer obstructed over the die (the sector's leaves TopMetal1 open for the top's straps)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written from its own corner alone and without the input driver (Implementation, Hand-off views)
+   * - ``LEVEL.v``
+     - the netlist of the final database
+   * - ``LEVEL.pins``
+     - the pin order, every signal pin by edge, in order, with layer and position
+   * - ``LEVEL_CORNER.spef``
+     - the sign-off run's parasitics at each extraction corner, ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal) and ``fast_1p32V_m40C`` (minimum RC), the top's for its own nets and the sector's to be read under each sector instance
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - the source constraints of the functional and shift modes, as signed off
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner as the timer resolves them on the sign-off run's layout and parasitics, for example ``halfbeak_mtp_func_slow_1p08V_125C.sdc``
+   * - ``LEVEL_ir.rpt``, ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``
+     - the worst static drop of each rail at peak and at 1.25 times peak, with its place, the power and the supply sources, and a map of the drop on each rail
+   * - ``LEVEL_em.rpt``
+     - the worst use of the derated EM limit on each supply layer and via layer, with its rail, place and current
+   * - ``LEVEL_tests.rpt``
+     - the BIST bench runs on the final netlist and the scan shift through every chain, with the sign-off's record of the files that it judged
+   * - ``README.txt``
+     - the files of the folder, the commit at which they were written, and whether the working tree was clean
+
+The resolved constraints are the reference for integration. In them every budget is a
+plain input or output delay with its reference pin. The source constraints take the port
+budgets from a Tcl file of the sign-off command, which places each budget at the mean
+register clock arrival of the loaded corner, so they read only where that command is
+installed.
+
+At the top, the sign-off's netlist simulation runs the sectors as RTL under the top's
+final netlist, so the top's BIST results in ``halfbeak_mtp_tests.rpt`` come from that
+mix. The sector's final netlist is simulated in the sector's own sign-off run, whose
+results are in ``mtp_sector_tests.rpt``.
+
+The kit's extraction rules are nominal only, and the maximum and minimum RC corners scale
+their capacitance by 1.12 and 0.88 (sign-off corners check). The kit's fast SRAM timing
+is characterised at -55 C, against -40 C for the standard cells, and the sector's fast
+view includes it.
+
+What sign-off covered
+---------------------
+
+The sign-off command judged each level in full. On the top 30 checks passed in
+``top_signoff_8``, and on the sector 29 in ``sector_signoff_7``, with the rest not
+applicable. The project's own checks (Verification) passed on the same layouts.
+
+.. list-table:: Checks passed
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Checks
+   * - function
+     - benches on the RTL, the synthesized and the final netlists (at the top with the sectors as RTL), coverage, mutants, equivalence of the final netlist with the synthesized netlist and the RTL, structure, clock-domain crossings, size
+   * - timing
+     - setup, hold, recovery and removal in both modes at slow, typical and fast with extracted parasitics and 5% OCV, port budgets and port register skew, clock slew, slew, capacitance and fanout, constraints and exceptions
+   * - layout
+     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS
+   * - own checks
+     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners
+
+The top's DRC in ``top_signoff_8`` ran the kit's main and extra rules (862 rules, in
+2,050 s) and found no marker. The sector's DRC in ``sector_signoff_7`` ran the main and
+extra rules too and passed in 1,077 s. The release runs with ``--release`` leave the
+extra rules out, as the sign-off command does for a release of over 10,000 cells, so
+on these GDS files they were judged in the two runs above and in the run of
+``make signoff`` from a clean checkout. The top's LVS compared
+99,773 instances, 31,958 nets and 643 ports. The top's DRC and LVS take the sector as a
+black box, which its own run checked, and the sector's take the kit's SRAM as a black
+box.
+
+Not covered:
+
+- Neither level has metal fill, and the kit's density rules were not run.
+- The kit's antenna deck in its stricter form, where a net counts as protected only by a
+  diode on that net, was run once on the GDS of ``top_signoff_4`` and found nothing. It
+  was not run on the final layout.
+- IR drop is static, with ideal sources at the six taps, so no package, pad ring or
+  dynamic drop is included.
+- EM was checked on supply wires and vias only.
+- The top was timed with the sector's Liberty views. Flat timing of both netlists with
+  both levels' parasitics is one of the project's own checks. On the final layouts it
+  gives +0.151 ns of setup at slow and +0.019 ns of hold at fast in the functional mode,
+  and +3.525 ns and +0.019 ns in shift.
