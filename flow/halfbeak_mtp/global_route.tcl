@@ -98,8 +98,16 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
-global_route -congestion_report_file [stage_path 5_1_grt congestion.rpt] -allow_congestion -congestion_iterations 100 \
-    -verbose
+# The router writes its congestion report only where congestion is left, so a report of an
+# earlier run is removed first, and the filler step finds none when there is no overflow.
+set congestion [stage_path 5_1_grt congestion.rpt]
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion -congestion_iterations 100 -verbose
 
 # Timing and antennas on the routes
 repair_on_routes
+if {![file exists $congestion]} {
+    set file [open $congestion w]
+    puts $file "no congestion report from the router, which writes one only where overflow is left"
+    close $file
+}
