@@ -415,8 +415,11 @@ report adds the rail and the current to the own check's lines, found from the
 sign-off run's current files.
 
 At the top, sign-off simulates the sectors under the top's final netlist as
-their RTL, so the top's BIST results come from that mix. Each sector netlist is
-simulated on its own in the sector's sign-off run.
+their RTL, so its BIST results come from that mix. Each sector netlist is
+simulated on its own in the sector's sign-off run. The own check
+``check-bist-top`` runs the top bench's ``bist_coeff`` and both ``bist_fault`` runs
+on the top's final netlist with the sector's final netlist under it, and the
+hand-off's test report gives its lines as well.
 
 Since the hand-off takes these files from the sign-off runs and the own checks,
 ``make handoff`` depends on them. Each level's run is a target of its own, the

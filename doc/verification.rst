@@ -42,6 +42,10 @@ Own checks
      - ``check-clock-slew-sector``, ``check-clock-slew-top``
      - netlist of the level, its parasitics and Liberty of each corner (at the top with the sector's timing view), its constraints of each mode
      - no pin of the clock network has a slew above the constraints' clock-path limit, at the slow, typical and fast corners in both modes
+   * - BIST on both netlists
+     - ``check-bist-top``
+     - the top's final netlist with the sector's under it, the top bench and the SRAM model
+     - the runs ``bist_coeff``, ``bist_fault`` with a stuck bit and ``bist_fault`` with an address alias end with the bench's pass line, from a random two-state start
 
 Scan shift
 ~~~~~~~~~~
@@ -313,6 +317,10 @@ swaps it for the smallest drive of its kind.
      - sector ``final.v`` with the root buffer that ``clk`` drives (``clkbuf_0_clk``, ``sg13g2_buf_8``) swapped for ``sg13g2_buf_1``
      - pins over the limit in all six runs, the swapped buffer among them
      - 5 pins over in each run (the buffer's output and the four buffers it drives), 1.025 ns at slow, 0.634 ns at typical and 0.392 ns at fast
+   * - BIST on both netlists
+     - the stuck-bit run with the fault named ``u_sector*1*g_bank[3]``, which the SRAM model places in sector 1 and the bench, reading the character after ``u_sector``, expects in sector 0
+     - the bench's BIST status check fails in both sectors
+     - "sector 1 BIST_STATUS 00000086 after the test, expected 00000002"
    * - IR report of the hand-off
      - the sector's sign-off IR output with one value of the ``VDD`` voltage file made unreadable
      - the line named, as a value that is not a number
@@ -353,6 +361,8 @@ off in ``top_signoff_8`` (both SIGNOFF PASS), the layouts of release 1.0.
      - passed: 3,278 pins a run, worst 166 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
    * - Clock slew, top
      - passed: 7,918 pins a run, worst 178 ps at slow, 122 ps at typical and 98 ps at fast, in both modes
+   * - BIST on both netlists, top
+     - passed: ``bist_coeff`` in 25 s, the stuck bit found in sector 1 and the alias in all four sectors
 
 The first run on the rebuilt top (``top_signoff_7``) failed flat hold at the fast
 corner on six link capture endpoints by up to 0.004 ns, because the top's ECO had

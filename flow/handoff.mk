@@ -110,14 +110,18 @@ handoff-signoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/halfbeak_mtp
 	$(call handoff_resolved,halfbeak_mtp) $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_ir.rpt \
 	$(HANDOFF)/halfbeak_mtp/halfbeak_mtp_em.rpt
 
+# The BIST runs on both netlists are run again here, as they take a minute, so that their logs stand
+# beside the hand-off even where the own checks passed before the run joined them.
 handoff-top: $(TOP_FINAL)/final.gds views-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top $(CHECKS_PASSED)
+	$(MAKE) --no-print-directory check-bist-top
 	mkdir -p $(HANDOFF)/halfbeak_mtp
 	cp $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
 	cp $(TOP_VIEWS)/halfbeak_mtp.lef $(TOP_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
 	cp $(TOP_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
 	rm -f $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
 	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc $(HANDOFF)/halfbeak_mtp/
-	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector)
+	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector) \
+		--bist-target "make check-bist-top" --bist-logs $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
 	$(call handoff_notes,halfbeak_mtp,--top)
 
 .PHONY: handoff-top handoff-signoff-top

@@ -1,4 +1,4 @@
-# The project's own sign-off checks: scan shift, four-state reset, flat timing, EM and clock slew
+# The project's own sign-off checks: scan shift, four-state reset, flat timing, EM, clock slew and BIST at the top
 
 -include tools/checks.mk
 
@@ -66,6 +66,39 @@ check-scan-sector: $(SECTOR_CHECK_NETLIST) $(LIBERTY_CELL_MODELS) tests/scan/sca
 
 check-scan-top: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) $(LIBERTY_CELL_MODELS) tests/scan/scan_bench.py
 	$(call scan_shift,halfbeak_mtp,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST))
+
+# BIST of every sector through the top bench, with the sector netlists under the top's
+# The bench's own SRAM model holds the faults. It stops at a clock edge with the access enables
+# unknown, which a four-state run has before reset, so the design starts from a random state.
+BIST_TOP_FILES = model/mtp_model_pkg.sv tb/halfbeak_mtp_tb.sv $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) \
+	$(LIBERTY_CELL_MODELS) tb/sram_model.sv
+BIST_TOP_RUNS ?= coeff fault_stuck fault_alias
+BIST_TOP_TIMEOUT ?= 900
+BIST_STUCK_BIT ?= u_sector1*g_bank[3]:511:31:0
+BIST_ALIAS ?= g_bank[1]:0:511
+bist_top_plusargs.coeff = +period_ns=8.316 +test=bist_coeff
+bist_top_plusargs.fault_stuck = +period_ns=8.316 +test=bist_fault '+sram_fault=$(BIST_STUCK_BIT)'
+bist_top_plusargs.fault_alias = +period_ns=8.316 +test=bist_fault '+sram_alias=$(BIST_ALIAS)'
+
+# $(call bist_top_run,RUN)
+bist_top_log = $(CHECKS)/halfbeak_mtp/bist_$(1).log
+define bist_top_run
+start=$$(date +%s); timeout $(BIST_TOP_TIMEOUT) $(call check_simulate_random,halfbeak_mtp_tb,halfbeak_mtp,$(BIST_TOP_FILES),$(bist_top_plusargs.$(1)),$(bist_top_log)) \
+	|| echo "bist_$(1): simulator exit $$?" >> $(bist_top_log); \
+	echo "bist_$(1): $$(($$(date +%s) - start)) s"; grep -i "stuck at\|also land\|BENCH\|error\|fatal\|exit" $(bist_top_log); \
+	test "$$(tail -n 1 $(bist_top_log))" = "BENCH PASS" && ! grep -qi "error\|fatal\|BENCH FAIL" $(bist_top_log) \
+	|| { echo "FAILED bist_$(1)"; status=1; };
+endef
+
+check-bist-top: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) $(LIBERTY_CELL_MODELS)
+	$(if $(value check_simulate_random),,$(error check_simulate_random is not defined in tools/checks.mk))
+	$(if $(strip $(BIST_TOP_RUNS)),,$(error BIST_TOP_RUNS names no run))
+	$(foreach run,$(BIST_TOP_RUNS),$(if $(bist_top_plusargs.$(run)),,$(error no BIST run named $(run))))
+	mkdir -p $(CHECKS)/halfbeak_mtp
+	rm -f $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
+	status=0; $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_run,$(run))) exit $$status
+
+.PHONY: check-bist-top
 
 # Control outputs known after reset, four-state from an unknown start
 # $(call reset_x,LEVEL,NETLISTS)
@@ -156,7 +189,7 @@ check-clock-slew-top: $(TOP_CHECK_NETLIST)
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
-	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top
+	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top check-bist-top
 
 checks:
 	status=0; for target in $(CHECK_TARGETS); do $(CHECKS_MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
@@ -203,6 +236,11 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 	! $(CHECKS_MAKE) check-clock-slew-sector SECTOR_CHECK_NETLIST=$(BAD)/clock_root_weak.v CHECKS=$(BAD)
 	test $$(grep -l "pins over the limit: [1-9]" $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
 	test $$(grep -l "^OVER .* sg13g2_buf_1 " $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
+
+	# the stuck-bit BIST run with the bench told to expect the fault in the wrong sector: the pattern still
+	# puts the fault in sector 1, but the bench reads the character after u_sector as the sector
+	! $(CHECKS_MAKE) check-bist-top CHECKS=$(BAD) BIST_TOP_RUNS=fault_stuck 'BIST_STUCK_BIT=u_sector*1*g_bank[3]:511:31:0'
+	grep -q "sector 1 BIST_STATUS 00000086 after the test, expected 00000002" $(BAD)/halfbeak_mtp/bist_fault_stuck.log
 
 	# the IR report on a voltage file with a value that does not parse
 	mkdir -p $(BAD)/ir_run/ir $(BAD)/ir_run/layout

@@ -208,6 +208,7 @@ def em(args):
 # Test results
 
 SIMULATOR_LINE = re.compile(r"(- |SIGNOFF\b|$)")
+TOOL_NOTE = re.compile(r"[\w./-]+:(\d+:)? (note|warning): ")
 
 
 def tests(args):
@@ -250,6 +251,19 @@ def tests(args):
         for log in logs:
             out.append(f"  {os.path.basename(log)}")
             out += [f"    {line}" for line in read_lines(log) if not SIMULATOR_LINE.match(line)]
+
+    if args.bist_logs:
+        out += ["", "BIST on the netlists of both levels", ""]
+        out += paragraph(f"""
+            The own BIST check ({args.bist_target}) runs the same bench runs on the top's final netlist with
+            the sector's final netlist under it, from a random two-state start (seed 1), in the project's
+            simulator. Each log must end with the bench's pass line.""")
+        for log in args.bist_logs:
+            lines = read_lines(log)
+            if not lines or lines[-1] != "BENCH PASS":
+                raise InputError(f"{log} does not end with BENCH PASS")
+            out.append(f"  {log}")
+            out += [f"    {line}" for line in lines if not SIMULATOR_LINE.match(line) and not TOOL_NOTE.match(line)]
 
     chains = read_lines(args.scan_chains)
     shift = read_lines(args.scan_log)
@@ -425,6 +439,8 @@ def main():
     command.add_argument("--scan-chains", required=True)
     command.add_argument("--scan-target", required=True, help="the make target of the scan check")
     command.add_argument("--scan-netlists", nargs="+", required=True)
+    command.add_argument("--bist-logs", nargs="+", help="logs of the own BIST runs on the netlists")
+    command.add_argument("--bist-target", default="", help="the make target of the own BIST runs")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("notes", help="README.txt of a level's hand-off folder")
