@@ -21,3 +21,17 @@ top_signoff_5,2026-12-26,halfbeak_mtp,sign-off (PASS),1.483,0.000,0.082,6,0,6147
 top_signoff_6,2026-12-26,halfbeak_mtp,sign-off (PASS; extra DRC rules pass alone in top_drc_extra2),1.483,0.000,0.082,6,0,614795,cd3ddbb
 top_drc_extra2,2026-12-26,halfbeak_mtp,drc alone with the kit's extra rules (pass),,,,,0,,cd3ddbb
 clean_signoff_6,2026-12-26,both,make signoff from a clean checkout (PASS on both levels; top DRC with the extra rules),1.483,0.000,0.082,6,0,614795,0ed88f1
+sector_mutants_7,2026-12-26,mtp_sector,"design, bench, coverage and mutants (pass; mutants 30 of 30, control 20 of 20)",,,,,,,uncommitted (on 44372ae; committed as 0fe29bc)
+top_mutants_7,2026-12-26,halfbeak_mtp,"design, bench, coverage and mutants (pass; mutants 28 of 30, control 20 of 20)",,,,,,,uncommitted (on 44372ae; committed as 0fe29bc)
+rebuild_sector_7,2026-12-26,mtp_sector,GDS (clock slew over the limit at 4 / 6 / 2 pins),,,,,0,,uncommitted (on 44372ae)
+rebuild_top_7,2026-12-26,halfbeak_mtp,GDS (clock slew over the limit at 3 pins at slow),,,,,0,,uncommitted (on 44372ae)
+rebuild_sector_8,2026-12-26,mtp_sector,GDS (clock slew over the limit at 1 pin a corner),,,,,0,,uncommitted (on 44372ae)
+rebuild_sector_9,2026-12-26,mtp_sector,GDS (clock slew over the limit at 1 pin at typical and fast),,,,,0,,uncommitted (on 44372ae)
+rebuild_sector_10,2026-12-26,mtp_sector,GDS (no clock pin over the limit),0.951,0.000,0.095,36,0,,uncommitted (on 44372ae; committed as c244b57)
+rebuild_top_8,2026-12-26,halfbeak_mtp,GDS (no clock pin over the limit),0.733,0.000,0.099,0,0,,uncommitted (on 44372ae; committed as c244b57)
+clock_slew_7,2026-12-26,both,layout rebuilds to the clock-path slew limit (GDS; no pin over the limit on the last),0.951,0.000,0.095,36,0,260176,c244b57
+sector_signoff_7,2026-12-26,mtp_sector,sign-off (PASS),0.923,0.000,0.090,36,0,260176,c244b57
+top_signoff_7,2026-12-26,halfbeak_mtp,sign-off (stopped in drc; lvs ERROR beside a sector run; own flat hold -0.004 ns),,,,0,,,c244b57
+top_signoff_8,2026-12-26,halfbeak_mtp,sign-off (PASS),0.152,0.000,0.102,0,0,601387,fe1e093
+sector_release_1_0,2026-12-26,mtp_sector,sign-off with --release (PASS),0.923,0.000,0.090,36,0,260176,2c7203e
+top_release_1_0,2026-12-26,halfbeak_mtp,sign-off with --release (PASS),0.152,0.000,0.102,0,0,601387,2c7203e
