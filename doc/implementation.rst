@@ -298,11 +298,14 @@ TopMetal2, each rail is therefore three lines of 28 um with slits of 3 um; the v
 rows, 10 um under each strap and 30 um at the corners, keep the full width, so that
 every via stands on whole metal. The taps are found on the whole rails before the
 slits are cut. The slits raise the static drop from 0.727% to 0.804% on VDD and from
-0.702% to 0.765% on VSS (runs ``top_signoff_5`` and ``top_signoff_6``).
+0.702% to 0.765% on VSS (runs ``top_signoff_5`` and ``top_signoff_6``). On the
+layout of release 1.0 it is 0.787% and 0.712% (``top_signoff_8``).
 
 The requirements allow a static drop of 2% a rail at 1.25 times peak power,
 which is 1.6% at peak. The top takes 1.0% and each sector 0.6%, since their drops
-add. Every supply wire and via is held to 60% of the technology LEF's DC limit
+add. The sign-off analysis is made at peak. Scaled to 1.25 times peak, the top's
+drop of release 1.0 is 0.984% on VDD and the sector's 0.141%, both still inside
+their shares. Every supply wire and via is held to 60% of the technology LEF's DC limit
 at 1.25 times peak current.
 
 Timing budgets

@@ -192,11 +192,12 @@ simulation, netlists included. On a copy of the sector's final netlist with
 ``A_BIST_REN`` of one macro tied high, it ended the bench run ``bist`` from a random
 and from an all-ones start. Both checks were seen to fail on their mutant, and
 every bench run of both levels passed with them in ``sector_mutants_7`` and
-``top_mutants_7`` (checks ``design``, ``bench``, ``coverage`` and ``mutants``). The
-sign-off ``gatesim`` check was not run with them. Its runs of ``sector_signoff_5``
-and ``top_signoff_6`` were repeated from their command files with the new model, on
-the synthesized and the final netlist, and every run passed (44 a netlist for the
-sector, 48 for the top).
+``top_mutants_7`` (checks ``design``, ``bench``, ``coverage`` and ``mutants``). Before the full
+runs, the netlist simulations of ``sector_signoff_5`` and ``top_signoff_6`` were
+repeated from their command files with the new model, on the synthesized and the
+final netlist, and every run passed (44 a netlist for the sector, 48 for the top).
+The sign-off ``gatesim`` check then ran with the new model in ``sector_signoff_7``,
+``top_signoff_8`` and both release runs, and passed.
 
 .. list-table::
    :header-rows: 1
