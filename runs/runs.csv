@@ -35,3 +35,4 @@ top_signoff_7,2026-12-26,halfbeak_mtp,sign-off (stopped in drc; lvs ERROR beside
 top_signoff_8,2026-12-26,halfbeak_mtp,sign-off (PASS),0.152,0.000,0.102,0,0,601387,fe1e093
 sector_release_1_0,2026-12-26,mtp_sector,sign-off with --release (PASS),0.923,0.000,0.090,36,0,260176,2c7203e
 top_release_1_0,2026-12-26,halfbeak_mtp,sign-off with --release (PASS),0.152,0.000,0.102,0,0,601387,2c7203e
+clean_release_1_0,2026-12-26,both,make signoff and make handoff from a clean checkout (PASS on both levels; top DRC with the extra rules),0.152,0.000,0.102,0,0,601387,beee6df

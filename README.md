@@ -11,86 +11,118 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout (layout of commit cd3ddbb, signed off in run `top_signoff_6`): four
-sectors around the spine, the monitor keep-out west of the centre channel, link logic
-and table at the west end, ranking at the east end. The routed sector is in
-[runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
+*Final `halfbeak_mtp` layout of release 1.0 (layout of commit fe1e093, signed off in run
+`top_signoff_8` and again with `--release` in `top_release_1_0`): four sectors around the
+spine, the monitor keep-out west of the centre channel, link logic and table at the west end,
+ranking at the east end, and the clock pin buffers at the foot of the channel. The routed
+sector is in [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
-Figures come from the full sign-off run of each level: the sector on commit b2f1114
-(`sector_signoff_5`, SIGNOFF PASS; its layout is that of commit 67feda9, rebuilt bit for
-bit since) and the top on the layout of commit cd3ddbb (`top_signoff_6`, SIGNOFF PASS,
-[runs/top_signoff_6.rst](runs/top_signoff_6.rst); the kit's extra DRC rules pass on the same GDS
-in `top_drc_extra2`). The own checks' figures come from `make checks` on those two runs. The
-bench figures are the sign-off bench check's.
+Figures come from the full sign-off run of each level on the layouts of release 1.0: the
+sector from `sector_signoff_7` (layout of commit c244b57, [runs/sector_signoff_7.rst](runs/sector_signoff_7.rst))
+and the top from `top_signoff_8` (layout of commit fe1e093, [runs/top_signoff_8.rst](runs/top_signoff_8.rst)).
+The release runs with `--release` and the run of `make signoff` from a clean checkout of
+commit beee6df gave the same figures. The own checks' figures come from `make checks` on
+those runs.
 
 | Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.894 ns | +1.483 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.076 ns | +0.082 ns |
-| Scan shift at 25 MHz, setup / hold | slack >= 0 | +15.683 / +0.076 ns | +3.108 / +0.082 ns |
-| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.893 / +3.104 ns, hold +0.016 / +0.016 ns |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.923 ns | +0.152 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.090 ns | +0.102 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +14.556 / +0.090 ns | +3.386 / +0.102 ns |
+| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.151 / +3.525 ns, hold +0.019 / +0.019 ns |
+| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps | 166 / 115 / 95 ps | 178 / 122 / 98 ps |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
-| Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,278 own (22,400), `SORT_DEPTH` 12 |
+| Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,197 own (22,400), `SORT_DEPTH` 12 |
+| Die area (outline goal) | <= 1,098,600 / 7,776,000 um2 | 1,098,510 um2 | 7,775,851 um2 |
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.120% at 46.3 mW | VDD 0.804%, VSS 0.765% at 227.8 mW |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 43% (Metal1, in a cell pin) | 79% (Metal1, in a cell pin) |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.113% at 45.8 mW | VDD 0.787%, VSS 0.712% at 226.7 mW |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 45% (Metal1, in a cell pin) | 99% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
 | Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
-| Mutants caught, all / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| Mutants caught, all / control | >= 85% / >= 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+
+The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs":
+
+| Count, fill cells aside (the kit has no tap cells) | Cells | SRAMs |
+|---|---|---|
+| Four sectors, 15,058 placed cells each | 60,232 | 16 |
+| The top's own placed cells | 32,199 | 0 |
+| Whole design as placed | 92,431 | 16 |
+| Of these, logic cells from synthesis (the sizing figure) | 70,825 | |
+| Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | |
+
+The requirements' 80,000 follows from their estimates of 17,000 cells a sector and 12,000
+for the top. The planned sizes were corrected to 12,400 and 22,400 from the first
+syntheses ([doc/implementation.rst](doc/implementation.rst), Size): the sector's datapath
+is narrow, and the top holds the 2,048-flop road window table with its read multiplexers.
+The placed count adds the clock trees, repair and hold buffers, tie cells and antenna
+diodes (about 21,600 in all) to the logic.
+
+## Releases
+
+| Release | Design | Signed off in |
+|---|---|---|
+| 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
-antenna or timing violation in any mode or corner.
+antenna or timing violation in any mode or corner, and both are signed off.
 
 Closed:
-- `mtp_sector` is signed off: SIGNOFF PASS, 29 checks, on the frozen RTL
-  (`sector_signoff_5`).
-- `halfbeak_mtp` is signed off: SIGNOFF PASS, 30 checks, in one full run of about 16
-  minutes (`top_signoff_6`, [runs/top_signoff_6.rst](runs/top_signoff_6.rst)). Its
-  figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
-- The kit's extra DRC rules pass on the top as well (`top_drc_extra2`, 33 minutes),
-  and the top's configuration now runs them. The four 90 um TopMetal1 ring rails,
-  which broke Slt.c.TM1 before, are slit into three 28 um lines between their via
-  rows ([doc/implementation.rst](doc/implementation.rst), Power grid).
-- The top's GDS holds the sector exactly as the sector's sign-off judged it: the
-  sector's GDS is merged in whole over the router's stream, which had drawn every
-  cell shared with the kit's layouts twice. A check in the merge fails on that
-  stream. The top's DRC then took the sector as a black box and ran in 10 to 16
-  minutes with the main rules (about 34 with the extra ones), where it had run for
-  hours before.
-- TopMetal2 signal wires keep 5 um from every supply line wider than 2.5 um (the
-  kit's TM2.bR), by obstructions beside those lines before global routing
-  ([doc/implementation.rst](doc/implementation.rst), Power grid).
-- The 16 sector scan inputs that top-level stitching feeds are held low under
-  `[[inserted]]` in the functional comparison (with `scan_en` low no sector flop
-  selects them), so `equiv` and `rtl` pass at the top and the own equivalence
-  check that stood in for them is gone.
+- `mtp_sector` and `halfbeak_mtp` are signed off: SIGNOFF PASS with 29 and 30 checks in
+  `sector_signoff_7` and `top_signoff_8`, again with `--release`, and in `make signoff`
+  from a clean checkout, the kit's extra DRC rules included. `signoff/pending` is empty.
+- The outline goals of the limits pass at both levels.
+- Both levels' constraints limit the slew on clock paths (225, 150 and 105 ps at slow,
+  typical and fast), and the trees are built to it: a buffer at each of the top's clock
+  pins, a tree aim of 80 ps, double width on every branch net, and clock driver sizing
+  ([doc/implementation.rst](doc/implementation.rst), Clocks). An own check reads every
+  clock network pin at each corner and mode and fails `make signoff` on a pin over.
+- The sector's two mutants that no port showed are caught by the SRAM model's checks of
+  the specification's SRAM access rules.
+- `make handoff` writes every hand-off view of both levels, with SPEF at each sign-off
+  extraction corner, resolved constraints, IR and EM reports and the BIST and scan
+  results on the final netlists. The integration notes are in
+  [doc/integration.rst](doc/integration.rst).
 - The project's own checks pass on both levels: scan shift through every chain,
-  four-state reset, flat timing in both modes and EM of both levels. Each fails on
-  its bad input (`make checks-bad-inputs`).
-- Hand-off views of both levels, the top's LEF and Liberty by corner included.
+  four-state reset, flat timing in both modes, EM, clock slew, and BIST through the top
+  bench on both levels' final netlists. Each fails on its bad input
+  (`make checks-bad-inputs`).
 
 Open, with nothing on the pending list:
-- Mutants that no bench run can catch, since each changes nothing at the ports
-  (two in the sector, one at the top), are listed with their reasons in
-  [doc/verification.rst](doc/verification.rst).
-- Clock slew at every tree pin is not checked by an own script, because neither
-  level's SDC sets a clock-path transition limit (`doc/verification.rst`).
+- The top's setup slack fell from +1.483 ns (`top_signoff_6`) to +0.152 ns. The worst
+  paths end in the window table's read multiplexer, whose last gates drive wires of 400
+  to 850 um at up to 1.8 ns of slew, inside the kit's limit, so no repair buffered them.
+  A tighter data slew limit in the top's repair would recover this; it was not tried.
+- The top's EM check passes with 1% in hand: 99% of the derated limit in the supply pin
+  of a `sg13g2_buf_1` that drives a long net of the window table.
+- The clock trees keep only 7% to 10% below the fast corner's clock-path limit, whose
+  derivation scales the typical limit by the cells' speed while the worst pins sit at
+  the end of long wires.
+- At the top, the sign-off's netlist simulations run the sectors as RTL under the top's
+  final netlist. The own check `check-bist-top` runs the top bench's BIST runs on both
+  levels' final netlists together, but from one random start only, where sign-off runs
+  three and an all-ones start.
+- The sector's capture-register rule is checked on RTL and in the top's netlist
+  simulations only, since the sector's netlist simulations flatten its clock gates.
+- Mutants that no port can show are listed with their reasons in
+  [doc/verification.rst](doc/verification.rst): top 18, and top 28, which the mutant
+  check proves equivalent in some runs and leaves undecided in others.
 - The density rules are not run: neither level has metal fill. The kit's antenna
   deck in a stricter form (a net counts as protected only by a diode on it) was run
-  by hand on the GDS of `top_signoff_4`, before the last top layout, and found
-  nothing; it is not part of the flow and was not run again.
+  by hand on the GDS of `top_signoff_4` and found nothing; it is not part of the flow
+  and was not run on the final layouts.
 
 ## Building and testing
 
@@ -104,16 +136,23 @@ placement with its floorplan and scan check and an equivalence check of the plac
 netlist against the RTL, and the early sign-off of both levels. It takes about 7
 minutes on 15 cores and ends with a count of passed and failed steps.
 
-`make` builds both levels from RTL to GDS and writes the hand-off views of each
-into `build/handoff/`: GDS, LEF, Liberty for the slow, typical and fast corners,
-netlist, SPEF, SDC and pin order. `make signoff` runs the sign-off command on each
-level, sector first, then the project's own checks (scan shift through every chain,
-four-state reset, flat timing across the hierarchy and EM). From a clean checkout it
-took 58 minutes on 15 cores, with SIGNOFF PASS on both levels and every own check
-passed ([runs/top_signoff_6.rst](runs/top_signoff_6.rst)); the top's DRC, with the kit's
-extra rules, is the longest check at about 34 minutes. Each level's sign-off run holds
-several GB, so run one at a time. `build/` should be a link to a folder with room, such as one under
-`/var/cache`.
+`make signoff` builds both levels from RTL to GDS, runs the sign-off command on each
+level, sector first, and then the project's own checks (scan shift through every chain,
+four-state reset, flat timing across the hierarchy, EM, clock-path slew and BIST on both
+netlists). A level's
+sign-off run is redone only where a file that it judges has changed. `make`, which is
+`make handoff`, does all of that and then writes the hand-off views of each level into
+`build/handoff/`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, pin
+order, SPEF at each sign-off extraction corner, the source constraints and the
+constraints of each mode and corner as the timer resolves them, IR reports with drop
+maps, EM reports, and the BIST and scan results on the final netlists
+([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean checkout
+at 4 threads a step, `make signoff` took 57.5 minutes and `make handoff` after it 1 minute
+on 15 cores, with SIGNOFF PASS on both levels and every own check
+passed ([runs/release_1_0.rst](runs/release_1_0.rst)). The top's DRC, with the kit's extra
+rules, is the longest check at about 34 minutes. A level's sign-off run holds several GB,
+and the top's must start after the sector's has ended, because its LVS reads the sector's
+report. `build/` should be a link to a folder with room, such as one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
@@ -129,6 +168,7 @@ Verilator, OpenROAD and KLayout are used as installed.
 | [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
+| [doc/integration.rst](doc/integration.rst) | integration notes: placement, supply, clocks, budgets, resets, test, views |
 | [runs/](runs/) | run table, run records, layout pictures and sign-off excerpts |
 | [signoff/pending](signoff/pending) | items not met yet, with their figures |
 
@@ -140,6 +180,6 @@ Verilator, OpenROAD and KLayout are used as installed.
 | `model/`, `tb/`, `tests/` | reference model, testbenches, own tests and their inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and the stages of each level |
-| `scripts/` | floorplan check, own sign-off checks, pin order |
+| `scripts/` | floorplan check, own sign-off checks, pin order, hand-off reports |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tools/` | tool commands, synthesis script and tool versions |
