@@ -546,7 +546,9 @@ to each of the 16 SRAMs, and two ``bist_fault`` runs find an injected SRAM fault
 address alias (``top_signoff_8``). In these runs sign-off simulates the sectors as RTL
 under the top's netlist. The sector's own netlist is simulated in the sector's sign-off,
 where the sector bench runs ``bist`` and five ``bist_fault`` runs pass
-(``sector_signoff_7``).
+(``sector_signoff_7``). The own check ``check-bist-top`` runs ``bist_coeff`` and both
+``bist_fault`` runs once more on the top's final netlist with the sector's final netlist
+under it, from one random start, and all three pass (``clean_release_1_0``).
 
 Scan
 ----
@@ -664,9 +666,10 @@ register clock arrival of the loaded corner, so they read only where that comman
 installed.
 
 At the top, the sign-off's netlist simulation runs the sectors as RTL under the top's
-final netlist, so the top's BIST results in ``halfbeak_mtp_tests.rpt`` come from that
-mix. The sector's final netlist is simulated in the sector's own sign-off run, whose
-results are in ``mtp_sector_tests.rpt``.
+final netlist, so the sign-off's BIST results in ``halfbeak_mtp_tests.rpt`` come from
+that mix. The same report also gives the own check's BIST runs on the top's and the
+sectors' final netlists together. The sector's final netlist is simulated on its own in
+the sector's sign-off run, whose results are in ``mtp_sector_tests.rpt``.
 
 The kit's extraction rules are nominal only, and the maximum and minimum RC corners scale
 their capacitance by 1.12 and 0.88 (sign-off corners check). The kit's fast SRAM timing

@@ -104,7 +104,7 @@ Open, with nothing on the pending list:
 - The top's setup slack fell from +1.483 ns (`top_signoff_6`) to +0.152 ns. The worst
   paths end in the window table's read multiplexer, whose last gates drive wires of 400
   to 850 um at up to 1.8 ns of slew, inside the kit's limit, so no repair buffered them.
-  A tighter data slew limit in the top's repair would recover this; it was not tried.
+  A tighter data slew limit in the top's repair might recover this; it was not tried.
 - The top's EM check passes with 1% in hand: 99% of the derated limit in the supply pin
   of a `sg13g2_buf_1` that drives a long net of the window table.
 - The clock trees keep only 7% to 10% below the fast corner's clock-path limit, whose
