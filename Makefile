@@ -32,6 +32,7 @@ FORCE:
 include tools/tools.mk
 include flow/mtp_sector.mk
 -include flow/halfbeak_mtp.mk
+-include flow/eco.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 include flow/handoff.mk
@@ -41,7 +42,7 @@ all: handoff
 
 help:
 	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
-	@echo "make signoff   both levels from a clean checkout to GDS, the sign-off command on each, then the own checks"
+	@echo "make signoff   both levels from a clean checkout to GDS and the ECO of release 1.1, the sign-off command on each, then the own checks"
 	@echo "stages: synth-sector place-sector cts-sector route-sector final-sector views-sector synth-top place-top"
 
 # CI
@@ -64,7 +65,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels, the sector first, then the own checks, which read what the runs write
+# Sign-off of what release 1.1 ships: both levels after the margin ECO on the release 1.0 layouts,
+# the sector first, then the own checks, which read what the runs write
 signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
 	touch $(CHECKS_PASSED)
@@ -74,23 +76,25 @@ $(CHECKS_PASSED): $(SECTOR_SIGNED) $(TOP_SIGNED)
 	touch $@
 
 # A run takes up to 45 minutes, so it is redone only where a file that it judges has changed. Each
-# level's inputs stamp holds the sums of the files that its report.json lists and of its
+# run's inputs stamp holds the sums of the files that its report.json lists and of its
 # configuration. The run's recipe first asks whether the last report still covers them all, and
 # afterwards writes the stamp from the sums that the report recorded.
 signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
+SECTOR_RUN ?= mtp_sector_eco
+TOP_RUN ?= halfbeak_mtp_eco
 
-$(BUILD)/signoff/mtp_sector.inputs: FORCE final-sector views-sector
-	@$(call signoff_inputs,mtp_sector) --stamp $@
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE eco-sector views-eco-sector
+	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
-$(SECTOR_SIGNED): $(BUILD)/signoff/mtp_sector.inputs
-	$(call signoff_inputs,mtp_sector) --covered || signoff run signoff/mtp_sector.toml --out $(BUILD)/signoff/mtp_sector
-	$(call signoff_inputs,mtp_sector) --stamp $< --recorded
+$(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
+	$(call signoff_inputs,$(SECTOR_RUN)) --covered || signoff run signoff/$(SECTOR_RUN).toml --out $(BUILD)/signoff/$(SECTOR_RUN)
+	$(call signoff_inputs,$(SECTOR_RUN)) --stamp $< --recorded
 	touch $@
 
-$(BUILD)/signoff/halfbeak_mtp.inputs: FORCE final-top $(SECTOR_SIGNED)
-	@$(call signoff_inputs,halfbeak_mtp) --stamp $@
+$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE eco-top $(SECTOR_SIGNED)
+	@$(call signoff_inputs,$(TOP_RUN)) --stamp $@
 
-$(TOP_SIGNED): $(BUILD)/signoff/halfbeak_mtp.inputs $(SECTOR_SIGNED)
-	$(call signoff_inputs,halfbeak_mtp) --covered || signoff run signoff/halfbeak_mtp.toml --out $(BUILD)/signoff/halfbeak_mtp
-	$(call signoff_inputs,halfbeak_mtp) --stamp $< --recorded
+$(TOP_SIGNED): $(BUILD)/signoff/$(TOP_RUN).inputs $(SECTOR_SIGNED)
+	$(call signoff_inputs,$(TOP_RUN)) --covered || signoff run signoff/$(TOP_RUN).toml --out $(BUILD)/signoff/$(TOP_RUN)
+	$(call signoff_inputs,$(TOP_RUN)) --stamp $< --recorded
 	touch $@

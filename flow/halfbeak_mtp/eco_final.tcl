@@ -1,0 +1,20 @@
+# halfbeak_mtp release 1.1: final database and netlists after the last round of the ECO, timed at each
+# corner on the parasitics that sign-off extracts
+
+set ::timing_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(ECO_LIB)
+read_top_views
+read_db $::env(ECO_START)
+read_constraints
+
+set final_dir $::env(FINAL_DIR)
+write_db $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_*} $final_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $final_dir/final_pg.v
+
+read_corner_parasitics $final_dir/final.spef
+report_final $final_dir
+report_trunks $final_dir/clock_trunks.rpt

@@ -1,0 +1,37 @@
+# mtp_sector release 1.1: one round of the data transition and setup margin ECO, on the routed
+# database of release 1.0 or of the round before
+
+set ::timing_corners $::env(ECO_CORNERS)
+set ::clock_tree_built 1
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(ECO_LIB)
+read_kit_views
+read_db $::env(ECO_START)
+read_constraints
+set_routing_layers -signal $signal_layers
+read_corner_parasitics $::env(ECO_SPEF)
+
+set stage $::env(ECO_STAGE)
+set report [stage_path $stage timing.rpt]
+file delete $report
+report_eco $report "before the round, corners $::timing_corners"
+
+# Setup is aimed at 0.9 ns, a tenth of the period with some room for the wires still to be routed,
+# and hold at 0.1 ns, as in the layout's own ECO. A round given the nets still over the transition
+# limit at some corner splits those alone, and where there are none it leaves the layout as it is.
+hold_clock_network
+set ::eco_before [cell_snapshot]
+set violators {}
+if {$::env(ECO_VIOLATORS) ne ""} {
+    set violators [read_net_list $::env(ECO_VIOLATORS)]
+    puts "nets over the transition limit at some corner: [llength $violators]"
+}
+if {$::env(ECO_VIOLATORS) eq "" || [llength $violators] > 0} {
+    repair_margin 0.9 0.1 $violators
+    route_eco $stage Metal5
+}
+save_stage $stage
+
+set out [open $report a]
+puts $out "\n[eco_figures $::eco_before]"
+close $out
