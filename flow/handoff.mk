@@ -5,9 +5,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
-# Stamps of each level's sign-off run and of the own checks, which the Makefile's signoff rules write
-SECTOR_SIGNED := $(BUILD)/signoff/mtp_sector.signed
-TOP_SIGNED := $(BUILD)/signoff/halfbeak_mtp.signed
+# Stamps of each level's sign-off run and of the own checks, which the Makefile's signoff rules write.
+# The views are those of release 1.1, the margin ECO on the layouts of release 1.0.
+SECTOR_SIGNED := $(BUILD)/signoff/mtp_sector_eco.signed
+TOP_SIGNED := $(BUILD)/signoff/halfbeak_mtp_eco.signed
 CHECKS_PASSED := $(BUILD)/checks/passed
 
 # $(call pin_order,DATABASE,OUTPUT)
@@ -18,10 +19,13 @@ pin_order = PIN_ORDER=$(CURDIR)/$(2) PIN_DB=$(CURDIR)/$(1) $(call layout,scripts
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 kit_corner = $(firstword $(subst _, ,$(call handoff_corner,$(1))))
+handoff_run.mtp_sector = $(SECTOR_RUN)
+handoff_run.halfbeak_mtp = $(TOP_RUN)
+handoff_sdc = $(foreach suffix,.sdc _eco.sdc,$(abspath constraints/$(1)$(if $(filter shift,$(call handoff_mode,$(2))),_shift)$(suffix)))
 resolved_env = DESIGN_NAME=$(2) BUILD_DIR=$(abspath $(1)/logs) RESOLVED_CORNER=$(call kit_corner,$(3)) \
-	SDC_FILE=$(abspath constraints/$(2)$(if $(filter shift,$(call handoff_mode,$(3))),_shift).sdc) \
-	RESOLVED_DEF=$(abspath $(BUILD)/signoff/$(2)/layout/final.def) \
-	RESOLVED_SPEF=$(abspath $(BUILD)/signoff/$(2)/parasitics/$(call handoff_corner,$(3)).spef) \
+	SDC_FILE="$(call handoff_sdc,$(2),$(3))" \
+	RESOLVED_DEF=$(abspath $(BUILD)/signoff/$(handoff_run.$(2))/layout/final.def) \
+	RESOLVED_SPEF=$(abspath $(BUILD)/signoff/$(handoff_run.$(2))/parasitics/$(call handoff_corner,$(3)).spef) \
 	RESOLVED_LEFS="$(4)" RESOLVED_LIBS="$(if $(5),$(5)_$(call kit_corner,$(3)).lib)" \
 	RESOLVED_OUT=$(abspath $(1)/$(2)_$(3).sdc) RESOLVED_SLACK=$(abspath $(1)/logs/$(2)_$(3).slack)
 
@@ -44,26 +48,28 @@ handoff_em = python3 scripts/handoff_results.py em $(1) --report $(BUILD)/checks
 # BIST and scan results with the commit, and the notes. Both are written on every call, because
 # they record the checkout.
 # $(call handoff_tests,LEVEL,SCAN_TARGET,SCAN_NETLISTS[,BLOCK])
-handoff_tests = python3 scripts/handoff_results.py tests $(1) --run $(BUILD)/signoff/$(1) $(if $(4),--block-rtl $(4)) \
+handoff_tests = python3 scripts/handoff_results.py tests $(1) --run $(BUILD)/signoff/$(handoff_run.$(1)) $(if $(4),--block-rtl $(4)) \
 	--scan-log $(BUILD)/checks/$(1)/scan_shift.log --scan-chains $(BUILD)/checks/$(1)/scan_chains.txt \
 	--scan-target "make $(2)" --scan-netlists $(3) --out $(HANDOFF)/$(1)/$(1)_tests.rpt
-handoff_notes = python3 scripts/handoff_results.py notes $(1) --run $(BUILD)/signoff/$(1) --folder $(HANDOFF)/$(1) $(2)
+handoff_notes = python3 scripts/handoff_results.py notes $(1) --run $(BUILD)/signoff/$(handoff_run.$(1)) --folder $(HANDOFF)/$(1) \
+	--final $(3) $(2)
 
 # The sector
-$(HANDOFF)/mtp_sector/mtp_sector.pins: $(SECTOR_FINAL)/final.odb scripts/pin_order.tcl scripts/pin_order_of.tcl
+$(HANDOFF)/mtp_sector/mtp_sector.pins: $(SECTOR_ECO_FINAL)/final.odb scripts/pin_order.tcl scripts/pin_order_of.tcl
 	mkdir -p $(dir $@)
 	$(call pin_order,$<,$@)
 
 $(HANDOFF)/mtp_sector/mtp_sector_%.spef: $(SECTOR_SIGNED)
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/mtp_sector/parasitics/$*.spef $@
+	cp $(BUILD)/signoff/$(SECTOR_RUN)/parasitics/$*.spef $@
 
 $(call handoff_resolved,mtp_sector): $(HANDOFF)/mtp_sector/mtp_sector_%.sdc: $(SECTOR_SIGNED) \
-		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc
+		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) $(SECTOR_ECO_SDC) constraints/mtp_sector_shift.sdc \
+		constraints/mtp_sector_shift_eco.sdc
 	$(call resolved_sdc,$(@D),mtp_sector,$*)
 
 $(HANDOFF)/mtp_sector/mtp_sector_ir.rpt: $(SECTOR_SIGNED) scripts/ir_report.py
-	python3 scripts/ir_report.py mtp_sector $(BUILD)/signoff/mtp_sector $(@D)
+	python3 scripts/ir_report.py mtp_sector $(BUILD)/signoff/$(SECTOR_RUN) $(@D)
 
 $(HANDOFF)/mtp_sector/mtp_sector_em.rpt: $(CHECKS_PASSED) scripts/handoff_results.py
 	mkdir -p $(@D)
@@ -72,35 +78,37 @@ $(HANDOFF)/mtp_sector/mtp_sector_em.rpt: $(CHECKS_PASSED) scripts/handoff_result
 handoff-signoff-sector: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mtp_sector/mtp_sector_$(corner).spef) \
 	$(call handoff_resolved,mtp_sector) $(HANDOFF)/mtp_sector/mtp_sector_ir.rpt $(HANDOFF)/mtp_sector/mtp_sector_em.rpt
 
-handoff-sector: views-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
+handoff-sector: views-eco-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
 	mkdir -p $(HANDOFF)/mtp_sector
-	cp $(SECTOR_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
-	cp $(SECTOR_VIEWS)/mtp_sector.lef $(SECTOR_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
-	cp $(SECTOR_FINAL)/final.v $(HANDOFF)/mtp_sector/mtp_sector.v
+	cp $(SECTOR_ECO_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
+	cp $(SECTOR_ECO_VIEWS)/mtp_sector.lef $(SECTOR_ECO_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
+	cp $(SECTOR_ECO_FINAL)/final.v $(HANDOFF)/mtp_sector/mtp_sector.v
 	rm -f $(HANDOFF)/mtp_sector/mtp_sector.spef
-	cp constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc $(HANDOFF)/mtp_sector/
+	cp constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc constraints/mtp_sector_eco.sdc \
+		constraints/mtp_sector_shift_eco.sdc $(HANDOFF)/mtp_sector/
 	$(call handoff_tests,mtp_sector,check-scan-sector,$(SECTOR_CHECK_NETLIST))
-	$(call handoff_notes,mtp_sector)
+	$(call handoff_notes,mtp_sector,,$(SECTOR_ECO_FINAL))
 
 .PHONY: handoff handoff-sector handoff-signoff-sector
 handoff: handoff-sector
 
 # The top: its pin order and resolved constraints need the sector's abstract and timing models
 # beside the kit's views
-$(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_FINAL)/final.def scripts/pin_order.tcl scripts/pin_order_of.tcl
+$(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_ECO_FINAL)/final.def scripts/pin_order.tcl scripts/pin_order_of.tcl
 	mkdir -p $(dir $@)
-	PIN_EXTRA_LEFS=$(abspath $(TOP_SECTOR_LEF)) $(call pin_order,$(TOP_FINAL)/final.odb,$@)
+	PIN_EXTRA_LEFS=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef $(call pin_order,$(TOP_ECO_FINAL)/final.odb,$@)
 
 $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.spef: $(TOP_SIGNED)
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/halfbeak_mtp/parasitics/$*.spef $@
+	cp $(BUILD)/signoff/$(TOP_RUN)/parasitics/$*.spef $@
 
 $(call handoff_resolved,halfbeak_mtp): $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.sdc: $(TOP_SIGNED) \
-		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc
-	$(call resolved_sdc,$(@D),halfbeak_mtp,$*,$(abspath $(TOP_SECTOR_LEF)),$(abspath $(TOP_SECTOR_VIEWS))/mtp_sector)
+		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) $(TOP_ECO_SDC) constraints/halfbeak_mtp_shift.sdc \
+		constraints/halfbeak_mtp_shift_eco.sdc
+	$(call resolved_sdc,$(@D),halfbeak_mtp,$*,$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef,$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector)
 
 $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_ir.rpt: $(TOP_SIGNED) scripts/ir_report.py
-	python3 scripts/ir_report.py halfbeak_mtp $(BUILD)/signoff/halfbeak_mtp $(@D)
+	python3 scripts/ir_report.py halfbeak_mtp $(BUILD)/signoff/$(TOP_RUN) $(@D)
 
 $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_em.rpt: $(CHECKS_PASSED) scripts/handoff_results.py
 	mkdir -p $(@D)
@@ -110,19 +118,21 @@ handoff-signoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/halfbeak_mtp
 	$(call handoff_resolved,halfbeak_mtp) $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_ir.rpt \
 	$(HANDOFF)/halfbeak_mtp/halfbeak_mtp_em.rpt
 
-# The BIST runs on both netlists are run again here, as they take a minute, so that their logs stand
+# The BIST runs on both netlists are run again here, as they take under two minutes, so that their logs stand
 # beside the hand-off even where the own checks passed before the run joined them.
-handoff-top: $(TOP_FINAL)/final.gds views-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top $(CHECKS_PASSED)
+handoff-top: $(TOP_ECO_FINAL)/final.gds views-eco-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
+		$(CHECKS_PASSED)
 	$(MAKE) --no-print-directory check-bist-top
 	mkdir -p $(HANDOFF)/halfbeak_mtp
-	cp $(TOP_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
-	cp $(TOP_VIEWS)/halfbeak_mtp.lef $(TOP_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
-	cp $(TOP_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
+	cp $(TOP_ECO_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
+	cp $(TOP_ECO_VIEWS)/halfbeak_mtp.lef $(TOP_ECO_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
+	cp $(TOP_ECO_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
 	rm -f $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
-	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc $(HANDOFF)/halfbeak_mtp/
+	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc constraints/halfbeak_mtp_eco.sdc \
+		constraints/halfbeak_mtp_shift_eco.sdc $(HANDOFF)/halfbeak_mtp/
 	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector) \
 		--bist-target "make check-bist-top" --bist-logs $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
-	$(call handoff_notes,halfbeak_mtp,--top)
+	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_ECO_FINAL))
 
 .PHONY: handoff-top handoff-signoff-top
 handoff: handoff-top

@@ -8,11 +8,25 @@ set corner $::env(CLOCK_SLEW_CORNER)
 set mode $::env(CLOCK_SLEW_MODE)
 set report $::env(CLOCK_SLEW_REPORT)
 
+# Constraint files of the mode, read in order
+set constraints $::env(CLOCK_SLEW_SDC)
+if {[llength $constraints] == 0} {
+    error "no constraint file given for $level, mode $mode"
+}
+foreach sdc $constraints {
+    if {![file readable $sdc]} {
+        error "constraint file $sdc of $level, mode $mode does not exist"
+    }
+}
+
 # Liberty of the corner, with the timing views of any hardened block
 if {![dict exists $corner_libs $corner]} {
     error "unknown corner $corner, not one of [dict keys $corner_libs]"
 }
 foreach lib [concat [dict get $corner_libs $corner] $::env(CLOCK_SLEW_LIBS)] {
+    if {![file readable $lib]} {
+        error "Liberty file $lib does not exist"
+    }
     read_liberty $lib
 }
 
@@ -21,10 +35,12 @@ link_design $level
 
 # The netlist is routed, so its clocks are propagated
 set clock_tree_built 1
-read_sdc $::env(CLOCK_SLEW_SDC)
+foreach sdc $constraints {
+    read_sdc $sdc
+}
 set clocks [lmap clock [all_clocks] { if {[$clock is_virtual]} continue; set clock }]
 if {[llength $clocks] == 0} {
-    error "$::env(CLOCK_SLEW_SDC) defines no clock"
+    error "no clock defined in [join $constraints {, }]"
 }
 set_propagated_clock $clocks
 
@@ -62,7 +78,7 @@ foreach line [split [read $sdc_file] "\n"] {
 close $sdc_file
 foreach clock $clocks {
     if {![dict exists $limits [get_name $clock]]} {
-        error "clock [get_name $clock] has no clock-path slew limit in $::env(CLOCK_SLEW_SDC) at corner $corner"
+        error "clock [get_name $clock] has no clock-path slew limit in [join $constraints {, }] at corner $corner"
     }
 }
 
@@ -129,7 +145,7 @@ set out [open $report w]
 puts $out "$level, mode $mode, corner $corner"
 puts $out "netlist $::env(CLOCK_SLEW_NETLIST)"
 puts $out "parasitics $::env(CLOCK_SLEW_SPEF)"
-puts $out "constraints $::env(CLOCK_SLEW_SDC)"
+puts $out "constraints [join $constraints {, }]"
 dict for {name value} $limits {
     puts $out "clock-path limit of $name: $value ns"
 }

@@ -7,6 +7,12 @@ set load_scale 1.25
 set limit_share 0.6
 set bucket_um 2.0
 
+# Highest use allowed, in percent of the derated limit
+set max_use $::env(EM_MAX_PCT)
+if {![string is double -strict $max_use] || $max_use <= 0} {
+    error "EM_MAX_PCT is not a positive number: '$max_use'"
+}
+
 # DC limits: mA per um of width on routing layers, mA per cut on cut layers
 set limits {}
 set layer ""
@@ -26,6 +32,11 @@ if {[llength $currents] == 0} {
     error "no current file matches $::env(EM_CURRENTS)"
 }
 
+foreach file [concat $::env(EM_LEFS) [list $::env(EM_DEF)]] {
+    if {![file readable $file]} {
+        error "$file does not exist"
+    }
+}
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -251,8 +262,9 @@ foreach file $currents {
         if {![dict exists $worst $layer] || $density > [lindex [dict get $worst $layer] 0]} {
             dict set worst $layer [list $density $place]
         }
-        if {$density > [dict get $limits $layer]} {
-            lappend failures [format "%s: %.3f mA/um over %.3f" $place $density [dict get $limits $layer]]
+        set limit [dict get $limits $layer]
+        if {100.0 * $density / $limit > $max_use} {
+            lappend failures [format "%s: %.3f mA/um, %.0f%% of %.3f" $place $density [expr {100.0 * $density / $limit}] $limit]
         }
     }
     close $csv
@@ -266,8 +278,9 @@ dict for {via milliamps} $via_amps {
     if {![dict exists $worst $layer] || $density > [lindex [dict get $worst $layer] 0]} {
         dict set worst $layer [list $density $place]
     }
-    if {$density > [dict get $limits $layer]} {
-        lappend failures [format "%s: %.3f mA a cut over %.3f" $place $density [dict get $limits $layer]]
+    set limit [dict get $limits $layer]
+    if {100.0 * $density / $limit > $max_use} {
+        lappend failures [format "%s: %.3f mA a cut, %.0f%% of %.3f" $place $density [expr {100.0 * $density / $limit}] $limit]
     }
 }
 
@@ -280,6 +293,7 @@ foreach layer [lsort [dict keys $worst]] {
     set limit [dict get $limits $layer]
     puts $report [format "%-10s %10.4f %10.4f %5.0f%%  %s" $layer $density $limit [expr {100 * $density / $limit}] $place]
 }
+puts $report [format "use allowed: %g%% of the derated limit" $max_use]
 puts $report "segments not found on the supply wires: $unmatched (largest [format %.4f $unmatched_amps] mA)"
 foreach failure $failures {
     puts $report "OVER $failure"
@@ -287,7 +301,7 @@ foreach failure $failures {
 close $report
 
 if {[llength $failures] > 0} {
-    error "[llength $failures] supply wires or vias over the EM limit, see $::env(EM_REPORT)"
+    error "[llength $failures] supply wires or vias over [format %g $max_use]% of the derated EM limit, see $::env(EM_REPORT)"
 }
 if {$unmatched > 0} {
     error "$unmatched current segments lie on no supply wire of $::env(EM_DEF)"

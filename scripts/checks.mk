@@ -7,14 +7,19 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SLOW_CORNER := slow_1p08V_125C
 TYPICAL_CORNER := typ_1p20V_25C
 FAST_CORNER := fast_1p32V_m40C
-# Newest layout database of a level, from placement on
-LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco
+
+# Sign-off run of each level whose layout is checked, by the name of its run folder
+SECTOR_RUN ?= mtp_sector_eco
+TOP_RUN ?= halfbeak_mtp_eco
+
+# Newest layout database of a run's build folder, from placement on
+LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco 6_1_eco 6_2_eco 6_3_eco 6_4_eco
 level_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/layout/$(stage).odb)) \
 	/dev/null 2>/dev/null | grep -v /dev/null))
 
-# Each level's netlist and parasitics (SPEF by corner): as signed off, else as the flow's final stage
-# wrote them (one SPEF for both corners), else from its newest database with parasitics estimated
-# from placement
+# Netlist and parasitics (SPEF by corner) of a run: as signed off, else as the final stage of the
+# build folder of the same name wrote them (one SPEF for both corners), else from that folder's newest
+# database with parasitics estimated from placement
 level_signed = $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v)
 level_finished = $(wildcard $(BUILD)/$(1)/final/final.v)
 level_netlist = $(or $(call level_signed,$(1)),$(call level_finished,$(1)),$(CHECKS)/$(1)/layout.v)
@@ -22,8 +27,17 @@ level_spef = $(if $(call level_signed,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(2).
 	$(call level_finished,$(1)),$(BUILD)/$(1)/final/final.spef,$(CHECKS)/$(1)/layout.spef))
 level_clock_tree = $(if $(or $(call level_signed,$(1)),$(call level_finished,$(1)),$(filter-out \
 	%/3_3_place.odb,$(call level_database,$(1)))),1,0)
-SECTOR_CHECK_NETLIST = $(call level_netlist,mtp_sector)
-TOP_CHECK_NETLIST = $(call level_netlist,halfbeak_mtp)
+SECTOR_CHECK_NETLIST = $(call level_netlist,$(SECTOR_RUN))
+TOP_CHECK_NETLIST = $(call level_netlist,$(TOP_RUN))
+
+# The sector's abstract and timing views under the top
+SECTOR_CHECK_VIEWS ?= $(BUILD)/$(SECTOR_RUN)/views
+
+# Constraints of each level and mode: the release's, then the ECO's, read in this order
+SECTOR_SDC_FUNC ?= constraints/mtp_sector.sdc constraints/mtp_sector_eco.sdc
+SECTOR_SDC_SHIFT ?= constraints/mtp_sector_shift.sdc constraints/mtp_sector_shift_eco.sdc
+TOP_SDC_FUNC ?= constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_eco.sdc
+TOP_SDC_SHIFT ?= constraints/halfbeak_mtp_shift.sdc constraints/halfbeak_mtp_shift_eco.sdc
 
 # The databases are read as they stand and never rebuilt from here. The stamp holds the database's
 # name and sum, so a new stage or a rerun of one is written out again. Its scratch file is named by
@@ -45,9 +59,9 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v $(KIT_REF)/sg13g2_sram/v
 KIT_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 LIBERTY_CELL_MODELS := $(CHECKS)/liberty_cells.v tests/cases/sg13g2_slgcp_1.v
 
-$(CHECKS)/liberty_cells.v:
+$(CHECKS)/liberty_cells.v: tools/checks.mk
 	mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func $(firstword $(SYNTH_LIBS)); write_verilog -noattr $@"
+	$(call write_cell_models,$(firstword $(SYNTH_LIBS)),$@,$(CHECKS)/liberty_cells.log) || { cat $(CHECKS)/liberty_cells.log; exit 1; }
 
 # Scan shift through every chain
 # $(call scan_shift,LEVEL,NETLISTS)
@@ -69,10 +83,12 @@ check-scan-top: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) $(LIBERTY_CELL_MODE
 
 # BIST of every sector through the top bench, with the sector netlists under the top's
 # The bench's own SRAM model holds the faults. It stops at a clock edge with the access enables
-# unknown, which a four-state run has before reset, so the design starts from a random state.
+# unknown, which a four-state run has before reset, so the design runs in two states. It starts from
+# all ones and from three random states, as in sign-off's netlist runs.
 BIST_TOP_FILES = model/mtp_model_pkg.sv tb/halfbeak_mtp_tb.sv $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) \
 	$(LIBERTY_CELL_MODELS) tb/sram_model.sv
 BIST_TOP_RUNS ?= coeff fault_stuck fault_alias
+BIST_TOP_STARTS ?= ones seed1 seed2 seed3
 BIST_TOP_TIMEOUT ?= 900
 BIST_STUCK_BIT ?= u_sector1*g_bank[3]:511:31:0
 BIST_ALIAS ?= g_bank[1]:0:511
@@ -80,23 +96,28 @@ bist_top_plusargs.coeff = +period_ns=8.316 +test=bist_coeff
 bist_top_plusargs.fault_stuck = +period_ns=8.316 +test=bist_fault '+sram_fault=$(BIST_STUCK_BIT)'
 bist_top_plusargs.fault_alias = +period_ns=8.316 +test=bist_fault '+sram_alias=$(BIST_ALIAS)'
 
-# $(call bist_top_run,RUN)
-bist_top_log = $(CHECKS)/halfbeak_mtp/bist_$(1).log
+# $(call bist_top_log,RUN[,START]): the log of one start, or of every start
+bist_top_log = $(foreach start,$(or $(2),$(BIST_TOP_STARTS)),$(CHECKS)/halfbeak_mtp/bist_$(1)_$(start).log)
+
+# $(call bist_top_run,RUN,START)
 define bist_top_run
-start=$$(date +%s); timeout $(BIST_TOP_TIMEOUT) $(call check_simulate_random,halfbeak_mtp_tb,halfbeak_mtp,$(BIST_TOP_FILES),$(bist_top_plusargs.$(1)),$(bist_top_log)) \
-	|| echo "bist_$(1): simulator exit $$?" >> $(bist_top_log); \
-	echo "bist_$(1): $$(($$(date +%s) - start)) s"; grep -i "stuck at\|also land\|BENCH\|error\|fatal\|exit" $(bist_top_log); \
-	test "$$(tail -n 1 $(bist_top_log))" = "BENCH PASS" && ! grep -qi "error\|fatal\|BENCH FAIL" $(bist_top_log) \
-	|| { echo "FAILED bist_$(1)"; status=1; };
+start=$$(date +%s); timeout $(BIST_TOP_TIMEOUT) $(call check_simulate_start,halfbeak_mtp_tb,halfbeak_mtp,$(2),$(BIST_TOP_FILES),$(bist_top_plusargs.$(1)),$(call bist_top_log,$(1),$(2))) \
+	|| echo "bist_$(1) from $(2): simulator exit $$?" >> $(call bist_top_log,$(1),$(2)); \
+	echo "bist_$(1) from $(2): $$(($$(date +%s) - start)) s"; \
+	grep -i "stuck at\|also land\|BENCH\|error\|fatal\|exit" $(call bist_top_log,$(1),$(2)); \
+	test "$$(tail -n 1 $(call bist_top_log,$(1),$(2)))" = "BENCH PASS" && ! grep -qi "error\|fatal\|BENCH FAIL" $(call bist_top_log,$(1),$(2)) \
+	|| { echo "FAILED bist_$(1) from $(2)"; status=1; };
 endef
 
 check-bist-top: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST) $(LIBERTY_CELL_MODELS)
-	$(if $(value check_simulate_random),,$(error check_simulate_random is not defined in tools/checks.mk))
+	$(if $(value check_simulate_start),,$(error check_simulate_start is not defined in tools/checks.mk))
 	$(if $(strip $(BIST_TOP_RUNS)),,$(error BIST_TOP_RUNS names no run))
+	$(if $(strip $(BIST_TOP_STARTS)),,$(error BIST_TOP_STARTS names no start))
 	$(foreach run,$(BIST_TOP_RUNS),$(if $(bist_top_plusargs.$(run)),,$(error no BIST run named $(run))))
 	mkdir -p $(CHECKS)/halfbeak_mtp
-	rm -f $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
-	status=0; $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_run,$(run))) exit $$status
+	rm -f $(CHECKS)/halfbeak_mtp/bist_*.log
+	status=0; $(foreach run,$(BIST_TOP_RUNS),$(foreach start,$(BIST_TOP_STARTS),$(call bist_top_run,$(run),$(start)))) \
+	exit $$status
 
 .PHONY: check-bist-top
 
@@ -116,75 +137,87 @@ check-reset-x-top: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST)
 	$(call reset_x,halfbeak_mtp,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST))
 
 # Flat timing of both levels in every mode
-# $(call flat_timing,MODE,SDC)
+# $(call flat_timing,MODE,SDC_FILES,SETUP_MIN,HOLD_MIN), with the least setup slack at slow and hold
+# slack at fast in ns
 define flat_timing
 mkdir -p $(CHECKS)/flat
 rm -f $(CHECKS)/flat/$(1).rpt*
-FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_REPORT=$(CHECKS)/flat/$(1).rpt \
-	FLAT_NETLISTS="$(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" FLAT_PROPAGATED=$(call level_clock_tree,halfbeak_mtp) \
-	FLAT_SPEF_SLOW="$(call level_spef,halfbeak_mtp,$(SLOW_CORNER)) $(SECTOR_SPEF_SLOW)" \
-	FLAT_SPEF_FAST="$(call level_spef,halfbeak_mtp,$(FAST_CORNER)) $(SECTOR_SPEF_FAST)" \
+FLAT_MODE=$(1) FLAT_SDC="$(2)" FLAT_SETUP_MIN=$(3) FLAT_HOLD_MIN=$(4) FLAT_REPORT=$(CHECKS)/flat/$(1).rpt \
+	FLAT_NETLISTS="$(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" FLAT_PROPAGATED=$(call level_clock_tree,$(TOP_RUN)) \
+	FLAT_SPEF_SLOW="$(call level_spef,$(TOP_RUN),$(SLOW_CORNER)) $(SECTOR_SPEF_SLOW)" \
+	FLAT_SPEF_FAST="$(call level_spef,$(TOP_RUN),$(FAST_CORNER)) $(SECTOR_SPEF_FAST)" \
 	$(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat/$(1).log) || status=1; \
-	cat $(CHECKS)/flat/$(1).rpt; exit $${status:-0}
+	cat $(CHECKS)/flat/$(1).rpt 2>/dev/null || grep -h "Error" $(CHECKS)/flat/$(1).log; exit $${status:-0}
 endef
 
-SECTOR_SPEF_SLOW ?= $(call level_spef,mtp_sector,$(SLOW_CORNER))
-SECTOR_SPEF_FAST ?= $(call level_spef,mtp_sector,$(FAST_CORNER))
-FLAT_SDC_FUNC ?= constraints/halfbeak_mtp.sdc
-FLAT_SDC_SHIFT ?= constraints/halfbeak_mtp_shift.sdc
+SECTOR_SPEF_SLOW ?= $(call level_spef,$(SECTOR_RUN),$(SLOW_CORNER))
+SECTOR_SPEF_FAST ?= $(call level_spef,$(SECTOR_RUN),$(FAST_CORNER))
+FLAT_SDC_FUNC ?= $(TOP_SDC_FUNC)
+FLAT_SDC_SHIFT ?= $(TOP_SDC_SHIFT)
+
+# Least slack of the functional mode in ns, setup at slow and hold at fast. Scan shift only has to
+# be met.
+FLAT_SETUP_MIN ?= 0.80
+FLAT_HOLD_MIN ?= 0.0186
 
 check-flat-timing-func: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST)
-	$(call flat_timing,func,$(FLAT_SDC_FUNC))
+	$(call flat_timing,func,$(FLAT_SDC_FUNC),$(FLAT_SETUP_MIN),$(FLAT_HOLD_MIN))
 
 check-flat-timing-shift: $(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST)
-	$(call flat_timing,shift,$(FLAT_SDC_SHIFT))
+	$(call flat_timing,shift,$(FLAT_SDC_SHIFT),0,0)
 
 # EM of each level's supply grid from sign-off's current files
-# $(call em,LEVEL,DEF,CURRENTS,EXTRA_LEFS)
+# $(call em,LEVEL,DEF,CURRENTS,EXTRA_LEFS,MAX_PCT)
 define em
 mkdir -p $(CHECKS)/$(1)
 rm -f $(CHECKS)/$(1)/em.rpt
-EM_DEF=$(2) EM_CURRENTS="$(3)" EM_LEFS="$(4)" EM_REPORT=$(CHECKS)/$(1)/em.rpt \
+EM_DEF=$(2) EM_CURRENTS="$(3)" EM_LEFS="$(4)" EM_MAX_PCT=$(5) EM_REPORT=$(CHECKS)/$(1)/em.rpt \
 	$(call layout,scripts/check_em.tcl,$(CHECKS)/$(1)/em.log) || status=1; \
 	cat $(CHECKS)/$(1)/em.rpt 2>/dev/null || grep -h "Error" $(CHECKS)/$(1)/em.log; exit $${status:-0}
 endef
 
-SECTOR_EM_DEF = $(SIGNOFF_DIR)/mtp_sector/layout/final.def
-SECTOR_EM_CURRENTS = $(SIGNOFF_DIR)/mtp_sector/ir/*.current.csv
-TOP_EM_DEF = $(SIGNOFF_DIR)/halfbeak_mtp/layout/final.def
-TOP_EM_CURRENTS = $(SIGNOFF_DIR)/halfbeak_mtp/ir/*.current.csv
+SECTOR_EM_DEF = $(SIGNOFF_DIR)/$(SECTOR_RUN)/layout/final.def
+SECTOR_EM_CURRENTS = $(SIGNOFF_DIR)/$(SECTOR_RUN)/ir/*.current.csv
+TOP_EM_DEF = $(SIGNOFF_DIR)/$(TOP_RUN)/layout/final.def
+TOP_EM_CURRENTS = $(SIGNOFF_DIR)/$(TOP_RUN)/ir/*.current.csv
+
+# Highest use of the derated limit, in percent, where release 1.0 had 45% in the sector and 99% at
+# the top
+EM_SECTOR_MAX_PCT ?= 100
+EM_TOP_MAX_PCT ?= 80
 
 check-em-sector:
-	$(call em,mtp_sector,$(SECTOR_EM_DEF),$(SECTOR_EM_CURRENTS))
+	$(call em,mtp_sector,$(SECTOR_EM_DEF),$(SECTOR_EM_CURRENTS),,$(EM_SECTOR_MAX_PCT))
 
 check-em-top:
-	$(call em,halfbeak_mtp,$(TOP_EM_DEF),$(TOP_EM_CURRENTS),$(abspath $(BUILD)/mtp_sector/views/mtp_sector.lef))
+	$(call em,halfbeak_mtp,$(TOP_EM_DEF),$(TOP_EM_CURRENTS),$(abspath $(SECTOR_CHECK_VIEWS)/mtp_sector.lef),$(EM_TOP_MAX_PCT))
 
 # Clock-path slew at every pin of each level's clock network, each corner and mode in a session of
 # its own, because the constraints pick their limit by the corner that is loaded
-# $(call clock_slew,LEVEL,NETLIST,EXTRA_LIBS), where EXTRA_LIBS name the corner as CORNER
+# $(call clock_slew,LEVEL,RUN,NETLIST,EXTRA_LIBS,SDC_PREFIX), where EXTRA_LIBS name the corner as CORNER
+# and SDC_PREFIX_SDC_FUNC and SDC_PREFIX_SDC_SHIFT list the constraints of each mode
 CLOCK_SLEW_CORNERS := slow:$(SLOW_CORNER) typ:$(TYPICAL_CORNER) fast:$(FAST_CORNER)
-CLOCK_SLEW_MODES := func: shift:_shift
+CLOCK_SLEW_MODES := func:FUNC shift:SHIFT
 define clock_slew
 mkdir -p $(CHECKS)/$(1)
 rm -f $(CHECKS)/$(1)/clock_slew_*
-status=0; $(foreach corner,$(CLOCK_SLEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(call clock_slew_run,$(1),$(2),$(3),$(subst :, ,$(corner)),$(subst :, ,$(mode))))) \
-	grep -h "^$(1)\|^clock-path\|^clock network\|^pins over\|^worst\|^OVER" $(CHECKS)/$(1)/clock_slew_*.rpt; exit $$status
+status=0; $(foreach corner,$(CLOCK_SLEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(call clock_slew_run,$(1),$(2),$(3),$(4),$(subst :, ,$(corner)),$(firstword $(subst :, ,$(mode))),$($(5)_SDC_$(lastword $(subst :, ,$(mode))))))) \
+	grep -h "^$(1)\|^constraints\|^clock-path\|^clock network\|^pins over\|^worst\|^OVER" $(CHECKS)/$(1)/clock_slew_*.rpt; exit $$status
 endef
 
-# $(call clock_slew_run,LEVEL,NETLIST,EXTRA_LIBS,CORNER SPEF_CORNER,MODE SDC_SUFFIX)
-clock_slew_stem = $(CHECKS)/$(1)/clock_slew_$(firstword $(5))_$(firstword $(4))
-clock_slew_run = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_CORNER=$(firstword $(4)) CLOCK_SLEW_MODE=$(firstword $(5)) \
-	CLOCK_SLEW_NETLIST=$(2) CLOCK_SLEW_SPEF=$(call level_spef,$(1),$(word 2,$(4))) \
-	CLOCK_SLEW_SDC=constraints/$(1)$(word 2,$(5)).sdc CLOCK_SLEW_LIBS="$(subst CORNER,$(firstword $(4)),$(3))" \
+# $(call clock_slew_run,LEVEL,RUN,NETLIST,EXTRA_LIBS,CORNER SPEF_CORNER,MODE,SDC_FILES)
+clock_slew_stem = $(CHECKS)/$(1)/clock_slew_$(6)_$(firstword $(5))
+clock_slew_run = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_CORNER=$(firstword $(5)) CLOCK_SLEW_MODE=$(6) \
+	CLOCK_SLEW_NETLIST=$(3) CLOCK_SLEW_SPEF=$(call level_spef,$(2),$(word 2,$(5))) \
+	CLOCK_SLEW_SDC="$(7)" CLOCK_SLEW_LIBS="$(subst CORNER,$(firstword $(5)),$(4))" \
 	CLOCK_SLEW_REPORT=$(clock_slew_stem).rpt $(call layout,scripts/check_clock_slew.tcl,$(clock_slew_stem).log) \
 	|| { status=1; grep -h "Error" $(clock_slew_stem).log; };
 
 check-clock-slew-sector: $(SECTOR_CHECK_NETLIST)
-	$(call clock_slew,mtp_sector,$(SECTOR_CHECK_NETLIST))
+	$(call clock_slew,mtp_sector,$(SECTOR_RUN),$(SECTOR_CHECK_NETLIST),,SECTOR)
 
 check-clock-slew-top: $(TOP_CHECK_NETLIST)
-	$(call clock_slew,halfbeak_mtp,$(TOP_CHECK_NETLIST),$(abspath $(BUILD)/mtp_sector/views/mtp_sector_CORNER.lib))
+	$(call clock_slew,halfbeak_mtp,$(TOP_RUN),$(TOP_CHECK_NETLIST),$(abspath $(SECTOR_CHECK_VIEWS)/mtp_sector_CORNER.lib),TOP)
 
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
@@ -199,7 +232,7 @@ checks:
 # The bad netlists are one edit each to the checked sector netlist, on an instance found by what it
 # does, and the edit script stops if the netlist changed in any other way.
 BAD := $(CHECKS)/bad
-checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/final.gds
+checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)/final.gds
 	rm -rf $(BAD)
 	mkdir -p $(BAD)
 
@@ -218,18 +251,35 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 	grep -q "control outputs unknown in [1-9]" $(BAD)/mtp_sector/reset_x.log
 
 	! $(CHECKS_MAKE) check-flat-timing-func FLAT_SDC_FUNC=tests/cases/flat_tight.sdc CHECKS=$(BAD)
-	test $$(grep -c "worst slack *-" $(BAD)/flat/func.rpt) -eq 4
+	test $$(grep -c "^func .* worst slack *-" $(BAD)/flat/func.rpt) -eq 4
 	! $(CHECKS_MAKE) check-flat-timing-shift SECTOR_SPEF_SLOW=tests/cases/no_nets.spef \
 		SECTOR_SPEF_FAST=tests/cases/no_nets.spef CHECKS=$(BAD)
 	grep -q "drivers without parasitics, ties aside: [1-9]" $(BAD)/flat/shift.rpt
+
+	# the checked layout against least slacks that no layout at this clock meets
+	! $(CHECKS_MAKE) check-flat-timing-func FLAT_SETUP_MIN=5 FLAT_HOLD_MIN=5 CHECKS=$(BAD)
+	grep -q "^BELOW func slow setup: .*, least 5.0000 ns" $(BAD)/flat/func.rpt
+	grep -q "^BELOW func fast hold: .*, least 5.0000 ns" $(BAD)/flat/func.rpt
+
+	# a listed constraint file that does not exist
+	! $(CHECKS_MAKE) check-flat-timing-func FLAT_SDC_FUNC="constraints/halfbeak_mtp.sdc $(BAD)/missing_eco.sdc" CHECKS=$(BAD)
+	grep -q "constraint file $(BAD)/missing_eco.sdc of mode func does not exist" $(BAD)/flat/func.log
+	! $(CHECKS_MAKE) check-clock-slew-sector SECTOR_SDC_FUNC="constraints/mtp_sector.sdc $(BAD)/missing_eco.sdc" \
+		SECTOR_SDC_SHIFT=constraints/mtp_sector_shift.sdc CHECKS=$(BAD)
+	test $$(grep -l "constraint file $(BAD)/missing_eco.sdc of mtp_sector, mode func does not exist" \
+		$(BAD)/mtp_sector/clock_slew_*.log | wc -l) -eq 3
 
 	! $(CHECKS_MAKE) check-em-sector SIGNOFF_DIR=$(BAD)/no_signoff CHECKS=$(BAD)
 	grep -q "no current file matches" $(BAD)/mtp_sector/em.log
 	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) \
 		SECTOR_EM_DEF=tests/cases/em_over/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over/VDD.current.csv
 	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/mtp_sector/em.rpt | xargs)" = "OVER Metal1 OVER Via1"
-	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/mtp_sector/ir/VDD.current.csv
+	! $(CHECKS_MAKE) check-em-sector CHECKS=$(BAD) SECTOR_EM_CURRENTS=$(SIGNOFF_DIR)/$(SECTOR_RUN)/ir/VDD.current.csv
 	grep -q "no current file for supply net VSS" $(BAD)/mtp_sector/em.log
+	! $(CHECKS_MAKE) check-em-top CHECKS=$(BAD) \
+		TOP_EM_DEF=tests/cases/em_share/em_share.def TOP_EM_CURRENTS=tests/cases/em_share/VDD.current.csv
+	grep -q "^use allowed: $(EM_TOP_MAX_PCT)% of the derated limit" $(BAD)/halfbeak_mtp/em.rpt
+	test "$$(grep -o "^OVER [A-Za-z0-9]*" $(BAD)/halfbeak_mtp/em.rpt | xargs)" = "OVER Metal1"
 
 	python3 scripts/bad_netlist.py clock-root-weak $(SECTOR_CHECK_NETLIST) $(BAD)/clock_root_weak.v --top mtp_sector \
 		--port clk
@@ -239,14 +289,15 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 
 	# the stuck-bit BIST run with the bench told to expect the fault in the wrong sector: the pattern still
 	# puts the fault in sector 1, but the bench reads the character after u_sector as the sector
-	! $(CHECKS_MAKE) check-bist-top CHECKS=$(BAD) BIST_TOP_RUNS=fault_stuck 'BIST_STUCK_BIT=u_sector*1*g_bank[3]:511:31:0'
-	grep -q "sector 1 BIST_STATUS 00000086 after the test, expected 00000002" $(BAD)/halfbeak_mtp/bist_fault_stuck.log
+	! $(CHECKS_MAKE) check-bist-top CHECKS=$(BAD) BIST_TOP_RUNS=fault_stuck BIST_TOP_STARTS=seed1 \
+		'BIST_STUCK_BIT=u_sector*1*g_bank[3]:511:31:0'
+	grep -q "sector 1 BIST_STATUS 00000086 after the test, expected 00000002" $(BAD)/halfbeak_mtp/bist_fault_stuck_seed1.log
 
 	# the IR report on a voltage file with a value that does not parse
 	mkdir -p $(BAD)/ir_run/ir $(BAD)/ir_run/layout
-	cp $(SIGNOFF_DIR)/mtp_sector/report.json $(BAD)/ir_run/
-	ln -sf $(abspath $(SIGNOFF_DIR)/mtp_sector/layout/final.def) $(BAD)/ir_run/layout/final.def
-	cp $(SIGNOFF_DIR)/mtp_sector/ir/VDD.* $(SIGNOFF_DIR)/mtp_sector/ir/VSS.* $(BAD)/ir_run/ir/
+	cp $(SIGNOFF_DIR)/$(SECTOR_RUN)/report.json $(BAD)/ir_run/
+	ln -sf $(abspath $(SIGNOFF_DIR)/$(SECTOR_RUN)/layout/final.def) $(BAD)/ir_run/layout/final.def
+	cp $(SIGNOFF_DIR)/$(SECTOR_RUN)/ir/VDD.* $(SIGNOFF_DIR)/$(SECTOR_RUN)/ir/VSS.* $(BAD)/ir_run/ir/
 	sed -i '5s/,[^,]*$$/,1.2x/' $(BAD)/ir_run/ir/VDD.voltage.csv
 	! python3 scripts/ir_report.py mtp_sector $(BAD)/ir_run $(BAD)/ir 2> $(BAD)/ir.log
 	grep -q "VDD.voltage.csv:5: '1.2x' is not a number" $(BAD)/ir.log
@@ -261,7 +312,7 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_FINAL)/fin
 	grep -q "gives a worst setup slack of" $(BAD)/read_back.log
 
 	# the router's stream of the top, in which every cell shared with the sector is drawn twice
-	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_FINAL)/stream.gds $(SECTOR_FINAL)/final.gds > $(BAD)/merge.log
+	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_ECO_FINAL)/stream.gds $(SECTOR_ECO_FINAL)/final.gds > $(BAD)/merge.log
 	grep -q "cell sg13g2_inv_1 differs from the block's" $(BAD)/merge.log
 	@echo "every check failed on its bad input"
 

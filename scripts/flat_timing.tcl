@@ -5,6 +5,22 @@ set_thread_count $::env(THREADS)
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 
+# Constraint files, read in order, and the least slack of each check
+set constraints $::env(FLAT_SDC)
+if {[llength $constraints] == 0} {
+    error "no constraint file given for mode $mode"
+}
+foreach sdc $constraints {
+    if {![file readable $sdc]} {
+        error "constraint file $sdc of mode $mode does not exist"
+    }
+}
+foreach name {FLAT_SETUP_MIN FLAT_HOLD_MIN} {
+    if {![string is double -strict $::env($name)]} {
+        error "$name is not a number: '$::env($name)'"
+    }
+}
+
 # Libraries by corner
 define_corners slow fast
 foreach lib $slow_libs {
@@ -21,9 +37,11 @@ link_design halfbeak_mtp
 
 # Placed netlists have no clock tree yet, so their clocks stay ideal
 set clock_tree_built $::env(FLAT_PROPAGATED)
-read_sdc $::env(FLAT_SDC)
+foreach sdc $constraints {
+    read_sdc $sdc
+}
 if {[llength [all_clocks]] == 0} {
-    error "$::env(FLAT_SDC) defines no clock"
+    error "no clock defined in [join $constraints {, }]"
 }
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -39,15 +57,28 @@ foreach corner {slow fast} {
 }
 
 # Worst slack by corner, with the worst paths
-# A check with no timed path reports a huge slack, and fails rather than passing.
+# Setup at slow and hold at fast must keep their least slack, and every other check must be met. A
+# check with no timed path reports a huge slack, and fails rather than passing.
 set failed 0
+set below {}
 set out [open $report w]
+puts $out "constraints: [join $constraints {, }]"
 foreach corner {slow fast} {
     foreach {side check} {-max setup -min hold} {
         set slack [worst_slack $side -corner $corner]
         set total [total_negative_slack $side -corner $corner]
-        puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns, total %8.3f ns" $mode $corner $check $slack $total]
-        if {$slack < 0 || $slack > 1e6} {
+        set least 0.0
+        if {$check eq "setup" && $corner eq "slow"} {
+            set least $::env(FLAT_SETUP_MIN)
+        } elseif {$check eq "hold" && $corner eq "fast"} {
+            set least $::env(FLAT_HOLD_MIN)
+        }
+        puts $out [format "%-6s %-6s %-5s worst slack %8.3f ns, total %8.3f ns, least %6.3f ns" \
+            $mode $corner $check $slack $total $least]
+        if {$slack > 1e6} {
+            set failed 1
+        } elseif {$slack < $least} {
+            lappend below [format "BELOW %s %s %s: worst slack %.4f ns, least %.4f ns" $mode $corner $check $slack $least]
             set failed 1
         }
     }
@@ -64,6 +95,9 @@ close $annotation
 puts $out "drivers without parasitics, ties aside: [llength $missing]"
 if {[llength $missing] > 0} {
     set failed 1
+}
+foreach line $below {
+    puts $out $line
 }
 close $out
 foreach corner {slow fast} {

@@ -122,7 +122,7 @@ def read_em_report(path):
     if len(lines) < 3 or not lines[0].startswith("current files: ") or not lines[1].split()[:2] == ["layer", "worst"]:
         raise InputError(f"{path}: does not begin with the current files and the table's header")
     files = lines[0][len("current files: "):].split(", ")
-    rows, over, unmatched = [], [], None
+    rows, over, unmatched, allowed = [], [], None, None
     for number, line in enumerate(lines[2:], start=3):
         match = EM_ROW.match(line)
         if match:
@@ -132,13 +132,15 @@ def read_em_report(path):
             rows.append({"layer": layer, "worst": float(worst), "limit": float(limit), "use": int(use), "place": place})
         elif line.startswith("segments not found on the supply wires: "):
             unmatched = line
+        elif line.startswith("use allowed: "):
+            allowed = line
         elif line.startswith("OVER "):
             over.append(line)
         else:
             raise InputError(f"{path}:{number}: '{line}' does not parse")
-    if not rows or unmatched is None:
-        raise InputError(f"{path}: no layer rows or no count of unmatched segments")
-    return files, rows, over, unmatched
+    if not rows or unmatched is None or allowed is None:
+        raise InputError(f"{path}: no layer rows, no count of unmatched segments or no use allowed")
+    return files, rows, over, unmatched, allowed
 
 
 # The rail of a worst place: the current file that holds the segment, or for a via, a resistor
@@ -163,7 +165,7 @@ def find_rail(row, currents, pairs):
 
 
 def em(args):
-    files, rows, over, unmatched = read_em_report(args.report)
+    files, rows, over, unmatched, allowed = read_em_report(args.report)
     pairs = cut_layers(args.tech_lef)
     currents = {}
     for path in files:
@@ -200,8 +202,8 @@ def em(args):
             place = f"{row['layer']} array of {via.group(3)} cuts at ({via.group(1)}, {via.group(2)})"
         out.append(f"{row['layer']:<10} {rail:<5} {row['use']:>3}%  {row['worst']:8.4f} {row['limit']:8.4f} {unit:<6} "
                    f"{current:10.4f}  {place}")
-    out += ["", unmatched]
-    out += over or ["No wire or via is over its limit."]
+    out += ["", allowed, unmatched]
+    out += over or ["No wire or via is over the use allowed."]
     write_file(args.out, out)
 
 
@@ -256,8 +258,8 @@ def tests(args):
         out += ["", "BIST on the netlists of both levels", ""]
         out += paragraph(f"""
             The own BIST check ({args.bist_target}) runs the same bench runs on the top's final netlist with
-            the sector's final netlist under it, from a random two-state start (seed 1), in the project's
-            simulator. Each log must end with the bench's pass line.""")
+            the sector's final netlist under it, from an all-ones start and from random two-state starts
+            with seeds 1 to 3, in the project's simulator. Each log must end with the bench's pass line.""")
         for log in args.bist_logs:
             lines = read_lines(log)
             if not lines or lines[-1] != "BENCH PASS":
@@ -346,6 +348,8 @@ def describe(level, name, top):
         f"{level}.v": "netlist of the final database, fillers left out",
         f"{level}.sdc": "source constraints, functional mode, as signed off",
         f"{level}_shift.sdc": "source constraints, scan shift mode, as signed off",
+        f"{level}_eco.sdc": "constraints of release 1.1, functional mode, read after the source file",
+        f"{level}_shift_eco.sdc": "constraints of release 1.1, scan shift mode, read after the source file",
         f"{level}.pins": "pin order along each edge, with layer and position",
         f"{level}.pins.log": "log of the pin order session",
         f"{level}_ir.rpt": "static IR drop of each rail: worst drop and its place, power, supply sources",
@@ -370,8 +374,8 @@ def notes(args):
         rows.append((name, text))
     expected = [f"{args.level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + \
         [f"{args.level}_{corner}.spef" for corner in CORNERS] + \
-        [f"{args.level}{suffix}" for suffix in (".gds", ".lef", ".v", ".sdc", "_shift.sdc", ".pins", "_ir.rpt",
-                                                "_em.rpt", "_tests.rpt")]
+        [f"{args.level}{suffix}" for suffix in (".gds", ".lef", ".v", ".sdc", "_shift.sdc", "_eco.sdc",
+                                                "_shift_eco.sdc", ".pins", "_ir.rpt", "_em.rpt", "_tests.rpt")]
     missing = [name for name in expected if name not in names]
     if missing:
         raise InputError(f"{args.folder} lacks {', '.join(missing)}")
@@ -383,7 +387,8 @@ def notes(args):
     out += commit_lines() + [""]
     out += paragraph(f"""
         The layout, abstract, timing models, netlist and pin order come from the final database in
-        build/{level}/final/. The parasitics, the resolved constraints, the IR drop and the BIST results
+        {args.final}/, which the margin ECO of release 1.1 wrote on the routed database of release
+        1.0. The parasitics, the resolved constraints, the IR drop and the BIST results
         come from the sign-off run in {args.run} (sign-off {report.get('version')}, verdict
         {report.get('verdict')}), which judged that database. The EM report and the scan shift results
         come from the own checks on that run's currents and netlist.""")
@@ -394,12 +399,13 @@ def notes(args):
     out += ["Constraints", ""]
     out += paragraph(f"""
         The reference constraints for integration are the resolved files {level}_MODE_CORNER.sdc, one
-        for each mode and corner. The source files {level}.sdc and {level}_shift.sdc are what the
-        project signs off with.""")
+        for each mode and corner. The source files {level}.sdc and {level}_shift.sdc, each followed by
+        its file of release 1.1 ({level}_eco.sdc and {level}_shift_eco.sdc, which add the data
+        transition limit), are what the project signs off with.""")
     out += paragraph(f"""
         The source files take their port budgets from the clock tree as they are read, through
         /opt/signoff/sdc.tcl, a file of the sign-off command that an integrator will not have, and set
-        the clock-path slew limit by the corner whose Liberty is loaded. They therefore resolve to
+        the clock-path and data transition limits by the corner whose Liberty is loaded. They therefore resolve to
         other reference registers and limits at each corner. Sign-off reads them one mode and corner a
         session, and the resolved files were written the same way, each after the clock tree, on
         sign-off's layout and parasitics of its corner. Each resolved file gave the same worst setup and
@@ -447,6 +453,7 @@ def main():
     command.add_argument("level")
     command.add_argument("--run", required=True, help="the sign-off run's output folder")
     command.add_argument("--folder", required=True)
+    command.add_argument("--final", required=True, help="the folder of the final database")
     command.add_argument("--top", action="store_true", help="the level holds hardened blocks")
 
     args = parser.parse_args()
