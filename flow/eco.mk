@@ -12,9 +12,9 @@ extract_spef = EXTRACT_DEF=$(CURDIR)/$(1) EXTRACT_SPEF=$(CURDIR)/$(2) EXTRACT_LE
 # constraints' transition limit follows the corner that is loaded, and the fast corner's limit binds
 # some long wires that meet the slow one, so the second round is timed at the fast corner alone.
 # A round judges the nets that it changes on the router's estimate, which misses wires that the
-# detailed route takes far round (2.3 mm where the estimate saw 0.5 mm), so the last two rounds take
+# detailed route takes far round (2.3 mm where the estimate saw 0.5 mm), so the last three rounds take
 # only the nets still over the limit at some corner, each corner timed in a session of its own, and
-# split each of them halfway along its wire.
+# split each of them halfway along its wire. A round with no such net leaves the layout as it is.
 # $(call eco_round,ECO_DIR,STAGE,CORNERS,SPLIT,START,SCRIPT,ENV,INPUTS,EXTRA_LEFS), START without its
 # extension, SPLIT 1 for a round that takes only the nets over the limit
 define eco_round
@@ -71,7 +71,8 @@ $(eval $(call eco_round,$(SECTOR_ECO),6_2_eco,fast,0,$(SECTOR_ECO)/layout/6_1_ec
 $(eval $(call eco_round,$(SECTOR_ECO),6_3_eco,slow fast,0,$(SECTOR_ECO)/layout/6_2_eco,$(SECTOR_FLOW)/margin_eco.tcl,$(sector_eco_env),$(SECTOR_ECO_INPUTS)))
 $(eval $(call eco_round,$(SECTOR_ECO),6_4_eco,slow fast,1,$(SECTOR_ECO)/layout/6_3_eco,$(SECTOR_FLOW)/margin_eco.tcl,$(sector_eco_env),$(SECTOR_ECO_INPUTS)))
 $(eval $(call eco_round,$(SECTOR_ECO),6_5_eco,slow fast,1,$(SECTOR_ECO)/layout/6_4_eco,$(SECTOR_FLOW)/margin_eco.tcl,$(sector_eco_env),$(SECTOR_ECO_INPUTS)))
-$(eval $(call eco_final,$(SECTOR_ECO),6_5_eco,$(SECTOR_FLOW)/eco_final.tcl,$(sector_eco_env),,$(SECTOR_ECO_INPUTS)))
+$(eval $(call eco_round,$(SECTOR_ECO),6_6_eco,slow fast,1,$(SECTOR_ECO)/layout/6_5_eco,$(SECTOR_FLOW)/margin_eco.tcl,$(sector_eco_env),$(SECTOR_ECO_INPUTS)))
+$(eval $(call eco_final,$(SECTOR_ECO),6_6_eco,$(SECTOR_FLOW)/eco_final.tcl,$(sector_eco_env),,$(SECTOR_ECO_INPUTS)))
 
 $(SECTOR_FINAL)/final.odb: $(SECTOR_FINAL)/final.def
 
@@ -119,7 +120,8 @@ $(eval $(call eco_round,$(TOP_ECO),6_2_eco,fast,0,$(TOP_ECO)/layout/6_1_eco,$(TO
 $(eval $(call eco_round,$(TOP_ECO),6_3_eco,slow fast,0,$(TOP_ECO)/layout/6_2_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
 $(eval $(call eco_round,$(TOP_ECO),6_4_eco,slow fast,1,$(TOP_ECO)/layout/6_3_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
 $(eval $(call eco_round,$(TOP_ECO),6_5_eco,slow fast,1,$(TOP_ECO)/layout/6_4_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
-$(eval $(call eco_final,$(TOP_ECO),6_5_eco,$(TOP_FLOW)/eco_final.tcl,$(top_eco_env),$(TOP_ECO_LEFS),$(TOP_ECO_INPUTS)))
+$(eval $(call eco_round,$(TOP_ECO),6_6_eco,slow fast,1,$(TOP_ECO)/layout/6_5_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
+$(eval $(call eco_final,$(TOP_ECO),6_6_eco,$(TOP_FLOW)/eco_final.tcl,$(top_eco_env),$(TOP_ECO_LEFS),$(TOP_ECO_INPUTS)))
 
 $(TOP_FINAL)/final.odb: $(TOP_FINAL)/final.def
 $(TOP_ECO)/layout/6_1_eco.md5: $(SECTOR_ECO_VIEWS)/mtp_sector.lef $(TOP_ECO_SECTOR_LIBS)

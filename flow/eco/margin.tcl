@@ -21,6 +21,17 @@ proc read_corner_parasitics {spef} {
     }
 }
 
+# Scan mode is held by case analysis in both modes, so the layout tool gives its nets no transition
+# and repairs none, while sign-off times them all the same. At the top the scan_mode net reaches
+# all four sectors and came out at 0.85 ns at slow, so the ECO's sessions time it as a signal.
+proc time_scan_mode {} {
+    set port [get_ports -quiet scan_mode]
+    if {$port eq ""} {
+        error "no scan_mode port"
+    }
+    unset_case_analysis $port
+}
+
 proc report_eco {report title} {
     set out [open $report a]
     puts $out "\n$title"
@@ -107,6 +118,25 @@ proc slew_violator_nets {} {
     return [dict keys $nets]
 }
 
+# Whether a cell may stand at a point, in um: outside placement blockages and blocks
+proc placeable {x y} {
+    set block [ord::get_db_block]
+    set x [expr {round($x * 1000)}]
+    set y [expr {round($y * 1000)}]
+    set boxes [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # A net that is still over the limit is most often routed far longer than the router's estimate,
 # as where a wire goes round the top's monitor keep-out, so the estimate shows nothing to repair.
 # Each such net gets a buffer on its route, at the wire point farthest from both the driver and the
@@ -150,19 +180,28 @@ proc split_nets {names} {
                 set y1 $y
             }
         }
+        # points every 5 um along each wire segment
         set best -1
         set shapes [odb::dbWireShapeItr]
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
             if {[$shape isVia]} continue
             set box [$shape getBox]
-            foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            set steps [expr {max(1, max([$box dx], [$box dy]) / 5000)}]
+            for {set step 0} {$step <= $steps} {incr step} {
+                set x [expr {[$box xMin] + [$box dx] * $step / $steps}]
+                set y [expr {[$box yMin] + [$box dy] * $step / $steps}]
                 set score [expr {min(abs($x - $x0) + abs($y - $y0), abs($x - $x1) + abs($y - $y1))}]
                 if {$score > $best} {
                     set best $score
                     set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
                 }
             }
+        }
+        # A wire over the monitor keep-out or a block has no place for the buffer halfway, so the
+        # buffer goes beside the driver, where it drives the whole wire in the driver's stead
+        if {![placeable {*}$location]} {
+            set location [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
         }
         insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -location $location \
             -buffer_name eco_split -net_name eco_split
@@ -232,7 +271,7 @@ proc route_eco {stage top_layer} {
     global_route -start_incremental
     set count [llength [$block getInsts]]
     foreach {net_name inst_name} [exposed_gates $report] {
-        set diode [odb::dbInst_create $block $diode_master "${stage}_diode_[incr count]"]
+        set diode [odb::dbInst_create $block $diode_master "diode_${stage}_[incr count]"]
         [$diode findITerm A] connect [$block findNet $net_name]
         $diode setLocation {*}[[$block findInst $inst_name] getLocation]
         $diode setPlacementStatus PLACED

@@ -12,6 +12,7 @@ if {[info procs read_top_views] ne ""} {
 }
 read_db $::env(ECO_START)
 read_constraints
+time_scan_mode
 read_corner_parasitics $::env(ECO_SPEF)
 
 set violators [slew_violator_nets]
