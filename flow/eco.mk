@@ -110,8 +110,8 @@ TOP_ECO_SDC := $(TOP_SDC) constraints/halfbeak_mtp_eco.sdc
 TOP_ECO_SECTOR_LIBS := $(SECTOR_ECO_VIEWS)/mtp_sector_slow.lib $(SECTOR_ECO_VIEWS)/mtp_sector_fast.lib
 top_eco_env = $(top_env) LEVEL_DIR=$(CURDIR)/$(TOP_FLOW) BUILD_DIR=$(CURDIR)/$(TOP_ECO)/layout SDC_FILE="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" \
 	SECTOR_LEF=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef SECTOR_LIB=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector_slow.lib \
-	SECTOR_VIEWS=$(abspath $(SECTOR_ECO_VIEWS))
-TOP_ECO_INPUTS = $(TOP_FLOW)/setup.tcl $(ECO_LIB) $(FLOW_LIB_FILES) $(TOP_ECO_SDC) $(SECTOR_ECO_VIEWS)/mtp_sector.lef \
+	SECTOR_VIEWS=$(abspath $(SECTOR_ECO_VIEWS)) ECO_HOLD_HOOK=$(CURDIR)/$(TOOLS_DIR)/eco_hold.tcl
+TOP_ECO_INPUTS = $(TOP_FLOW)/setup.tcl $(ECO_LIB) $(FLOW_LIB_FILES) $(TOP_ECO_SDC) $(TOOLS_DIR)/eco_hold.tcl $(SECTOR_ECO_VIEWS)/mtp_sector.lef \
 	$(TOP_ECO_SECTOR_LIBS) $(TOOLS_FILES)
 
 TOP_ECO_LEFS := $(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef

@@ -224,8 +224,17 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scri
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
 	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top check-bist-top
 
+# A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
+# treats its own listed items; a listed check that passes fails, since its row must go.
+PENDING := signoff/pending
 checks:
-	status=0; for target in $(CHECK_TARGETS); do $(CHECKS_MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
+	status=0; for target in $(CHECK_TARGETS); do \
+	    listed=$$(grep -c "^$$target[[:space:]]" $(PENDING) || true); \
+	    if $(CHECKS_MAKE) $$target; then \
+	        if [ "$$listed" != 0 ]; then echo "FAILED $$target: it passes, so its row in $(PENDING) must go"; status=1; fi; \
+	    elif [ "$$listed" != 0 ]; then echo "OPEN $$target: listed in $(PENDING)"; \
+	    else echo "FAILED $$target"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Each check on its bad input, which it must fail for the reason named
@@ -314,6 +323,14 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 	# the router's stream of the top, in which every cell shared with the sector is drawn twice
 	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_ECO_FINAL)/stream.gds $(SECTOR_ECO_FINAL)/final.gds > $(BAD)/merge.log
 	grep -q "cell sg13g2_inv_1 differs from the block's" $(BAD)/merge.log
+	# a row in the pending list for a check that passes, and a failing check that a row keeps open
+	printf 'check-em-sector  a row for a check that passes\n' > $(BAD)/pending
+	! $(CHECKS_MAKE) checks CHECK_TARGETS=check-em-sector PENDING=$(BAD)/pending CHECKS=$(BAD) > $(BAD)/pending.log 2>&1
+	grep -q "FAILED check-em-sector: it passes" $(BAD)/pending.log
+	$(CHECKS_MAKE) checks CHECK_TARGETS=check-em-sector PENDING=$(BAD)/pending CHECKS=$(BAD) \
+		SECTOR_EM_DEF=tests/cases/em_over/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over/VDD.current.csv \
+		> $(BAD)/pending_open.log 2>&1
+	grep -q "OPEN check-em-sector: listed" $(BAD)/pending_open.log
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)

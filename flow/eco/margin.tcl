@@ -214,7 +214,7 @@ proc split_nets {names} {
 # are left out. A round at the fast corner alone repairs transitions only, because a hold buffer
 # added there could break setup at the slow corner unseen. A round given the nets still over the
 # limit splits those and repairs no other transition.
-proc repair_margin {setup_margin hold_margin {violators {}}} {
+proc repair_margin {setup_margin hold_margin {violators {}} {hold_repair {repair_timing -hold -hold_margin}}} {
     remove_fillers
     global_route -start_incremental
     if {[llength $violators] > 0} {
@@ -224,7 +224,7 @@ proc repair_margin {setup_margin hold_margin {violators {}}} {
     }
     if {[lsearch $::timing_corners slow] >= 0} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
-        repair_timing -hold -hold_margin $hold_margin
+        {*}$hold_repair $hold_margin
     }
     legalize_changed $::eco_before
     global_route -end_incremental

@@ -21,6 +21,10 @@ report_eco $report "before the round, corners $::timing_corners"
 # Setup is aimed at 0.9 ns, a tenth of the period with some room for the wires still to be routed,
 # and hold at 0.1 ns, as in the layout's own ECO. A round given the nets still over the transition
 # limit at some corner splits those alone, and where there are none it leaves the layout as it is.
+# Hold repair adds delay only at ends below the margin. Delay added beyond it went mostly onto the
+# link inputs, which switch every cycle at the west edge, the far end of the supply from the taps,
+# and raised the static drop there from 0.787% to 0.859%.
+source $::env(ECO_HOLD_HOOK)
 hold_clock_network
 set ::eco_before [cell_snapshot]
 set violators {}
@@ -29,7 +33,7 @@ if {$::env(ECO_VIOLATORS) ne ""} {
     puts "nets over the transition limit at some corner: [llength $violators]"
 }
 if {$::env(ECO_VIOLATORS) eq "" || [llength $violators] > 0} {
-    repair_margin 0.9 0.1 $violators
+    repair_margin 0.9 0.1 $violators repair_hold_missed
     route_eco $stage TopMetal2
 }
 save_stage $stage
