@@ -23,7 +23,10 @@ proc read_corner_parasitics {spef} {
 
 # Scan mode is held by case analysis in both modes, so the layout tool gives its nets no transition
 # and repairs none, while sign-off times them all the same. At the top the scan_mode net reaches
-# all four sectors and came out at 0.85 ns at slow, so the ECO's sessions time it as a signal.
+# all four sectors and came out at 0.85 ns at slow, so the sessions that look for nets over the
+# limit time it as a signal. The top's repair rounds keep the case analysis: without it they time
+# paths through the scan multiplexers that the functional mode holds still, and read the worst
+# setup slack at 0.81 ns where sign-off reads 1.37 ns.
 proc time_scan_mode {} {
     set port [get_ports -quiet scan_mode]
     if {$port eq ""} {
@@ -140,7 +143,8 @@ proc placeable {x y} {
 # A net that is still over the limit is most often routed far longer than the router's estimate,
 # as where a wire goes round the top's monitor keep-out, so the estimate shows nothing to repair.
 # Each such net gets a buffer on its route, at the wire point farthest from both the driver and the
-# farthest load, which is about halfway along the wire.
+# farthest load, which is about halfway along the wire, unless its driver is a small buffer or
+# inverter, which is sized up.
 proc split_nets {names} {
     set block [ord::get_db_block]
     set shape [odb::dbShape]
@@ -169,6 +173,18 @@ proc split_nets {names} {
         }
         if {[llength $driver] != 1 || [llength $loads] == 0} {
             error "net $name has [llength $driver] drivers and [llength $loads] loads"
+        }
+        # A weak buffer or inverter that drives the net is made stronger instead, which serves
+        # where the wire cannot take a buffer near its middle: in a full corridor the split
+        # buffers were legalized hundreds of um away, each round again
+        set driver_inst [lindex [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }] 0]
+        if {$driver_inst ne "" && [regexp {^(sg13g2_(?:buf|inv))_(1|2|4)$} [[$driver_inst getMaster] getName] -> family]} {
+            replace_cell [get_cells [$driver_inst getName]] ${family}_8
+            puts "net $name: driver [$driver_inst getName] made ${family}_8"
+            continue
         }
         lassign [lindex $driver 0] found x0 y0
         set far -1

@@ -9,7 +9,6 @@ source $::env(ECO_LIB)
 read_top_views
 read_db $::env(ECO_START)
 read_constraints
-time_scan_mode
 set_routing_layers -signal $signal_layers
 read_corner_parasitics $::env(ECO_SPEF)
 
