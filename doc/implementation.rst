@@ -338,11 +338,163 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 250 ps of uncertainty and
 driven by ``sg13g2_buf_4`` and loaded with 20 fF, since its neighbours are other
 blocks of the ASIC.
 
+Data transitions
+----------------
+
+Release 1.0 set no limit on data transitions, so sign-off held data nets only to
+the Liberty's 2.507 ns, and the layout's repairs aimed at the kit's limit less
+20%. At the top, the last gates of the window table's read multiplexer drove
+400 to 850 um of wire at up to 1.8 ns, which cost both setup slack and supply EM
+headroom. Release 1.1 adds a limit, in constraint files of each level and mode
+that are read after the release's own (``constraints/LEVEL_eco.sdc`` and
+``constraints/LEVEL_shift_eco.sdc``).
+
+At the slow corner the limit is 0.80 ns. A tenth of the 8.316 ns period is
+0.83 ns, and 0.80 ns also keeps well inside the range over which the kit
+characterizes its cells: the delay and transition tables have input slews of
+0.64, 1.26 and 2.51 ns at the top, and the flops' setup tables 0.52 and 1.26 ns,
+so that a slew past 1.26 ns is read off a single interval up to 2.5 ns. The
+limit is scaled to the other corners by how much the cells' own output
+transitions change. For each of the 43,353 data-path cell outputs of both
+levels' release 1.0 layouts, the kit's Liberty gives the output transition at
+that output's own load and input slew (``scripts/data_slew_loads.tcl`` reads
+them at the typical corner, ``scripts/data_slew_ratios.py`` looks them up in
+each corner's tables).
+
+.. list-table:: Output transition ratios of the data-path cells
+   :header-rows: 1
+
+   * - Ratio
+     - Median
+     - 10% to 90%
+     - Range
+   * - Slow to typical
+     - 1.476
+     - 1.330 to 1.592
+     - 1.244 to 1.630
+   * - Fast to typical
+     - 0.734
+     - 0.665 to 0.798
+     - 0.641 to 0.883
+
+This gives 0.80 ns at slow, 0.54 ns at typical and 0.40 ns at fast. As with the
+clock-path limit, the constraints choose the value by the standard-cell Liberty
+that is loaded, and ``timing.max_slew_ns`` in the sign-off configurations of
+release 1.1 holds every net to it. The SRAM pins keep their own, tighter Liberty
+limits (0.595 ns at slow), which release 1.0 already met.
+
+Long wires change less than cells from corner to corner, so on a net whose delay
+lies mostly in its wire the fast limit binds first. On release 1.0 such nets ran
+at about 0.35 to 0.62 times their slow transition at fast.
+
+.. list-table:: Data transitions of release 1.0 against the new limit (sign-off's electrical check)
+   :header-rows: 1
+
+   * - Corner
+     - Limit (ns)
+     - Sector, pins over
+     - Sector, worst (ns)
+     - Top, pins over
+     - Top, worst (ns)
+   * - Slow
+     - 0.80
+     - 661
+     - 1.848
+     - 3,495
+     - 2.104
+   * - Typical
+     - 0.54
+     - 512
+     - 1.056
+     - 2,132
+     - 1.145
+   * - Fast
+     - 0.40
+     - 337
+     - 0.640
+     - 961
+     - 0.772
+
+
+Margin ECO
+----------
+
+Release 1.1 brings both levels to the new limit, and the top's setup slack to
+about a tenth of the period, by an ECO on the routed databases of release 1.0.
+The RTL, constraints and layout scripts of release 1.0 are left as they are, so
+``make`` still builds release 1.0 first. The ECO (``flow/eco.mk``,
+``flow/eco/margin.tcl`` and each level's ``margin_eco.tcl`` and ``eco_final.tcl``)
+then works in six rounds, each a session of its own that starts from the routed
+database of the round before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Corners
+     - Work
+   * - ``6_1_eco``
+     - slow and fast
+     - transition and capacitance repair with 20% in hand, setup repair aimed at
+       +0.9 ns, hold repair aimed at +0.1 ns
+   * - ``6_2_eco``
+     - fast alone
+     - transition repair against the fast limit, which binds long wires
+   * - ``6_3_eco``
+     - slow and fast
+     - as the first round
+   * - ``6_4_eco`` to ``6_6_eco``
+     - slow and fast
+     - only the nets still over the limit at some corner, each driven harder or
+       split by a buffer halfway along its wire, then setup and hold repair as
+       before; a round with no such net leaves the layout as it is
+
+Each round is timed on parasitics that OpenROAD extracts from the DEF of the
+layout it starts from, with the capacitance scaled by 1.12 at slow and 0.88 at
+fast, as sign-off does. ``scan_mode`` is held by case analysis in both modes, so
+the layout tool gives its nets no transition, while sign-off times them; at the
+top that net reaches all four sectors and came out at 0.85 ns at slow. The
+sessions that look for nets over the limit therefore lift the case analysis on it,
+and so do the sector's repair rounds. The top's repair rounds keep it, because
+without it they time paths through the scan multiplexers that the functional mode
+holds still, and read the worst setup slack at 0.81 ns where sign-off reads
+1.37 ns. On release 1.0 this gave sign-off's figures to the
+picosecond (top setup +0.150 against +0.152 ns, 3,495 pins over the slow limit in
+both). The layout tool's own extraction had given long nets a third of their
+resistance, and with it the top's setup slack read 0.58 ns better than sign-off's.
+
+The nets that a round changes are judged on the router's estimate, which does not
+see a wire that the detailed route takes far round. One net that the repair made
+at the top runs 2.3 mm round the monitor keep-out between two cells 0.5 mm
+apart, because the corridor south of the keep-out has no track left, and the
+estimate saw nothing to repair. The last three rounds therefore read the nets
+over the limit from a session for each corner. A net driven by a small buffer or
+inverter gets the ``_8`` size of its driver. Any other net gets a ``sg13g2_buf_8``
+at the point of its wire (taken every 5 um) that lies farthest from both its
+driver and its farthest load, or beside its driver where that point lies over the
+keep-out or a sector. Buffers split into the full corridor south of the keep-out
+were legalized hundreds of um away, so sizing the driver comes first.
+
+At the top, hold repair adds delay only at ends below its margin of 0.1 ns. Left
+to pad ends that already met it, the rounds put 254 hold buffers, most of them on
+the link inputs, which switch every cycle at the west edge, the far end of the
+supply from the taps, and the static drop there rose from 0.787% to 0.859%
+(``top_eco_signoff_1``).
+
+Only sizes, buffers and cloned gates may change. The clock network's cells and
+nets are held (``set_dont_touch``), setup repair swaps no pins and leaves out its
+last steps, which may touch the clock tree, and the sign-off configurations of
+release 1.1 check this against release 1.0 (``[frozen]`` with ports, pins, pin order,
+outline, logic and clock tree kept). Before each legalization every cell that kept
+its master and place is locked, so only new and resized cells move. The changed
+nets are routed again incrementally, with fillers taken out first and put back
+after, and antenna repair as in the layout's own ECO.
+
 Hand-off views
 --------------
 
-``make handoff``, which ``make`` runs, writes both levels' views into
-``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
+``make handoff``, which ``make`` runs, writes both levels' views of release 1.1
+into ``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
 lists its files and names the commit at which it was written, and whether the
 working tree was clean.
 
@@ -364,8 +516,9 @@ working tree was clean.
    * - ``LEVEL_CORNER.spef``
      - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - the sign-off run
-   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - source constraints of each mode, as signed off
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_eco.sdc``, ``LEVEL_shift_eco.sdc``
+     - source constraints of each mode, each followed by its file of release 1.1,
+       as signed off
      - ``constraints/``
    * - ``LEVEL_MODE_CORNER.sdc``
      - resolved constraints of each mode and corner, the reference for integration
@@ -396,12 +549,13 @@ working tree was clean.
   its supply pins from TopMetal2. The top's abstract blocks every layer over the
   die, with its pins at the edges and its supply pins on the TopMetal2 straps.
 
-The source SDCs are what we sign off with, but they read only where the sign-off
-command is installed, because they take the port budgets from its procedures in
+The source SDCs, each followed by its file of release 1.1, are what we sign off
+with, but they read only where the sign-off command is installed, because they
+take the port budgets from its procedures in
 ``/opt/signoff/sdc.tcl``. These place each budget on the clock pin of a
 register near the mean clock arrival of the built tree, and the SDCs choose the
-clock-path slew limit by the Liberty that is loaded, so they resolve to a
-different register and limit at each corner. Sign-off reads them one mode and
+clock-path and data transition limits by the Liberty that is loaded, so they
+resolve to a different register and limits at each corner. Sign-off reads them one mode and
 corner a session. ``scripts/write_resolved_sdc.tcl`` does the same on the
 sign-off run's layout and parasitics of each corner and writes what the timer
 holds. A second session reads each written file alone and must give the same
@@ -421,14 +575,16 @@ At the top, sign-off simulates the sectors under the top's final netlist as
 their RTL, so its BIST results come from that mix. Each sector netlist is
 simulated on its own in the sector's sign-off run. The own check
 ``check-bist-top`` runs the top bench's ``bist_coeff`` and both ``bist_fault`` runs
-on the top's final netlist with the sector's final netlist under it, and the
+on the top's final netlist with the sector's final netlist under it, each from
+all ones and from three random starts, as sign-off's netlist runs start, and the
 hand-off's test report gives its lines as well.
 
 Since the hand-off takes these files from the sign-off runs and the own checks,
-``make handoff`` depends on them. Each level's run is a target of its own, the
-stamp ``build/signoff/LEVEL.signed``, and the sector's comes first. A run takes
+``make handoff`` depends on them. Each level's run of release 1.1 is a target of
+its own, the stamp ``build/signoff/RUN.signed`` (``mtp_sector_eco`` and
+``halfbeak_mtp_eco``), and the sector's comes first. A run takes
 up to 45 minutes, so it is redone only when a file that it judges has changed.
-The stamp ``build/signoff/LEVEL.inputs`` holds the sums of the files that the
+The stamp ``build/signoff/RUN.inputs`` holds the sums of the files that the
 run's ``report.json`` lists under ``inputs`` and of its configuration, and it is
 rewritten only when one of them changes. Before a run, ``scripts/signoff_inputs.py``
 asks whether the last report still covers the checkout: its verdict is PASS or

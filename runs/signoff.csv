@@ -16,6 +16,23 @@ halfbeak_mtp,setup_slack_ns,0.152487
 halfbeak_mtp,synth_cells,24471
 halfbeak_mtp,timed_endpoints,24726
 halfbeak_mtp,wire_length_um,3.57528e+06
+halfbeak_mtp_eco,bench_block_latency_cycles,32
+halfbeak_mtp_eco,bench_candidates_per_crossing,12
+halfbeak_mtp_eco,bench_workload_end_ns,40557
+halfbeak_mtp_eco,bench_workload_start_ns,15609
+halfbeak_mtp_eco,cell_area_um2,617751
+halfbeak_mtp_eco,core_area_um2,3.99471e+06
+halfbeak_mtp_eco,die_area_um2,7.77585e+06
+halfbeak_mtp_eco,excepted_endpoints,356
+halfbeak_mtp_eco,exceptions,18
+halfbeak_mtp_eco,hold_slack_ns,0.10243
+halfbeak_mtp_eco,max_delays_ns,36.632
+halfbeak_mtp_eco,period_ns,8.316
+halfbeak_mtp_eco,power_mw,228.353
+halfbeak_mtp_eco,setup_slack_ns,1.60354
+halfbeak_mtp_eco,synth_cells,24471
+halfbeak_mtp_eco,timed_endpoints,24726
+halfbeak_mtp_eco,wire_length_um,3.58477e+06
 mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
@@ -33,3 +50,20 @@ mtp_sector,setup_slack_ns,0.922593
 mtp_sector,synth_cells,12381
 mtp_sector,timed_endpoints,10074
 mtp_sector,wire_length_um,835775
+mtp_sector_eco,bench_bist_cycles,5126
+mtp_sector_eco,bench_candidates_per_cycle,1
+mtp_sector_eco,bench_sector_latency_cycles,17
+mtp_sector_eco,bench_sustained_end_ns,127800
+mtp_sector_eco,bench_sustained_start_ns,102852
+mtp_sector_eco,cell_area_um2,266428
+mtp_sector_eco,core_area_um2,1.06678e+06
+mtp_sector_eco,die_area_um2,1.09851e+06
+mtp_sector_eco,excepted_endpoints,0
+mtp_sector_eco,exceptions,4
+mtp_sector_eco,hold_slack_ns,0.132236
+mtp_sector_eco,period_ns,8.316
+mtp_sector_eco,power_mw,46.0745
+mtp_sector_eco,setup_slack_ns,0.928513
+mtp_sector_eco,synth_cells,12381
+mtp_sector_eco,timed_endpoints,10074
+mtp_sector_eco,wire_length_um,842242
