@@ -10,12 +10,42 @@ block's outline. The block has two asynchronous clocks (``clk`` at 120.24 MHz an
 reset, test and sign off the block. The behaviour is in the specification, the ports
 and registers in Interface, and the derivation of sizes and budgets in Implementation.
 
-Each table names the run that its figures come from. Release 1.0 is signed off on
-exactly two layouts. The top's figures are those of the sign-off run ``top_signoff_8``
-(the layout of commit fe1e093, SIGNOFF PASS with 30 checks) and the sector's those of
-``sector_signoff_7`` (the layout of commit c244b57, SIGNOFF PASS with 29 checks). A few
-figures were measured on the layout of ``top_signoff_8`` and are marked as measured.
-Coordinates are in um from the lower-left corner of the die, with the block in R0.
+Each table names the run that its figures come from. Release 1.1 has two layouts, which
+its ECO made from the routed layouts of release 1.0 (runs ``top_signoff_8`` and
+``sector_signoff_7``). The top's figures are those of the sign-off run
+``top_eco_signoff_3`` and the sector's those of ``sector_eco_signoff_3``. The sector's run
+gave SIGNOFF PASS with 30 checks. The top's run passed 30 checks and failed one, the
+ECO's own goals, because the top's static drop on ``VDD`` rose above that of release 1.0
+(IR drop share). That miss and the top's EM, which is over the target of release 1.1
+(Supply), stand as open items in ``signoff/pending``. Both stay within the limits of the
+requirements. A few figures were measured on the layouts of these runs and are marked as
+measured. Coordinates are in um from the lower-left corner of the die, with the block
+in R0.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed databases of release 1.0 (Implementation, Margin
+ECO). It adds buffers, resizes gates and pads hold paths, and changes no RTL, pin,
+outline, keep-out or clock tree. Sign-off checks this against release 1.0 on both levels
+and finds the ports, pins, pin order, outline, logic and clock tree unchanged. The block
+therefore has the pins, outline, clocks and keep-out of release 1.0, and a chip
+floorplan made for release 1.0 still fits.
+
+What is new for the chip is a limit on data transitions (Implementation, Data
+transitions). Every data net of both levels is held to 0.80 ns at slow, 0.54 ns at
+typical and 0.40 ns at fast, in both modes. The limit is set on the whole design, so it
+covers the nets at the block's pins too. With the ``sg13g2_buf_4`` and 20 fF that the
+constraints put on each port, the worst transition at our pins is 0.54 ns at an input
+(``reg_wdata[31]``) and 0.58 ns at an output (``reg_ack``) at slow, and 0.16 and 0.32 ns
+at fast (measured on ``top_eco_signoff_3``). The chip should hold the nets at our pins
+to the same limit with its own drivers and loads. The limit stands in a constraint file
+of each level and mode that is read after the release's own, and each hand-off folder
+holds these two files (``LEVEL_eco.sdc`` and ``LEVEL_shift_eco.sdc``) beside the source
+constraints. Every other view is written again from the layouts of release 1.1. Of the
+figures that follow, the supply figures moved most: the top's power at peak rose from
+226.7 to 228.4 mW, its static drop on ``VDD`` from 0.787% to 0.836%, and its worst EM
+use fell from 99% to 91% of the derated limit.
 
 Placement
 ---------
@@ -25,7 +55,7 @@ and the pin sides below hold only in R0. The block uses every layer up to TopMet
 its abstract obstructs all seven routing layers over the whole die, so no chip wire
 crosses it.
 
-.. list-table:: Outline (layout of ``top_signoff_8``)
+.. list-table:: Outline (layout of ``top_eco_signoff_3``, kept from release 1.0)
    :header-rows: 1
    :widths: 25 75
 
@@ -42,7 +72,7 @@ crosses it.
    * - Layers
      - Metal1 to TopMetal2 at the top, Metal1 to Metal5 and TopMetal1 in the sectors
 
-.. list-table:: Pin sides (layout of ``top_signoff_8``)
+.. list-table:: Pin sides (layout of ``top_eco_signoff_3``, kept from release 1.0)
    :header-rows: 1
    :widths: 10 12 26 40 12
 
@@ -83,6 +113,12 @@ database). It has one line a signal pin, grouped by edge and ordered along it (w
 east on the north and south edges, south to north on the west and east ones), with the
 direction, layer and centre of each pin.
 
+The ECO kept the outline and every pin. Compared with the DEFs of release 1.0, the DEF of
+``top_eco_signoff_3`` has the same die, the same sector places and orientations and the
+same shape and place for each of the 643 pins, and the DEF of ``sector_eco_signoff_3``
+the same for each of the sector's pins. The pin order files are therefore those of
+release 1.0.
+
 Supply
 ------
 
@@ -96,7 +132,7 @@ the rail centred on each tap and on nowhere else, so the chip's connections from
 ring must land on these squares. A tap moved along the rail changes the drop, which was
 analysed for these points only.
 
-.. list-table:: Supply taps on TopMetal2 and their current at peak (measured, ``top_signoff_8``)
+.. list-table:: Supply taps on TopMetal2 and their current at peak (measured, ``top_eco_signoff_3``)
    :header-rows: 1
 
    * - Rail
@@ -108,32 +144,34 @@ analysed for these points only.
    * - ``VDD``
      - south
      - 25.72
-     - 37.52 mA
-     - 20.30 mA
-     - 37.47 mA
+     - 37.81 mA
+     - 20.45 mA
+     - 37.74 mA
    * - ``VDD``
      - north
      - 2480.42
-     - 36.75 mA
-     - 19.36 mA
-     - 37.51 mA
+     - 37.02 mA
+     - 19.50 mA
+     - 37.78 mA
    * - ``VSS``
      - south
      - 65.72
-     - 38.15 mA
-     - 19.00 mA
-     - 38.09 mA
+     - 38.44 mA
+     - 19.14 mA
+     - 38.37 mA
    * - ``VSS``
      - north
      - 2440.42
-     - 37.33 mA
-     - 18.24 mA
-     - 38.10 mA
+     - 37.60 mA
+     - 18.37 mA
+     - 38.38 mA
 
 The tap currents were measured from the current files of the sign-off IR run, as the
 current that leaves each source square. That is the current in every resistor that
 joins a TopMetal2 node inside the square to any other node, a wire across the edge of
-the square or a via down to TopMetal1. They add up to 188.9 mA a rail, the total below.
+the square or a via down to TopMetal1. They add up to 190.3 mA a rail, the total below.
+The ECO left the ring, the straps and the taps as they were, so the taps are those of
+release 1.0, and each carries up to 0.3 mA more.
 
 .. list-table:: Power and current at peak
    :header-rows: 1
@@ -143,23 +181,23 @@ the square or a via down to TopMetal1. They add up to 188.9 mA a rail, the total
      - Value
      - Run
    * - Power at peak, typical corner (1.20 V, 25 C), workload run's sustained window
-     - 226.7 mW
-     - ``top_signoff_8``
+     - 228.4 mW
+     - ``top_eco_signoff_3``
    * - of which each sector
-     - 45.75 mW
-     - ``sector_signoff_7``
+     - 46.07 mW
+     - ``sector_eco_signoff_3``
    * - Current a rail at peak, at 1.20 V
-     - 188.9 mA
-     - ``top_signoff_8``
+     - 190.3 mA
+     - ``top_eco_signoff_3``
    * - Current a rail at 1.25 times peak
-     - 236.1 mA
-     - ``top_signoff_8``
+     - 237.9 mA
+     - ``top_eco_signoff_3``
    * - EM at 1.25 times peak, worst use of the derated limit (60% of the LEF DC limit), top
-     - 99% (Metal1, in a cell pin), TopMetal1 30%, TopMetal2 12%, vias at most 24%
-     - ``top_signoff_8``, own EM check
+     - 91% (Metal1, in a cell pin), TopMetal1 30%, TopMetal2 12%, vias at most 24%
+     - ``top_eco_signoff_3``, own EM check
    * - the same in a sector
-     - 45% (Metal1, in a cell pin), Metal4 and Metal5 4%, vias at most 8%
-     - ``sector_signoff_7``, own EM check
+     - 38% (Metal1, in a row rail), Metal4 and Metal5 4%, vias at most 7%
+     - ``sector_eco_signoff_3``, own EM check
 
 Note that the power figure is taken at the typical corner, not at slow (1.08 V, 125 C),
 because the sign-off power check reads the typical corner. The IR analysis applies
@@ -167,10 +205,14 @@ because the sign-off power check reads the typical corner. The IR analysis appli
 read in every cycle. Its activity comes from a simulation without cell delays, so glitch
 power is not included.
 
-The top's EM passes with 1% to spare. Its worst segment is Metal1 in the supply pin of a
-``sg13g2_buf_1`` in the west end of the spine, at 0.594 mA/um against a derated limit of
-0.6 mA/um, so the block's supply metal has no room for more current than the peak
-given here.
+The top's EM is within the requirements' limit, with 9% to spare, but over the target of
+80% that release 1.1 set itself, so the own EM check fails and stands open in
+``signoff/pending``. Its worst segment is Metal1 in the supply pin of a lane register
+(``sg13g2_sdfrbpq_1``) in the west end of the spine, at 0.546 mA/um against a derated
+limit of 0.6 mA/um. Three more cell pins in the west end use 83% to 90%, among them
+the ``sg13g2_buf_1`` (``load_slew31295``) that was the worst in release 1.0 at 99% and now
+uses 90%. The block's supply metal therefore has little room for more current than the
+peak given here.
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -181,7 +223,12 @@ The requirements allow a static drop of 2% a rail at 1.25 times peak power, whic
 add up to the whole 1.6%, so the specification leaves no share to the chip's supply
 network between the pads and the taps. The measured drops are below the shares, and
 what they leave is the most that the chip may add at the taps without the total going
-over 2%.
+over 2%. The top's drop on ``VDD`` rose from 0.787% in release 1.0 to 0.836%, which is
+within its share but over the ECO's own goal of no worse than release 1.0 (0.788%). Its
+worst point is still a link input buffer at the west edge, the far end of the supply
+from the taps, where the ECO sized 11 link input buffers up from ``sg13g2_buf_1`` to
+``sg13g2_buf_2``. With the sector's drop, which rose from 0.092% to 0.109%, the chip has
+0.066% less in hand on ``VDD`` than in release 1.0.
 
 .. list-table:: Static drop at peak, 1.20 V, ideal sources at the taps
    :header-rows: 1
@@ -192,34 +239,34 @@ over 2%.
      - Share at peak
      - Run
    * - top, from the taps
-     - 0.787% (9.45 mV)
-     - 0.712% (8.55 mV)
+     - 0.836% (10.03 mV)
+     - 0.715% (8.58 mV)
      - 1.0%
-     - ``top_signoff_8``
+     - ``top_eco_signoff_3``
    * - sector, from its TopMetal1 pins
-     - 0.092% (1.10 mV)
-     - 0.113% (1.35 mV)
+     - 0.109% (1.31 mV)
+     - 0.102% (1.23 mV)
      - 0.6%
-     - ``sector_signoff_7``
+     - ``sector_eco_signoff_3``
    * - both levels, worst points added
-     - 0.879%
-     - 0.825%
+     - 0.945%
+     - 0.817%
      - 1.6%
      -
    * - left to the chip at peak
-     - 0.721% (8.7 mV)
-     - 0.775% (9.3 mV)
+     - 0.655% (7.9 mV)
+     - 0.783% (9.4 mV)
      - none
      -
    * - left to the chip at 1.25 times peak, of the 2%
-     - 0.901% (10.8 mV)
-     - 0.969% (11.6 mV)
+     - 0.819% (9.8 mV)
+     - 0.979% (11.7 mV)
      - none
      -
 
 Adding the two worst points is pessimistic, because the top's worst points are not at a
 sector pin. Both lie in the west end of the spine, ``VDD`` at (211.17, 1545.85) and
-``VSS`` at (215.01, 1572.27).
+``VSS`` at (218.34, 1572.78).
 
 Monitor keep-out
 ----------------
@@ -228,7 +275,7 @@ The keep-out is a square of 5% of the core, centred on the spine at 0.38 of the 
 width, west of the centre channel (Implementation, Top floorplan). Corridors of about
 50 um above and below it, up to the sectors, hold no rows.
 
-.. list-table:: Keep-out (layout of ``top_signoff_8``)
+.. list-table:: Keep-out (layout of ``top_eco_signoff_3``, kept from release 1.0)
    :header-rows: 1
    :widths: 25 75
 
@@ -244,30 +291,41 @@ width, west of the centre channel (Implementation, Top floorplan). Corridors of 
      - 50.00 um below (from y 922.32) and 53.26 um above (to y 1583.82)
 
 The layout holds a placement blockage and routing obstructions on Metal1 to Metal4 over
-the square, and no supply strap below TopMetal1 crosses it. What the final layout leaves
-in the square was measured on the DEF of ``top_signoff_8``, in a router session that
-clips every cell, row, supply shape, signal wire and via to the square.
+the square, and no supply strap below TopMetal1 crosses it. The ECO left the blockage,
+the obstructions, the rows and the supply grid exactly as release 1.0 had them, but
+its new and rerouted signal wires cross the square above Metal4. What the final layout
+leaves in the square was measured on the DEF of ``top_eco_signoff_3``, in a router
+session that clips every cell, row, supply shape, signal wire and via to the square.
+The same session gives release 1.0's figures on the DEF of ``top_signoff_8``.
 
-.. list-table:: Contents of the keep-out, by layer (measured, ``top_signoff_8``)
+.. list-table:: Contents of the keep-out, by layer (measured)
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 45 35
 
    * - Layer
-     - Inside the square
+     - Inside the square, ``top_eco_signoff_3``
+     - ``top_signoff_8`` (release 1.0)
    * - cells and rows
+     - none
      - none
    * - Metal1 to Metal4, Via1 to Via4
      - nothing
+     - nothing
    * - Metal5
-     - signal wires of 524 nets (51,966 um2, 17% of the square)
+     - signal wires of 528 nets (52,279 um2, 17% of the square)
+     - 524 nets (51,966 um2)
    * - TopVia1
-     - 1,651 signal vias
+     - 2,085 signal vias
+     - 1,651
    * - TopMetal1
-     - the spine's supply straps (81,235 um2) and signal wires of 298 nets (30,649 um2)
+     - the spine's supply straps (81,235 um2) and signal wires of 338 nets (25,414 um2)
+     - the same straps, 298 nets (30,649 um2)
    * - TopVia2
-     - 127 supply vias and 28 signal vias
+     - 127 supply vias and 67 signal vias
+     - 127 and 28
    * - TopMetal2
-     - supply straps (127,413 um2) and signal wires of 16 nets (4,239 um2)
+     - supply straps (127,413 um2) and signal wires of 34 nets (7,611 um2)
+     - the same straps, 16 nets (4,239 um2)
 
 So the monitor has Metal1 to Metal4 of the square to itself, and Metal5 and above belong
 to the block. The block reserves no path into the square on Metal1 to Metal4, because the
@@ -292,15 +350,18 @@ clock latency of the sector's timing view (Implementation, Clocks). ``reg_clk`` 
 the south edge at x 1336.44 and drives the second ``sg13g2_buf_16`` of that row, which
 feeds its own small tree in the register block for its 89 registers.
 
-The chip's clock driver at each pin therefore sees only the input of the pin buffer and
-the wire to it. We measured that load on the layout of ``top_signoff_8`` in a timing
-session of the router (``report_net`` on the run's DEF and the SPEF of each corner). It
-is the wire's capacitance from the sign-off extraction and the buffer's input capacitance
-from the kit's Liberty of the corner, taken at the larger of rise and fall. The
-``reg_clk`` pin has more wire than ``clk``, because the pin placer put it 220 um west of
-its buffer, where the ``clk`` pin is fixed beside its own.
+The ECO held every cell and net of both clock trees, so the trees, the trunks and the
+register counts are those of release 1.0. The chip's clock driver at each pin therefore
+sees only the input of the pin buffer and the wire to it. We measured that load on the
+layout of ``top_eco_signoff_3`` in a timing session of the router (``report_net`` on the
+run's DEF and the SPEF of each corner). It is the wire's capacitance from the sign-off
+extraction and the buffer's input capacitance from the kit's Liberty of the corner,
+taken at the larger of rise and fall. The ``reg_clk`` pin has more wire than ``clk``,
+because the pin placer put it 220 um west of its buffer, where the ``clk`` pin is fixed
+beside its own. The same session on the layout of ``top_signoff_8`` gives the same loads
+to 0.1 fF.
 
-.. list-table:: Load of the clock pins (measured, ``top_signoff_8``), fF
+.. list-table:: Load of the clock pins (measured, ``top_eco_signoff_3``), fF
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -331,8 +392,10 @@ Clocks, derives them). The limit holds at the clock pins too, so the chip's driv
 deliver ``clk`` and ``reg_clk`` within it. With the ``sg13g2_buf_4`` and 20 fF that the
 constraints put on each pin, the transition at the pin buffers is 95 ps (``clk``) and
 127 ps (``reg_clk``) at slow. Inside the block, the own clock slew check (Verification,
-Clock slew) finds at most 178 ps at slow, 122 ps at typical and 98 ps at fast at the top,
-and 166, 115 and 95 ps in the sector, in both modes, with no pin over the limit.
+Clock slew) finds at most 179 ps at slow, 124 ps at typical and 99 ps at fast at the top,
+and 168, 115 and 95 ps in the sector, in both modes, with no pin over the limit
+(``top_eco_signoff_3`` and ``sector_eco_signoff_3``), against 178, 122 and 98 ps and
+166, 115 and 95 ps in release 1.0.
 
 .. list-table:: Clock arrival after the pin, ns
    :header-rows: 1
@@ -344,52 +407,51 @@ and 166, 115 and 95 ps in the sector, in both modes, with no pin over the limit.
      - fast (1.32 V, -40 C)
      - Run
    * - ``clk`` at the top's registers, mean
-     - 1.970
-     - 1.262
-     - 0.858
-     - ``top_signoff_8``
+     - 1.974
+     - 1.264
+     - 0.859
+     - ``top_eco_signoff_3``
    * - ``clk`` at the top's registers, earliest to latest
-     - 1.850 to 2.066
-     - 1.182 to 1.318
-     - 0.803 to 0.892
-     - ``top_signoff_8``
+     - 1.850 to 2.070
+     - 1.182 to 1.320
+     - 0.804 to 0.893
+     - ``top_eco_signoff_3``
    * - ``clk`` skew among the top's registers
-     - 0.216
-     - 0.136
-     - 0.088
-     - ``top_signoff_8``
+     - 0.220
+     - 0.138
+     - 0.090
+     - ``top_eco_signoff_3``
    * - ``clk`` at the four sector clock pins
-     - 0.922 to 0.974
-     - 0.602 to 0.632
-     - 0.418 to 0.434
-     - measured on ``top_signoff_8``
+     - 0.924 to 0.976
+     - 0.603 to 0.633
+     - 0.419 to 0.435
+     - measured on ``top_eco_signoff_3``
    * - ``clk`` from a sector pin to its registers, mean
-     - 0.958
-     - 0.610
-     - 0.415
-     - ``sector_signoff_7``
+     - 0.956
+     - 0.609
+     - 0.414
+     - ``sector_eco_signoff_3``
    * - ``clk`` from a sector pin to its registers, earliest to latest
-     - 0.907 to 1.035
-     - 0.577 to 0.668
-     - 0.386 to 0.465
-     - ``sector_signoff_7``
+     - 0.906 to 1.033
+     - 0.575 to 0.674
+     - 0.385 to 0.470
+     - ``sector_eco_signoff_3``
    * - ``reg_clk`` at its registers, earliest to latest (mean)
-     - 0.978 to 0.993 (0.985)
-     - 0.622 to 0.632 (0.626)
-     - 0.410 to 0.418 (0.413)
-     - ``top_signoff_8``
+     - 0.984 to 0.994 (0.988)
+     - 0.625 to 0.632 (0.629)
+     - 0.412 to 0.419 (0.415)
+     - ``top_eco_signoff_3``
 
 These arrivals are taken as the sign-off takes them, with a ``sg13g2_buf_4`` driving the
-pin, 20 fF on it and no on-chip variation derate. The sector pin arrivals were measured in
-the same router session as the pin loads, under the same conditions, and that session
+pin, 20 fF on it and no on-chip variation derate. The sector pin arrivals were measured
+in the same router session as the pin loads, under the same conditions, and that session
 gives the sign-off's mean, earliest and latest top register arrivals to within 1 ps at
-all three corners. The sector's earliest and latest arrivals, and its figures at typical
-and fast, were read from the timing files of a later sign-off run on the same sector
-GDS, which gives the same mean (0.958 ns) and skew (0.129 ns) at slow as
-``sector_signoff_7``. A sector register thus sees the clock about 1.91 ns after
-the pin at slow, within the spread of the top's own registers. The Liberty views give the
-insertion delay of ``clk`` and ``reg_clk`` as minimum and maximum clock tree path arcs,
-for the chip's clock tree to balance against.
+all three corners. The sector's figures were read from the timing files of
+``sector_eco_signoff_3``. A sector register thus sees the clock about 1.91 ns after the
+pin at slow, within the spread of the top's own registers. The ECO moved these arrivals
+by at most 6 ps from those of release 1.0. The Liberty views give the insertion delay of
+``clk`` and ``reg_clk`` as minimum and maximum clock tree path arcs, for the chip's
+clock tree to balance against.
 
 Port budgets
 ------------
@@ -399,17 +461,17 @@ capture registers at the west edge, and the candidate words leave straight from 
 output register at the east edge. The constraints count each budget from the clock edge
 as the block's registers see it, not from the ``clk`` pin. Every input and output delay
 refers to the register clock pin nearest the mean arrival of its clock
-(``-reference_pin`` in the resolved constraints), which is 1.970 ns after the pin at
-slow. A chip clock tree that delivers the edge to the neighbouring blocks' registers at
-the same time as to ours therefore sees the budgets below as plain input and output
-delays. The Liberty views state the same constraints at the pins, with the insertion
-delay included.
+(``-reference_pin`` in the resolved constraints), which is 1.974 ns after the pin at
+slow in ``top_eco_signoff_3``. A chip clock tree that delivers the edge to the
+neighbouring blocks' registers at the same time as to ours therefore sees the budgets
+below as plain input and output delays. The Liberty views state the same constraints at
+the pins, with the insertion delay included.
 
 Every port was timed with a ``sg13g2_buf_4`` driving it and 20 fF of load, since its
 neighbours are other blocks of the ASIC. The chip must check its own drivers and loads
 with the Liberty views.
 
-.. list-table:: Functional mode budgets and worst slack (``top_signoff_8``)
+.. list-table:: Functional mode budgets and worst slack (``top_eco_signoff_3``)
    :header-rows: 1
    :widths: 30 10 24 18 18
 
@@ -421,39 +483,40 @@ with the Liberty views.
    * - ``link_*`` inputs (388)
      - ``clk``
      - input 3.7 and 0.0 ns
-     - +2.280 ns
+     - +2.408 ns
      - +0.102 ns
    * - ``cand_*`` outputs (130)
      - ``clk``
      - output 3.3 and 0.0 ns
      - +3.806 ns
-     - +0.251 ns
+     - +0.250 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 25.0 and 0.0 ns
-     - +22.340 ns
-     - +0.244 ns
+     - +22.257 ns
+     - +0.214 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 25.0 and 0.0 ns
-     - +22.183 ns
-     - +0.408 ns
+     - +22.056 ns
+     - +0.380 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - at most 8.316 ns to the first synchronizer stage
-     - +5.017 and +6.218 ns
+     - +4.731 and +6.167 ns
      - not checked
 
 The link inputs have the smallest margin of the block, 0.102 ns of hold at fast, since
 the top's ECO repairs hold with 0.1 ns in hand. Their minimum input delay is zero, so
 link data must not change more than 0.102 ns before the clock edge reaches our
 registers. Across the hierarchy, with both levels' netlists and parasitics, the sectors'
-registers count in the mean that the budgets start from, and at fast it comes 65 ps
-earlier. The own flat timing check (Verification, Flat timing) then gives the link
-inputs +0.019 ns of hold at fast, and a chip analysis of the whole hierarchy should
-expect a figure near that. The sign-off clocks check finds the clock arrivals of the
-port registers within 0.093 ns of their mean at slow (534 ``clk`` port registers), and
-within 0.008 ns for ``reg_clk`` (84).
+registers count in the mean that the budgets start from, and at fast the budgets'
+reference edge comes 66 ps earlier (0.7506 ns against the sign-off's 0.8163 ns in the
+link inputs' hold paths). The own flat timing check (Verification, Flat timing) then
+gives the link inputs +0.020 ns of hold at fast, and a chip analysis of the whole
+hierarchy should expect a figure near that. The sign-off clocks check finds the clock
+arrivals of the port registers within 0.093 ns of their mean at slow (534 ``clk`` port
+registers), and within 0.006 ns for ``reg_clk`` (84).
 
 Inside the block ``clk`` and ``reg_clk`` meet only in the register port's four-phase
 handshake, which is bounded by one core period and has no hold check (Implementation,
@@ -486,11 +549,11 @@ either clock. The clock of the domain must run for the whole minimum length.
 
 The resets need no order. Either may be applied alone, in mid-traffic or in any cycle of
 a register transfer, and both may be applied together (top bench runs ``reset_traffic``,
-``reset_core`` and ``reset_reg``, passed on the top's final netlist in
-``top_signoff_8``). The top's registers are in reset from the second ``clk`` edge after
-``rst_n`` falls to the second edge after it rises, and the sectors follow two cycles
-later. ``scan_mode`` must be
-held low in function, because with it high the internal resets follow the pins directly.
+``reset_core`` and ``reset_reg``, passed on the top's final netlist from all ones and
+three random starts in ``top_eco_signoff_3``). The top's registers are in reset from the
+second ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and the
+sectors follow two cycles later. ``scan_mode`` must be held low in function, because
+with it high the internal resets follow the pins directly.
 
 Register port and BIST
 ----------------------
@@ -543,12 +606,14 @@ resets is:
 On the top's final netlist, the top bench run ``bist_coeff`` starts BIST in all four
 sectors under full traffic, reads back 5,126 drops in each and then a coefficient written
 to each of the 16 SRAMs, and two ``bist_fault`` runs find an injected SRAM fault and an
-address alias (``top_signoff_8``). In these runs sign-off simulates the sectors as RTL
-under the top's netlist. The sector's own netlist is simulated in the sector's sign-off,
-where the sector bench runs ``bist`` and five ``bist_fault`` runs pass
-(``sector_signoff_7``). The own check ``check-bist-top`` runs ``bist_coeff`` and both
-``bist_fault`` runs once more on the top's final netlist with the sector's final netlist
-under it, from one random start, and all three pass (``clean_release_1_0``).
+address alias, each from all ones and three random starts (``top_eco_signoff_3``). In
+these runs sign-off simulates the sectors as RTL under the top's netlist. The sector's
+own netlist is simulated in the sector's sign-off, where the sector bench runs ``bist``
+and five ``bist_fault`` runs pass from the same four starts (``sector_eco_signoff_3``).
+The own check ``check-bist-top`` runs ``bist_coeff`` and both ``bist_fault`` runs once
+more on the top's final netlist with the sector's final netlist under it, each from all
+ones and three random starts, and all twelve runs pass on the netlists of
+``top_eco_signoff_3`` and ``sector_eco_signoff_3``.
 
 Scan
 ----
@@ -558,7 +623,7 @@ clock gate, and ``scan_mode`` makes the internal resets follow the reset pins. I
 both are high and both clocks run at 25 MHz (40 ns), and the tester changes the resets
 only while the clocks are still. In function both must be held low.
 
-.. list-table:: Scan chains (own scan check on the final netlists of ``top_signoff_8`` and ``sector_signoff_7``)
+.. list-table:: Scan chains (own scan check on the final netlists of ``top_eco_signoff_3`` and ``sector_eco_signoff_3``)
    :header-rows: 1
    :widths: 12 12 26 16 34
 
@@ -585,7 +650,7 @@ every chain of the top's and the sector's final netlists together and found ever
 one chain length later (Verification, Scan shift). No test patterns are part of the
 hand-off.
 
-.. list-table:: Shift mode budgets and worst slack (``top_signoff_8``)
+.. list-table:: Shift mode budgets and worst slack (``top_eco_signoff_3``)
    :header-rows: 1
    :widths: 30 10 24 18 18
 
@@ -597,27 +662,27 @@ hand-off.
    * - ``scan_in[15:0]``
      - ``clk``
      - input 20.0 and 0.0 ns
-     - +17.681 ns
+     - +17.620 ns
      - +0.166 ns
    * - ``scan_out[15:0]``
      - ``clk``
      - output 20.0 and 0.0 ns
-     - +17.648 ns
-     - +0.457 ns
+     - +17.480 ns
+     - +0.479 ns
    * - ``scan_in[16]``
      - ``reg_clk``
      - input 20.0 and 0.0 ns
-     - +18.361 ns
-     - +0.249 ns
+     - +18.368 ns
+     - +0.247 ns
    * - ``scan_out[16]``
      - ``reg_clk``
      - output 20.0 and 0.0 ns
-     - +18.358 ns
-     - +0.370 ns
+     - +18.344 ns
+     - +0.374 ns
    * - whole block
      - both
      - every other port 20.0 ns each side, register port 25.0 ns
-     - +3.386 ns
+     - +3.089 ns
      - +0.102 ns
 
 Views and corners
@@ -647,9 +712,11 @@ the whole block or flat timing.
    * - ``LEVEL_CORNER.spef``
      - the sign-off run's parasitics at each extraction corner, ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal) and ``fast_1p32V_m40C`` (minimum RC), the top's for its own nets and the sector's to be read under each sector instance
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - the source constraints of the functional and shift modes, as signed off
+     - the source constraints of the functional and shift modes, unchanged from release 1.0
+   * - ``LEVEL_eco.sdc``, ``LEVEL_shift_eco.sdc``
+     - the data transition limit of release 1.1 for each mode, read after that mode's source constraints, as signed off
    * - ``LEVEL_MODE_CORNER.sdc``
-     - the constraints of each mode (``func``, ``shift``) at each corner as the timer resolves them on the sign-off run's layout and parasitics, for example ``halfbeak_mtp_func_slow_1p08V_125C.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner, both files of the mode together, as the timer resolves them on the sign-off run's layout and parasitics, for example ``halfbeak_mtp_func_slow_1p08V_125C.sdc``
    * - ``LEVEL_ir.rpt``, ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``
      - the worst static drop of each rail at peak and at 1.25 times peak, with its place, the power and the supply sources, and a map of the drop on each rail
    * - ``LEVEL_em.rpt``
@@ -680,8 +747,11 @@ What sign-off covered
 ---------------------
 
 The sign-off command judged each level in full. On the top 30 checks passed in
-``top_signoff_8``, and on the sector 29 in ``sector_signoff_7``, with the rest not
-applicable. The project's own checks (Verification) passed on the same layouts.
+``top_eco_signoff_3`` and one failed, the ECO's own goals, on the static drop of
+``VDD`` alone (IR drop share). On the sector 30 checks passed in
+``sector_eco_signoff_3``. The rest were not applicable. The project's own checks
+(Verification) passed on the same layouts, except the top's EM against the target of
+release 1.1 (Supply). Both misses stand as open items in ``signoff/pending``.
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -694,30 +764,28 @@ applicable. The project's own checks (Verification) passed on the same layouts.
    * - timing
      - setup, hold, recovery and removal in both modes at slow, typical and fast with extracted parasitics and 5% OCV, port budgets and port register skew, clock slew, slew, capacitance and fanout, constraints and exceptions
    * - layout
-     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS
+     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS, and ports, pins, pin order, outline, logic and clock tree unchanged from release 1.0
    * - own checks
-     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners
+     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, BIST runs of the top bench on both final netlists
 
-The top's DRC in ``top_signoff_8`` ran the kit's main and extra rules (862 rules, in
-2,050 s) and found no marker. The sector's DRC in ``sector_signoff_7`` ran the main and
-extra rules too and passed in 1,077 s. The release runs with ``--release`` leave the
-extra rules out, as the sign-off command does for a release of over 10,000 cells, so
-on these GDS files they were judged in the two runs above and in the run of
-``make signoff`` from a clean checkout. The top's LVS compared
-99,773 instances, 31,958 nets and 643 ports. The top's DRC and LVS take the sector as a
-black box, which its own run checked, and the sector's take the kit's SRAM as a black
-box.
+The top's DRC in ``top_eco_signoff_3`` ran the kit's main and extra rules (862 rules, in
+2,065 s) and found no marker. The sector's DRC in ``sector_eco_signoff_3`` ran the main
+and extra rules too and passed in 915 s. A run with ``--release`` leaves the extra rules
+out, as the sign-off command does for a release of over 10,000 cells, so on these GDS
+files they were judged in the two runs above. The top's LVS compared 100,489 instances,
+33,681 nets and 643 ports. The top's DRC and LVS take the sector as a black box, which
+its own run checked, and the sector's take the kit's SRAM as a black box.
 
 Not covered:
 
 - Neither level has metal fill, and the kit's density rules were not run.
 - The kit's antenna deck in its stricter form, where a net counts as protected only by a
   diode on that net, was run once on the GDS of ``top_signoff_4`` and found nothing. It
-  was not run on the final layout.
+  was not run on the layouts of release 1.0 or 1.1.
 - IR drop is static, with ideal sources at the six taps, so no package, pad ring or
   dynamic drop is included.
 - EM was checked on supply wires and vias only.
 - The top was timed with the sector's Liberty views. Flat timing of both netlists with
   both levels' parasitics is one of the project's own checks. On the final layouts it
-  gives +0.151 ns of setup at slow and +0.019 ns of hold at fast in the functional mode,
-  and +3.525 ns and +0.019 ns in shift.
+  gives +0.928 ns of setup at slow and +0.020 ns of hold at fast in the functional mode,
+  and +3.229 ns and +0.020 ns in shift.

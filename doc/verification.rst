@@ -6,7 +6,8 @@ timing of each level, the electrical rules, the layout, IR drop, DRC and LVS. A 
 targets lie outside it; short scripts of the project's own check those, run by
 ``make checks`` after the sign-off command. Each reads the layout of a level as
 sign-off last judged it (its ``final.v``, its extracted parasitics by corner and its
-current files). Before a level is signed off, the scan, reset and timing checks read
+current files), in the runs of release 1.1, ``mtp_sector_eco`` and ``halfbeak_mtp_eco``
+(``SECTOR_RUN`` and ``TOP_RUN`` name others). Before a level is signed off, the scan, reset and timing checks read
 the netlist and single SPEF of its final layout stage, or failing that its newest
 layout database (placement, clock tree, global or detailed route, ECO), written out as a
 netlist with parasitics estimated from placement. The EM check has no such fallback
@@ -32,12 +33,12 @@ Own checks
      - no control output is unknown from the middle of reset to the end of the run
    * - Flat timing
      - ``check-flat-timing-func``, ``check-flat-timing-shift``
-     - both netlists linked flat, each level's parasitics (a sector's under each instance), the top's constraints
-     - setup and hold slack are positive at the slow corner (max RC) and the fast corner (min RC), and every driver except the tie cells has parasitics
+     - both netlists linked flat, each level's parasitics (a sector's under each instance), the top's constraints of the mode followed by its release 1.1 file
+     - func: setup slack at least +0.80 ns at slow and hold slack at least +0.0186 ns (release 1.0's) at fast; shift: slack not negative; every driver except the tie cells has parasitics
    * - EM
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
-     - every supply wire and via carries at most 60% of its DC limit at 1.25 times the sign-off current
+     - every supply wire and via carries at most 60% of its DC limit at 1.25 times the sign-off current, and at the top at most 80% of that
    * - Clock slew
      - ``check-clock-slew-sector``, ``check-clock-slew-top``
      - netlist of the level, its parasitics and Liberty of each corner (at the top with the sector's timing view), its constraints of each mode
@@ -45,7 +46,12 @@ Own checks
    * - BIST on both netlists
      - ``check-bist-top``
      - the top's final netlist with the sector's under it, the top bench and the SRAM model
-     - the runs ``bist_coeff``, ``bist_fault`` with a stuck bit and ``bist_fault`` with an address alias end with the bench's pass line, from a random two-state start
+     - the runs ``bist_coeff``, ``bist_fault`` with a stuck bit and ``bist_fault`` with an address alias end with the bench's pass line, each from all ones and from three random two-state starts, as sign-off's netlist runs start
+
+A check that fails is reported as open, and does not fail ``make checks``, when
+``signoff/pending`` has a row of its own for it (the target's name as the key); a
+listed check that passes fails, since its row must go. This is how the sign-off
+command treats its own listed items.
 
 Scan shift
 ~~~~~~~~~~
@@ -293,11 +299,27 @@ swaps it for the smallest drive of its kind.
    * - Flat timing
      - ``tests/cases/flat_tight.sdc`` (the functional constraints with 9 ns setup and 2 ns hold uncertainty)
      - negative setup and hold slack at both corners
-     - setup -7.857 ns and hold -1.746 ns at slow, setup -5.661 ns and hold -1.977 ns at fast
+     - setup -7.822 ns and hold -1.703 ns at slow, setup -5.867 ns and hold -1.930 ns at fast
    * - Flat timing
      - ``tests/cases/no_nets.spef`` as the sector's parasitics in shift mode
      - drivers without parasitics
      - 58,746 drivers without parasitics
+   * - Flat timing
+     - the checked layout with the least func slack raised to 5 ns, setup and hold
+     - both bounds missed
+     - "BELOW func slow setup: worst slack 0.9277 ns, least 5.0000 ns", and the same for hold at fast (0.0196 ns)
+   * - Flat timing
+     - a constraint list that names a file that does not exist
+     - the file named
+     - "constraint file build/checks/bad/missing_eco.sdc of mode func does not exist"
+   * - EM
+     - ``tests/cases/em_share`` (one ``VDD`` wire at 90% of the derated limit) as the top, whose bound is 80%
+     - that wire over the bound, and nothing at 100%
+     - "OVER Metal1 ... 0.540 mA/um, 90% of 0.600"
+   * - Pending rows of own checks
+     - a row for ``check-em-sector``, first with the sector passing, then with ``tests/cases/em_over``
+     - the passing check fails for its row; the failing one is open
+     - "FAILED check-em-sector: it passes, so its row ... must go", then "OPEN check-em-sector: listed"
    * - EM
      - no sign-off current file
      - "no current file matches"
@@ -334,8 +356,11 @@ swaps it for the smallest drive of its kind.
 Results
 -------
 
-The checks read the sector as signed off in ``sector_signoff_7`` and the top as signed
-off in ``top_signoff_8`` (both SIGNOFF PASS), the layouts of release 1.0.
+The checks read the sector as signed off in ``sector_eco_signoff_3`` (SIGNOFF PASS) and
+the top as judged in ``top_eco_signoff_3`` (every check passed but the static drop goal),
+the layouts of release 1.1. ``make checks`` took 4.2 minutes and passed, with
+``check-em-top`` open. ``make checks-bad-inputs`` passed in 5.3 minutes. The release 1.0
+figures are in ``runs/release_1_0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -351,24 +376,24 @@ off in ``top_signoff_8`` (both SIGNOFF PASS), the layouts of release 1.0.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.151 ns at slow (link capture to ``g_lane[1].u_lane.read_window``) and 2.925 ns at fast, hold 0.246 ns at slow and 0.019 ns at fast
+     - passed: setup 0.928 ns at slow (inside the sector's interpolation) and 2.883 ns at fast, hold 0.247 ns at slow and 0.020 ns at fast
    * - Flat timing, shift
-     - passed: setup 3.525 ns at slow and 6.272 ns at fast, hold 0.246 ns at slow and 0.019 ns at fast
+     - passed: setup 3.229 ns at slow and 6.162 ns at fast, hold 0.247 ns at slow and 0.020 ns at fast
    * - EM, sector
-     - passed: worst 45% of the derated limit (Metal1 in a cell supply pin), vias at most 8%, every current segment found on a supply wire
+     - passed: worst 38% of the derated limit (Metal1 in a cell supply pin), every current segment found on a supply wire
    * - EM, top
-     - passed with 1% in hand: worst 99% of the derated limit (Metal1 at 0.594 mA/um in the supply pin of a ``sg13g2_buf_1`` that drives a long net of the window table), TopMetal1 30%, TopMetal2 12%, vias at most 24%, every current segment found on a supply wire
+     - open (listed): worst 91% of the derated limit, against the bound of 80%, in the Metal1 stubs of four cells in the west end of the spine (91%, 90%, 86% and 83%)
    * - Clock slew, sector
-     - passed: 3,278 pins a run, worst 166 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
+     - passed: 3,278 pins a run, worst 168 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
    * - Clock slew, top
-     - passed: 7,918 pins a run, worst 178 ps at slow, 122 ps at typical and 98 ps at fast, in both modes
+     - passed: worst 179 ps at slow, 124 ps at typical and 99 ps at fast, in both modes
    * - BIST on both netlists, top
-     - passed: ``bist_coeff`` in 25 s, the stuck bit found in sector 1 and the alias in all four sectors
+     - passed: all 12 runs, ``bist_coeff`` in 18 to 26 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
 
-The first run on the rebuilt top (``top_signoff_7``) failed flat hold at the fast
-corner on six link capture endpoints by up to 0.004 ns, because the top's ECO had
-repaired hold with only 0.05 ns in hand against the top's own mean clock arrival.
-With 0.1 ns the final layout meets it by 0.019 ns. Flat setup fell from 0.893 ns on
-the layout of ``top_signoff_6`` to 0.151 ns. The worst path ends in the window
-table's read multiplexer, whose last gates drive wires of 400 to 850 um at up to
-1.8 ns of slew, within the kit's limit, so no repair buffered them.
+In release 1.0 the first run on the rebuilt top (``top_signoff_7``) failed flat hold
+at the fast corner on six link capture endpoints by up to 0.004 ns, because the top's
+ECO had repaired hold with only 0.05 ns in hand against the top's own mean clock
+arrival; with 0.1 ns that layout met it by 0.019 ns. Its flat setup of 0.151 ns ended
+in the window table's read multiplexer, whose last gates drove wires of 400 to 850 um
+at up to 1.8 ns of slew. The margin ECO of release 1.1 buffered them, and flat setup is
+now bound by the sector's own paths.

@@ -36,3 +36,12 @@ top_signoff_8,2026-12-26,halfbeak_mtp,sign-off (PASS),0.152,0.000,0.102,0,0,6013
 sector_release_1_0,2026-12-26,mtp_sector,sign-off with --release (PASS),0.923,0.000,0.090,36,0,260176,2c7203e
 top_release_1_0,2026-12-26,halfbeak_mtp,sign-off with --release (PASS),0.152,0.000,0.102,0,0,601387,2c7203e
 clean_release_1_0,2026-12-26,both,make signoff and make handoff from a clean checkout (PASS on both levels; top DRC with the extra rules),0.152,0.000,0.102,0,0,601387,beee6df
+eco_before_sector,2026-12-26,mtp_sector,sign-off electrical and sdc only on release 1.0 with the ECO constraints (FAIL: 661 pins over 0.80 ns at slow),0.923,0.000,0.090,,,260176,uncommitted (on 684781d)
+eco_before_top,2026-12-26,halfbeak_mtp,sign-off electrical and sdc only on release 1.0 with the ECO constraints (FAIL: 3495 pins over 0.80 ns at slow),0.152,0.000,0.102,,,601387,uncommitted (on 684781d)
+sector_eco_signoff_1,2026-12-26,mtp_sector,sign-off (stopped in drc; the ECO changed under it),,,,,,,uncommitted (on 6ac0d19)
+sector_eco_signoff_2,2026-12-26,mtp_sector,sign-off (PASS; superseded when scan_mode was timed in the rounds),0.942,0.000,0.133,0,0,264540,uncommitted (on 6ac0d19)
+sector_eco_signoff_3,2026-12-26,mtp_sector,sign-off with --record (PASS),0.929,0.000,0.132,0,0,266428,7b6c2f2
+sector_eco_release_1,2026-12-26,mtp_sector,sign-off with --release (PASS),0.929,0.000,0.132,0,0,266428,7b6c2f2
+top_eco_signoff_1,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.859% against 0.788%),1.373,0.000,0.111,0,0,623287,7b6c2f2
+top_eco_signoff_2,2026-12-26,halfbeak_mtp,sign-off (stopped in drc after ir: drop 0.840%),,,,0,,,1e49817
+top_eco_signoff_3,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.836%; OPEN with the goal listed),1.604,0.000,0.102,0,0,617751,fab837f
