@@ -451,17 +451,18 @@ database of the round before:
 
 Each round is timed on parasitics that OpenROAD extracts from the DEF of the
 layout it starts from, with the capacitance scaled by 1.12 at slow and 0.88 at
-fast, as sign-off does. ``scan_mode`` is held by case analysis in both modes, so
+fast, as sign-off does. On release 1.0 this gave sign-off's figures within 2 ps
+(top setup +0.150 against +0.152 ns) and the same 3,495 pins over the slow limit.
+The layout tool's own extraction had given long nets a third of their resistance,
+and with it the top's setup slack read 0.58 ns better than sign-off's.
+``scan_mode`` is held by case analysis in both modes, so
 the layout tool gives its nets no transition, while sign-off times them; at the
 top that net reaches all four sectors and came out at 0.85 ns at slow. The
 sessions that look for nets over the limit therefore lift the case analysis on it,
 and so do the sector's repair rounds. The top's repair rounds keep it, because
 without it they time paths through the scan multiplexers that the functional mode
 holds still, and read the worst setup slack at 0.81 ns where sign-off reads
-1.37 ns. On release 1.0 this gave sign-off's figures to the
-picosecond (top setup +0.150 against +0.152 ns, 3,495 pins over the slow limit in
-both). The layout tool's own extraction had given long nets a third of their
-resistance, and with it the top's setup slack read 0.58 ns better than sign-off's.
+1.37 ns.
 
 The nets that a round changes are judged on the router's estimate, which does not
 see a wire that the detailed route takes far round. One net that the repair made
@@ -479,7 +480,12 @@ At the top, hold repair adds delay only at ends below its margin of 0.1 ns. Left
 to pad ends that already met it, the rounds put 254 hold buffers, most of them on
 the link inputs, which switch every cycle at the west edge, the far end of the
 supply from the taps, and the static drop there rose from 0.787% to 0.859%
-(``top_eco_signoff_1``).
+(``top_eco_signoff_1``). With delay only below the margin it came to 0.840%, and to
+0.836% on the final layout. The rest of the rise comes from the link inputs' own
+transition repair: near the worst pin the ECO sized ten port buffers and three
+repair buffers up from ``sg13g2_buf_1`` to ``_2`` and added eight ``sg13g2_buf_2``.
+The drop stays within the top's share of 1.0%, but misses the ECO's goal of no
+worse than release 1.0, which stands in ``signoff/pending``.
 
 Only sizes, buffers and cloned gates may change. The clock network's cells and
 nets are held (``set_dont_touch``), setup repair swaps no pins and leaves out its
@@ -489,6 +495,12 @@ outline, logic and clock tree kept). Before each legalization every cell that ke
 its master and place is locked, so only new and resized cells move. The changed
 nets are routed again incrementally, with fillers taken out first and put back
 after, and antenna repair as in the layout's own ECO.
+
+On the final layouts no data net is over the limit at any corner, setup at slow is
++0.929 ns in the sector, +1.604 ns at the top and +0.928 ns flat, and hold at fast is
++0.132, +0.102 and +0.020 ns (``sector_eco_signoff_3``, ``top_eco_signoff_3``). The
+figures against release 1.0 and the targets that the ECO missed are in
+``runs/release_1_1.rst``.
 
 Hand-off views
 --------------
