@@ -153,3 +153,7 @@ $(TOP_ECO_VIEWS)/halfbeak_mtp_%.lib: $(TOP_ECO_FINAL)/final.def $(TOP_FLOW)/view
 eco-top: $(TOP_ECO_FINAL)/final.gds $(TOP_ECO_FINAL)/final.png
 views-eco-top: $(TOP_ECO_VIEWS)/halfbeak_mtp.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ECO_VIEWS)/halfbeak_mtp_$(corner).lib)
 eco: eco-sector eco-top
+
+# The top's synthesis and layout read release 1.0's sector views, which nothing else on the way to
+# the sign-off of release 1.1 builds
+$(TOP)/synth.md5: | views-sector
