@@ -45,3 +45,4 @@ sector_eco_release_1,2026-12-26,mtp_sector,sign-off with --release (PASS),0.929,
 top_eco_signoff_1,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.859% against 0.788%),1.373,0.000,0.111,0,0,623287,7b6c2f2
 top_eco_signoff_2,2026-12-26,halfbeak_mtp,sign-off (stopped in drc after ir: drop 0.840%),,,,0,,,1e49817
 top_eco_signoff_3,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.836%; OPEN with the goal listed),1.604,0.000,0.102,0,0,617751,fab837f
+top_eco_release_1,2026-12-26,halfbeak_mtp,sign-off with --release (FAIL: the listed goal ir_drop_pct is open; 31 other checks passed),1.604,0.000,0.102,0,0,617751,fab837f
