@@ -46,3 +46,4 @@ top_eco_signoff_1,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_
 top_eco_signoff_2,2026-12-26,halfbeak_mtp,sign-off (stopped in drc after ir: drop 0.840%),,,,0,,,1e49817
 top_eco_signoff_3,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.836%; OPEN with the goal listed),1.604,0.000,0.102,0,0,617751,fab837f
 top_eco_release_1,2026-12-26,halfbeak_mtp,sign-off with --release (FAIL: the listed goal ir_drop_pct is open; 31 other checks passed),1.604,0.000,0.102,0,0,617751,fab837f
+clean_release_1_1,2026-12-26,both,make signoff and make handoff from a clean checkout (sector PASS; top OPEN on the listed static drop goal; first part stopped on a missing rule after the sector's run),1.604,0.000,0.102,0,0,617751,b1bec40 then 5cee601

@@ -11,109 +11,128 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout of release 1.0 (layout of commit fe1e093, signed off in run
-`top_signoff_8` and again with `--release` in `top_release_1_0`): four sectors around the
-spine, the monitor keep-out west of the centre channel, link logic and table at the west end,
-ranking at the east end, and the clock pin buffers at the foot of the channel. The routed
-sector is in [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
+*Final `halfbeak_mtp` layout of release 1.1 (commit fab837f, signed off in run
+`top_eco_signoff_3`): four sectors around the spine, the monitor keep-out west of the
+centre channel, link logic and table at the west end, ranking at the east end, and the
+clock pin buffers at the foot of the channel. The routed sector is in
+[runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
-Figures come from the full sign-off run of each level on the layouts of release 1.0: the
-sector from `sector_signoff_7` (layout of commit c244b57, [runs/sector_signoff_7.rst](runs/sector_signoff_7.rst))
-and the top from `top_signoff_8` (layout of commit fe1e093, [runs/top_signoff_8.rst](runs/top_signoff_8.rst)).
-The release runs with `--release` and the run of `make signoff` from a clean checkout of
-commit beee6df gave the same figures. The own checks' figures come from `make checks` on
-those runs.
+Release 1.1 is a margin ECO on the routed databases of release 1.0: a data transition limit
+of 0.80 / 0.54 / 0.40 ns at slow / typical / fast, and buffering and sizing for it and for
+setup margin ([doc/implementation.rst](doc/implementation.rst), Data transitions and Margin
+ECO; [runs/release_1_1.rst](runs/release_1_1.rst)). Figures come from the full sign-off runs
+of the ECO configurations, `sector_eco_signoff_3` (`signoff/mtp_sector_eco.toml`) and
+`top_eco_signoff_3` (`signoff/halfbeak_mtp_eco.toml`), on the layouts of commit
+fab837f, and the own checks' figures from `make checks` on those runs. The release 1.0
+figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
-| Target | Requirement | `mtp_sector` | `halfbeak_mtp` |
+| Target | Requirement or ECO target | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0 | +0.923 ns | +0.152 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0 | +0.090 ns | +0.102 ns |
-| Scan shift at 25 MHz, setup / hold | slack >= 0 | +14.556 / +0.090 ns | +3.386 / +0.102 ns |
-| Flat timing across the hierarchy, func / shift (own check) | slack >= 0 | | setup +0.151 / +3.525 ns, hold +0.019 / +0.019 ns |
-| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps | 166 / 115 / 95 ps | 178 / 122 / 98 ps |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; ECO: >= +0.80 ns | +0.929 ns | +1.604 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; ECO: no worse than 1.0 (+0.090 / +0.102) | +0.132 ns | +0.102 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.426 / +0.132 ns | +3.089 / +0.102 ns |
+| Flat timing across the hierarchy, func setup / hold (own check) | ECO: >= +0.80 / >= +0.019 ns | | +0.928 / +0.020 ns |
+| Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.229 / +0.020 ns |
+| Data transition, worst at slow / typical / fast | ECO: <= 0.80 / 0.54 / 0.40 ns on every net | 0.653 / 0.465 / 0.364 ns, none over | 0.746 / 0.452 / 0.338 ns, none over |
+| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; ECO: no worse than 1.0 | 168 / 115 / 95 ps (1.0: 166 / 115 / 95) | 179 / 124 / 99 ps (1.0: 178 / 122 / 98) |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
 | Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,197 own (22,400), `SORT_DEPTH` 12 |
 | Die area (outline goal) | <= 1,098,600 / 7,776,000 um2 | 1,098,510 um2 | 7,775,851 um2 |
-| Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.3% placed, 1.600:1 | |
+| Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.9% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0% | 0.113% at 45.8 mW | VDD 0.787%, VSS 0.712% at 226.7 mW |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100% of the derated limit | 45% (Metal1, in a cell pin) | 99% (Metal1, in a cell pin) |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; ECO: no worse than 1.0 (0.113% / 0.787%) | 0.109% at 46.1 mW | **VDD 0.836%**, VSS 0.715% at 228.4 mW, **goal missed** |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; ECO: top <= 80% | 38% (Metal1, in a row rail) | **91%** (Metal1, in a cell pin), **target missed** |
 | Antenna | no violation | 0 | 0 |
 | Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
+| ECO against release 1.0 (`frozen`): ports, pins, pin order, outline, logic, clock tree | unchanged | unchanged | unchanged |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
-| BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault` |
+| BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault`; own runs on both netlists from 4 starts |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
 | Mutants caught, all / control | >= 85% / >= 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN (static drop goal listed)** |
 
 The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs":
 
-| Count, fill cells aside (the kit has no tap cells) | Cells | SRAMs |
-|---|---|---|
-| Four sectors, 15,058 placed cells each | 60,232 | 16 |
-| The top's own placed cells | 32,199 | 0 |
-| Whole design as placed | 92,431 | 16 |
-| Of these, logic cells from synthesis (the sizing figure) | 70,825 | |
-| Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | |
+| Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | SRAMs |
+|---|---|---|---|
+| Four sectors | 4 x 15,058 = 60,232 | 4 x 15,764 = 63,056 | 16 |
+| The top's own placed cells | 32,199 | 33,962 | 0 |
+| Whole design as placed | 92,431 | 97,018 | 16 |
+| Of these, logic cells from synthesis (the sizing figure) | 70,825 | 70,825 | |
+| Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | 72,000 | |
 
 The requirements' 80,000 follows from their estimates of 17,000 cells a sector and 12,000
 for the top. The planned sizes were corrected to 12,400 and 22,400 from the first
 syntheses ([doc/implementation.rst](doc/implementation.rst), Size): the sector's datapath
 is narrow, and the top holds the 2,048-flop road window table with its read multiplexers.
 The placed count adds the clock trees, repair and hold buffers, tie cells and antenna
-diodes (about 21,600 in all) to the logic.
+diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of release
+1.1, which added 706 cells to each sector and 1,723 to the top).
 
 ## Releases
 
-| Release | Design | Signed off in |
+| Release | Design | Sign-off |
 |---|---|---|
-| 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
+| 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
+| 1.1 | commit 5cee601 (layouts of commit fab837f), the margin ECO on release 1.0's layouts | sector SIGNOFF PASS in `sector_eco_signoff_3` and with `--release` in `sector_eco_release_1`; top not signed off: SIGNOFF OPEN on its static drop goal alone, in `make signoff` from a clean checkout (`clean_release_1_1`), after `top_eco_signoff_3`; [runs/release_1_1.rst](runs/release_1_1.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
-antenna or timing violation in any mode or corner, and both are signed off.
+antenna or timing violation in any mode or corner. Release 1.0 is signed off at both
+levels. In release 1.1 the sector is signed off and the top is not: its sign-off is open
+on one goal of the ECO, the static drop, which is listed in `signoff/pending`.
 
 Closed:
-- `mtp_sector` and `halfbeak_mtp` are signed off: SIGNOFF PASS with 29 and 30 checks in
-  `sector_signoff_7` and `top_signoff_8`, again with `--release`, and in `make signoff`
-  from a clean checkout, the kit's extra DRC rules included. `signoff/pending` is empty.
-- The outline goals of the limits pass at both levels.
-- Both levels' constraints limit the slew on clock paths (225, 150 and 105 ps at slow,
-  typical and fast), and the trees are built to it: a buffer at each of the top's clock
-  pins, a tree aim of 80 ps, double width on every branch net, and clock driver sizing
-  ([doc/implementation.rst](doc/implementation.rst), Clocks). An own check reads every
-  clock network pin at each corner and mode and fails `make signoff` on a pin over.
-- The sector's two mutants that no port showed are caught by the SRAM model's checks of
-  the specification's SRAM access rules.
-- `make handoff` writes every hand-off view of both levels, with SPEF at each sign-off
-  extraction corner, resolved constraints, IR and EM reports and the BIST and scan
-  results on the final netlists. The integration notes are in
-  [doc/integration.rst](doc/integration.rst).
-- The project's own checks pass on both levels: scan shift through every chain,
-  four-state reset, flat timing in both modes, EM, clock slew, and BIST through the top
-  bench on both levels' final netlists. Each fails on its bad input
-  (`make checks-bad-inputs`).
+- Release 1.1 holds every data net to 0.80 / 0.54 / 0.40 ns at slow / typical / fast, a
+  limit derived from the period and the cells' characterization
+  ([doc/implementation.rst](doc/implementation.rst), Data transitions); sign-off's
+  electrical check finds no net over it at either level. Release 1.0 had 661 pins over
+  it in the sector and 3,495 at the top.
+- The ECO is a scripted stage of `make` on release 1.0's routed databases, in six rounds
+  a level ([doc/implementation.rst](doc/implementation.rst), Margin ECO). Sign-off's
+  `frozen` check finds ports, pins, pin order, outline, logic and clock tree unchanged
+  at both levels.
+- Setup slack in func at slow is +0.929 ns in the sector, +1.604 ns at the top and
+  +0.928 ns flat across the hierarchy, against the ECO's target of +0.80 ns (release 1.0:
+  +0.923, +0.152 and +0.151 ns). Hold at fast is +0.132, +0.102 and +0.020 ns, no worse
+  than release 1.0's +0.090, +0.102 and +0.019 ns.
+- `mtp_sector` is signed off in release 1.1: SIGNOFF PASS with 30 checks in
+  `sector_eco_signoff_3` and with 31 (record included) under `--release`, the kit's extra
+  DRC rules included.
+- The own checks run on the runs of release 1.1: scan shift through every chain,
+  four-state reset, flat timing in both modes with the ECO's bounds, EM, clock slew, and
+  BIST through the top bench on both levels' final netlists from all ones and three random
+  starts, as sign-off's netlist runs start. Each fails on its bad input
+  (`make checks-bad-inputs`). A failing check with its own row in `signoff/pending` is
+  reported as open.
+- `make handoff` writes the views of release 1.1, with the ECO's constraint files beside
+  the source ones. The integration notes are in [doc/integration.rst](doc/integration.rst).
 
-Open, with nothing on the pending list:
-- The top's setup slack fell from +1.483 ns (`top_signoff_6`) to +0.152 ns. The worst
-  paths end in the window table's read multiplexer, whose last gates drive wires of 400
-  to 850 um at up to 1.8 ns of slew, inside the kit's limit, so no repair buffered them.
-  A tighter data slew limit in the top's repair might recover this; it was not tried.
-- The top's EM check passes with 1% in hand: 99% of the derated limit in the supply pin
-  of a `sg13g2_buf_1` that drives a long net of the window table.
+Open:
+- The top's static drop is 0.836% on VDD at peak, against the ECO's goal of no worse than
+  release 1.0 (0.787%); it stays within the top's share of 1.0%. The worst pin is a link
+  input buffer at the west edge, the far end of the supply from the taps, where the
+  transition repair of the link inputs sized the port buffers up and added buffers.
+  Three attempts gave 0.859%, 0.840% and 0.836%. The goal is listed in `signoff/pending`,
+  so the top's sign-off is open and its `--release` run cannot pass.
+- The top's EM check gives 91% of the derated limit at 1.25 x peak, against the ECO's
+  target of 80% (99% in release 1.0), in the Metal1 stubs of four cells in the west end
+  of the spine, one of them a clock buffer of the tree that the ECO keeps as released.
+  No attempt aimed at EM was made. It is listed in `signoff/pending`.
+- The clock trees' worst slew rose by up to 2 ps in the ECO, in the sector from 166 to
+  168 ps at slow and at the top from 178 to 179 ps, 122 to 124 ps and 98 to 99 ps at
+  slow, typical and fast, where the target was no worse than release 1.0. The tree's
+  cells are those of release 1.0, but the router moved parts of its nets while it routed
+  the changed data nets beside them. No attempt was made.
 - The clock trees keep only 7% to 10% below the fast corner's clock-path limit, whose
   derivation scales the typical limit by the cells' speed while the worst pins sit at
   the end of long wires.
-- At the top, the sign-off's netlist simulations run the sectors as RTL under the top's
-  final netlist. The own check `check-bist-top` runs the top bench's BIST runs on both
-  levels' final netlists together, but from one random start only, where sign-off runs
-  three and an all-ones start.
 - The sector's capture-register rule is checked on RTL and in the top's netlist
   simulations only, since the sector's netlist simulations flatten its clock gates.
 - Mutants that no port can show are listed with their reasons in
@@ -133,26 +152,28 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on
 both levels, the sorter-depth and random-start reset tests, the sector flow through
 placement with its floorplan and scan check and an equivalence check of the placed
-netlist against the RTL, and the early sign-off of both levels. It takes about 7
-minutes on 15 cores and ends with a count of passed and failed steps.
+netlist against the RTL, and the early sign-off of both levels. It takes 7 to 12
+minutes on 15 cores, depending on the load, and ends with a count of passed and failed
+steps.
 
-`make signoff` builds both levels from RTL to GDS, runs the sign-off command on each
-level, sector first, and then the project's own checks (scan shift through every chain,
+`make signoff` builds both levels from RTL to the GDS of release 1.0, applies the margin
+ECO of release 1.1 to both, runs the sign-off command on each level's ECO configuration,
+sector first, and then the project's own checks (scan shift through every chain,
 four-state reset, flat timing across the hierarchy, EM, clock-path slew and BIST on both
-netlists). A level's
-sign-off run is redone only where a file that it judges has changed. `make`, which is
-`make handoff`, does all of that and then writes the hand-off views of each level into
-`build/handoff/`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, pin
-order, SPEF at each sign-off extraction corner, the source constraints and the
-constraints of each mode and corner as the timer resolves them, IR reports with drop
-maps, EM reports, and the BIST and scan results on the final netlists
-([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean checkout
-at 4 threads a step, `make signoff` took 57.5 minutes and `make handoff` after it 1 minute
-on 15 cores, with SIGNOFF PASS on both levels and every own check
-passed ([runs/release_1_0.rst](runs/release_1_0.rst)). The top's DRC, with the kit's extra
-rules, is the longest check at about 34 minutes. A level's sign-off run holds several GB,
-and the top's must start after the sector's has ended, because its LVS reads the sector's
-report. `build/` should be a link to a folder with room, such as one under `/var/cache`.
+netlists). A level's sign-off run is redone only where a file that it judges has
+changed. `make`, which is `make handoff`, does all of that and then writes the hand-off
+views of each level into `build/handoff/`: GDS, LEF, Liberty at the slow, typical and
+fast corners, netlist, pin order, SPEF at each sign-off extraction corner, the source
+constraints with the release 1.1 file of each mode, the constraints of each mode and
+corner as the timer resolves them, IR reports with drop maps, EM reports, and the BIST
+and scan results on the final netlists ([doc/implementation.rst](doc/implementation.rst),
+Hand-off views). From a clean checkout at 4 threads a step, `make signoff` took
+68 minutes in two parts (the first stopped after the sector's sign-off on a missing
+rule, mended in commit 5cee601) and `make handoff` after it 2.2 minutes on 15 cores
+([runs/release_1_1.rst](runs/release_1_1.rst)). The top's DRC, with the kit's extra rules,
+is the longest check at about 35 minutes. A level's sign-off run holds several GB, and the
+top's must start after the sector's has ended, because its LVS reads the sector's report.
+`build/` should be a link to a folder with room, such as one under `/var/cache`.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
