@@ -111,7 +111,7 @@ TOP_ECO_SECTOR_LIBS := $(SECTOR_ECO_VIEWS)/mtp_sector_slow.lib $(SECTOR_ECO_VIEW
 top_eco_env = $(top_env) LEVEL_DIR=$(CURDIR)/$(TOP_FLOW) BUILD_DIR=$(CURDIR)/$(TOP_ECO)/layout SDC_FILE="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" \
 	SECTOR_LEF=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef SECTOR_LIB=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector_slow.lib \
 	SECTOR_VIEWS=$(abspath $(SECTOR_ECO_VIEWS)) ECO_HOLD_HOOK=$(CURDIR)/$(TOOLS_DIR)/eco_hold.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW)/setup.tcl $(ECO_LIB) $(FLOW_LIB_FILES) $(TOP_ECO_SDC) $(TOOLS_DIR)/eco_hold.tcl $(SECTOR_ECO_VIEWS)/mtp_sector.lef \
+TOP_ECO_INPUTS = $(TOP_FLOW)/setup.tcl $(ECO_LIB) flow/eco/rails.tcl $(FLOW_LIB_FILES) $(TOP_ECO_SDC) $(TOOLS_DIR)/eco_hold.tcl $(SECTOR_ECO_VIEWS)/mtp_sector.lef \
 	$(TOP_ECO_SECTOR_LIBS) $(TOOLS_FILES)
 
 TOP_ECO_LEFS := $(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef
@@ -121,7 +121,28 @@ $(eval $(call eco_round,$(TOP_ECO),6_3_eco,slow fast,0,$(TOP_ECO)/layout/6_2_eco
 $(eval $(call eco_round,$(TOP_ECO),6_4_eco,slow fast,1,$(TOP_ECO)/layout/6_3_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
 $(eval $(call eco_round,$(TOP_ECO),6_5_eco,slow fast,1,$(TOP_ECO)/layout/6_4_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
 $(eval $(call eco_round,$(TOP_ECO),6_6_eco,slow fast,1,$(TOP_ECO)/layout/6_5_eco,$(TOP_FLOW)/margin_eco.tcl,$(top_eco_env),$(TOP_ECO_INPUTS),$(TOP_ECO_LEFS)))
-$(eval $(call eco_final,$(TOP_ECO),6_6_eco,$(TOP_FLOW)/eco_final.tcl,$(top_eco_env),$(TOP_ECO_LEFS),$(TOP_ECO_INPUTS)))
+
+# The supply rail round: wire currents of the grid after the margin rounds by OpenROAD's static drop
+# solver (the layout tool's own gives no current along a Metal1 rail), then cells moved clear where
+# sign-off's solver would take a rail's current through two cells' supply stubs
+TOP_RAIL_CURRENTS := $(TOP_ECO)/layout/6_7_eco_currents
+TOP_SUPPLY_TAPS := $(TOP)/layout/supply_taps.txt
+$(TOP_SUPPLY_TAPS): $(TOP_FINAL)/final.def
+
+$(TOP_RAIL_CURRENTS)/VDD.current.csv: $(TOP_ECO)/layout/6_6_eco.def flow/eco/rail_currents.tcl $(TOP_SUPPLY_TAPS) \
+		$(SECTOR_ECO_VIEWS)/mtp_sector.lef $(SECTOR_ECO_VIEWS)/mtp_sector_typ.lib $(TOP_ECO_SDC)
+	rm -rf $(TOP_RAIL_CURRENTS)
+	RAIL_DEF=$(CURDIR)/$(TOP_ECO)/layout/6_6_eco.def RAIL_CURRENTS=$(CURDIR)/$(TOP_RAIL_CURRENTS) \
+		RAIL_LEFS=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef RAIL_LIBS=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector_typ.lib \
+		SDC_FILE="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" SUPPLY_TAPS=$(CURDIR)/$(TOP_SUPPLY_TAPS) \
+		$(VIEWER) -no_init -no_splash -threads $(THREADS) -exit flow/eco/rail_currents.tcl > $(TOP_RAIL_CURRENTS).log 2>&1 \
+		|| { tail -20 $(TOP_RAIL_CURRENTS).log; exit 1; }
+	test -s $(TOP_RAIL_CURRENTS)/VSS.current.csv
+
+TOP_RAIL_INPUTS = $(TOP_ECO_INPUTS) $(TOP_RAIL_CURRENTS)/VDD.current.csv $(TOP_RAIL_CURRENTS)/VSS.current.csv
+$(eval $(call eco_round,$(TOP_ECO),6_7_eco,slow,0,$(TOP_ECO)/layout/6_6_eco,$(TOP_FLOW)/rails_eco.tcl,$(top_eco_env) RAIL_CURRENTS=$(CURDIR)/$(TOP_RAIL_CURRENTS),$(TOP_RAIL_INPUTS),$(TOP_ECO_LEFS)))
+$(TOP_ECO)/layout/6_7_eco.md5: $(TOP_RAIL_CURRENTS)/VDD.current.csv
+$(eval $(call eco_final,$(TOP_ECO),6_7_eco,$(TOP_FLOW)/eco_final.tcl,$(top_eco_env),$(TOP_ECO_LEFS),$(TOP_ECO_INPUTS)))
 
 $(TOP_FINAL)/final.odb: $(TOP_FINAL)/final.def
 $(TOP_ECO)/layout/6_1_eco.md5: $(SECTOR_ECO_VIEWS)/mtp_sector.lef $(TOP_ECO_SECTOR_LIBS)

@@ -13,7 +13,7 @@ SECTOR_RUN ?= mtp_sector_eco
 TOP_RUN ?= halfbeak_mtp_eco
 
 # Newest layout database of a run's build folder, from placement on
-LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco 6_1_eco 6_2_eco 6_3_eco 6_4_eco 6_5_eco 6_6_eco
+LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco 6_1_eco 6_2_eco 6_3_eco 6_4_eco 6_5_eco 6_6_eco 6_7_eco
 level_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/layout/$(stage).odb)) \
 	/dev/null 2>/dev/null | grep -v /dev/null))
 

@@ -6,6 +6,7 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(ECO_LIB)
+source [file join [file dirname $::env(ECO_LIB)] rails.tcl]
 read_top_views
 read_db $::env(ECO_START)
 read_constraints
@@ -16,6 +17,13 @@ set stage $::env(ECO_STAGE)
 set report [stage_path $stage timing.rpt]
 file delete $report
 report_eco $report "before the round, corners $::timing_corners"
+
+# Cells that the round places keep their supply stubs clear of stubs across a rail (see rails.tcl)
+rename legalize_changed legalize_changed_in_rows
+proc legalize_changed {before} {
+    legalize_changed_in_rows $before
+    separate_rail_stubs $before
+}
 
 # Setup is aimed at 0.9 ns, a tenth of the period with some room for the wires still to be routed,
 # and hold at 0.1 ns, as in the layout's own ECO. A round given the nets still over the transition
