@@ -47,3 +47,7 @@ top_eco_signoff_2,2026-12-26,halfbeak_mtp,sign-off (stopped in drc after ir: dro
 top_eco_signoff_3,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: goal ir_drop_pct 0.836%; OPEN with the goal listed),1.604,0.000,0.102,0,0,617751,fab837f
 top_eco_release_1,2026-12-26,halfbeak_mtp,sign-off with --release (FAIL: the listed goal ir_drop_pct is open; 31 other checks passed),1.604,0.000,0.102,0,0,617751,fab837f
 clean_release_1_1,2026-12-26,both,make signoff and make handoff from a clean checkout (sector PASS; top OPEN on the listed static drop goal; first part stopped on a missing rule after the sector's run),1.604,0.000,0.102,0,0,617751,b1bec40 then 5cee601
+top_eco_signoff_4,2026-12-26,halfbeak_mtp,sign-off with --record (FAIL: the goal ir_drop_pct passed at 0.777% while its row still stood in the pending list; 30 other checks passed),1.556,0.000,0.103,0,0,617685,06c2cbb
+top_eco_release_2,2026-12-26,halfbeak_mtp,sign-off with --release (PASS; pending list empty),1.556,0.000,0.103,0,0,617685,06c2cbb
+clean_release_1_1_2,2026-12-26,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed),1.556,0.000,0.103,0,0,617685,487408a
+top_eco_signoff_5,2026-12-26,halfbeak_mtp,sign-off with --record (PASS),1.556,0.000,0.103,0,0,617685,487408a

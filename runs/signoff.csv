@@ -20,19 +20,19 @@ halfbeak_mtp_eco,bench_block_latency_cycles,32
 halfbeak_mtp_eco,bench_candidates_per_crossing,12
 halfbeak_mtp_eco,bench_workload_end_ns,40557
 halfbeak_mtp_eco,bench_workload_start_ns,15609
-halfbeak_mtp_eco,cell_area_um2,617751
+halfbeak_mtp_eco,cell_area_um2,617685
 halfbeak_mtp_eco,core_area_um2,3.99471e+06
 halfbeak_mtp_eco,die_area_um2,7.77585e+06
 halfbeak_mtp_eco,excepted_endpoints,356
 halfbeak_mtp_eco,exceptions,18
-halfbeak_mtp_eco,hold_slack_ns,0.10243
+halfbeak_mtp_eco,hold_slack_ns,0.103089
 halfbeak_mtp_eco,max_delays_ns,36.632
 halfbeak_mtp_eco,period_ns,8.316
-halfbeak_mtp_eco,power_mw,228.353
-halfbeak_mtp_eco,setup_slack_ns,1.60354
+halfbeak_mtp_eco,power_mw,228.383
+halfbeak_mtp_eco,setup_slack_ns,1.55645
 halfbeak_mtp_eco,synth_cells,24471
 halfbeak_mtp_eco,timed_endpoints,24726
-halfbeak_mtp_eco,wire_length_um,3.58477e+06
+halfbeak_mtp_eco,wire_length_um,3.59557e+06
 mtp_sector,bench_bist_cycles,5126
 mtp_sector,bench_candidates_per_cycle,1
 mtp_sector,bench_sector_latency_cycles,17
