@@ -424,8 +424,8 @@ about a tenth of the period, by an ECO on the routed databases of release 1.0.
 The RTL, constraints and layout scripts of release 1.0 are left as they are, so
 ``make`` still builds release 1.0 first. The ECO (``flow/eco.mk``,
 ``flow/eco/margin.tcl`` and each level's ``margin_eco.tcl`` and ``eco_final.tcl``)
-then works in six rounds, each a session of its own that starts from the routed
-database of the round before:
+then works in six rounds, and at the top a seventh for the supply rails (below), each a
+session of its own that starts from the routed database of the round before:
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +448,10 @@ database of the round before:
      - only the nets still over the limit at some corner, each driven harder or
        split by a buffer halfway along its wire, then setup and hold repair as
        before; a round with no such net leaves the layout as it is
+   * - ``6_7_eco``, top only
+     - slow
+     - cells moved clear of the supply stub crossings that carry the most rail current
+       (Supply rails)
 
 Each round is timed on parasitics that OpenROAD extracts from the DEF of the
 layout it starts from, with the capacitance scaled by 1.12 at slow and 0.88 at
@@ -481,11 +485,54 @@ to pad ends that already met it, the rounds put 254 hold buffers, most of them o
 the link inputs, which switch every cycle at the west edge, the far end of the
 supply from the taps, and the static drop there rose from 0.787% to 0.859%
 (``top_eco_signoff_1``). With delay only below the margin it came to 0.840%, and to
-0.836% on the final layout. The rest of the rise comes from the link inputs' own
-transition repair: near the worst pin the ECO sized ten port buffers and three
-repair buffers up from ``sg13g2_buf_1`` to ``_2`` and added eight ``sg13g2_buf_2``.
-The drop stays within the top's share of 1.0%, but misses the ECO's goal of no
-worse than release 1.0, which stands in ``signoff/pending``.
+0.836% after the six margin rounds (``top_eco_signoff_3``), still over the ECO's goal of
+no worse than release 1.0. The cause of the rest lay in sign-off's solver, as the next
+section tells.
+
+Supply rails
+~~~~~~~~~~~~
+
+A cell's supply pin is its rail, which lies on the row's rail, and one or more stubs
+of 0.26 um Metal1 that run from the rail into the cell. Where a stub of a cell above a
+rail and a stub of a cell below it overlap or touch in x, sign-off's static drop solver
+joins the rail across that place only through the two stubs' corner nodes: the whole
+rail current then runs through the stubs, and a fraction of a micron of rail reads some
+ten ohms. The metal is one continuous rail. Such crossings are common (some 13,400 at
+the top of release 1.0), and the solver's figures come from them in two ways:
+
+- The worst static drop of ``top_eco_signoff_3`` sat at the west end of the rail at
+  y = 1546.02 um, 0.58 mV above release 1.0's at the same pin, with the cells on that
+  stretch of rail drawing the same power as before. The rise came from one place: a
+  ``sg13g2_buf_2`` that the ECO had sized up and legalized 48 um away, whose two stubs
+  crossed stubs of the row below, and through which the solver took 56 uA of the rail's
+  current across 12 ohms. With that buffer one site away, the same solve gave 0.787%.
+- The top's EM check reads the solver's wire currents. Its worst places in release 1.0
+  and after the margin rounds (99% and 91%) were all such stubs, carrying the rail
+  current of a crossing between cells of release 1.0.
+
+The layout tool's own solver keeps each rail whole and shows neither (``tools/README.rst``).
+The top's ECO therefore keeps its cells clear of crossings (``flow/eco/rails.tcl``), in
+two steps:
+
+- After each legalization of the margin rounds, a cell that the round added, resized or
+  moved and that has a stub at a crossing moves to the nearest free place, in its row or
+  up to three rows above or below and within 30 um along the row, where none of its stubs
+  meets a stub across either rail. Of the 1,221 cells so placed over the four rounds that
+  changed the layout, 1,174 moved; 47 had no such place and stayed.
+- A seventh round, ``6_7_eco``, takes the wire currents of the grid after the margin rounds
+  from OpenROAD's solver (``flow/eco/rail_currents.tcl``: cell powers at typical with the
+  timer's default activity, sources at the floorplan's six taps a rail), ranks the
+  crossings by the current through their stubs, and at each of the 82 that carry half of
+  the largest current or more moves one cell clear, within 80 um and ten rows. 81 cells
+  moved; the 82nd place was a second one of a pair of cells that an earlier move had
+  already parted. Cells held by ``dont_touch``, as the clock network is, stay. The moved
+  cells' nets are routed again, with antenna repair, as in the other rounds.
+
+On the final layout the top's static drop is 0.777% on ``VDD``, against release 1.0's
+0.787%, and its EM check gives 66% of the derated limit, against the target of 80%
+(``top_eco_signoff_5``). The moves cost 0.048 ns of setup at slow. The rail rule is the
+top's alone: the sector met its drop and EM figures without it, and its layout is
+unchanged.
 
 Only sizes, buffers and cloned gates may change. The clock network's cells and
 nets are held (``set_dont_touch``), setup repair swaps no pins and leaves out its
@@ -497,9 +544,10 @@ nets are routed again incrementally, with fillers taken out first and put back
 after, and antenna repair as in the layout's own ECO.
 
 On the final layouts no data net is over the limit at any corner, setup at slow is
-+0.929 ns in the sector, +1.604 ns at the top and +0.928 ns flat, and hold at fast is
-+0.132, +0.102 and +0.020 ns (``sector_eco_signoff_3``, ``top_eco_signoff_3``). The
-figures against release 1.0 and the targets that the ECO missed are in
++0.929 ns in the sector, +1.556 ns at the top and +0.928 ns flat, and hold at fast is
++0.132, +0.103 and +0.020 ns (``sector_eco_signoff_3``, ``top_eco_signoff_5`` and the
+flat timing check in ``clean_release_1_1_2``). Every target of the ECO is met but the
+clock slew, which rose by up to 1.7 ps. The figures against release 1.0 are in
 ``runs/release_1_1.rst``.
 
 Hand-off views
