@@ -356,11 +356,12 @@ swaps it for the smallest drive of its kind.
 Results
 -------
 
-The checks read the sector as signed off in ``sector_eco_signoff_3`` (SIGNOFF PASS) and
-the top as judged in ``top_eco_signoff_3`` (every check passed but the static drop goal),
-the layouts of release 1.1. ``make checks`` took 4.2 minutes and passed, with
-``check-em-top`` open. ``make checks-bad-inputs`` passed in 5.3 minutes. The release 1.0
-figures are in ``runs/release_1_0.rst``.
+The checks read the runs of ``make signoff`` from a clean checkout (``clean_release_1_1_2``):
+the sector's sign-off, on the layout of ``sector_eco_signoff_3``, and the top's, on the
+layout of ``top_eco_signoff_5``, both SIGNOFF PASS. ``make checks`` passed there, with no
+row left in ``signoff/pending``. The times of ``make checks`` and ``make checks-bad-inputs``
+were not taken in that run; on the layouts of ``top_eco_signoff_3`` they took 4.2 and 5.3
+minutes. The release 1.0 figures are in ``runs/release_1_0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -376,19 +377,19 @@ figures are in ``runs/release_1_0.rst``.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.928 ns at slow (inside the sector's interpolation) and 2.883 ns at fast, hold 0.247 ns at slow and 0.020 ns at fast
+     - passed: setup 0.928 ns at slow (inside the sector's interpolation) and 2.900 ns at fast, hold 0.248 ns at slow and 0.020 ns at fast
    * - Flat timing, shift
-     - passed: setup 3.229 ns at slow and 6.162 ns at fast, hold 0.247 ns at slow and 0.020 ns at fast
+     - passed: setup 3.396 ns at slow and 6.215 ns at fast, hold 0.248 ns at slow and 0.020 ns at fast
    * - EM, sector
      - passed: worst 38% of the derated limit (Metal1 in a cell supply pin), every current segment found on a supply wire
    * - EM, top
-     - open (listed): worst 91% of the derated limit, against the bound of 80%, in the Metal1 stubs of four cells in the west end of the spine (91%, 90%, 86% and 83%)
+     - passed: worst 66% of the derated limit, against the bound of 80%, in a Metal1 cell supply stub at (566.20, 1254.96); TopMetal1 30%, TopMetal2 12%, vias at most 24%
    * - Clock slew, sector
      - passed: 3,278 pins a run, worst 168 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
    * - Clock slew, top
-     - passed: worst 179 ps at slow, 124 ps at typical and 99 ps at fast, in both modes
+     - passed: 7,918 pins a run, worst 179 ps at slow, 124 ps at typical and 99 ps at fast, in both modes
    * - BIST on both netlists, top
-     - passed: all 12 runs, ``bist_coeff`` in 18 to 26 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
+     - passed: all 12 runs, ``bist_coeff`` in 14 to 18 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
 
 In release 1.0 the first run on the rebuilt top (``top_signoff_7``) failed flat hold
 at the fast corner on six link capture endpoints by up to 0.004 ns, because the top's

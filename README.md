@@ -11,10 +11,10 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 
 ![Routed top level](runs/halfbeak_mtp_routed.png)
 
-*Final `halfbeak_mtp` layout of release 1.1 (commit fab837f, signed off in run
-`top_eco_signoff_3`): four sectors around the spine, the monitor keep-out west of the
-centre channel, link logic and table at the west end, ranking at the east end, and the
-clock pin buffers at the foot of the channel. The routed sector is in
+*Final `halfbeak_mtp` layout of release 1.1 (commit 06c2cbb, signed off in runs
+`top_eco_signoff_5` and `top_eco_release_3`): four sectors around the spine, the monitor
+keep-out west of the centre channel, link logic and table at the west end, ranking at the
+east end, and the clock pin buffers at the foot of the channel. The routed sector is in
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
@@ -23,19 +23,20 @@ Release 1.1 is a margin ECO on the routed databases of release 1.0: a data trans
 of 0.80 / 0.54 / 0.40 ns at slow / typical / fast, and buffering and sizing for it and for
 setup margin ([doc/implementation.rst](doc/implementation.rst), Data transitions and Margin
 ECO; [runs/release_1_1.rst](runs/release_1_1.rst)). Figures come from the full sign-off runs
-of the ECO configurations, `sector_eco_signoff_3` (`signoff/mtp_sector_eco.toml`) and
-`top_eco_signoff_3` (`signoff/halfbeak_mtp_eco.toml`), on the layouts of commit
-fab837f, and the own checks' figures from `make checks` on those runs. The release 1.0
+of the ECO configurations, `sector_eco_signoff_3` (`signoff/mtp_sector_eco.toml`, layout of
+commit 7b6c2f2) and `top_eco_signoff_5` (`signoff/halfbeak_mtp_eco.toml`, layout of commit
+06c2cbb), and the own checks' figures from `make checks` in `clean_release_1_1_2`, which
+built and signed off the same layouts from a clean checkout. The release 1.0
 figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Requirement or ECO target | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; ECO: >= +0.80 ns | +0.929 ns | +1.604 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; ECO: no worse than 1.0 (+0.090 / +0.102) | +0.132 ns | +0.102 ns |
-| Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.426 / +0.132 ns | +3.089 / +0.102 ns |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; ECO: >= +0.80 ns | +0.929 ns | +1.556 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; ECO: no worse than 1.0 (+0.090 / +0.102) | +0.132 ns | +0.103 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.426 / +0.132 ns | +3.256 / +0.103 ns |
 | Flat timing across the hierarchy, func setup / hold (own check) | ECO: >= +0.80 / >= +0.019 ns | | +0.928 / +0.020 ns |
-| Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.229 / +0.020 ns |
-| Data transition, worst at slow / typical / fast | ECO: <= 0.80 / 0.54 / 0.40 ns on every net | 0.653 / 0.465 / 0.364 ns, none over | 0.746 / 0.452 / 0.338 ns, none over |
+| Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.396 / +0.020 ns |
+| Data transition, worst at slow / typical / fast | ECO: <= 0.80 / 0.54 / 0.40 ns on every net | 0.653 / 0.465 / 0.364 ns, none over | 0.709 / 0.500 / 0.389 ns, none over |
 | Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; ECO: no worse than 1.0 | 168 / 115 / 95 ps (1.0: 166 / 115 / 95) | 179 / 124 / 99 ps (1.0: 178 / 122 / 98) |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
@@ -44,8 +45,8 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.9% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; ECO: no worse than 1.0 (0.113% / 0.787%) | 0.109% at 46.1 mW | **VDD 0.836%**, VSS 0.715% at 228.4 mW, **goal missed** |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; ECO: top <= 80% | 38% (Metal1, in a row rail) | **91%** (Metal1, in a cell pin), **target missed** |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; ECO: no worse than 1.0 (0.113% / 0.787%) | 0.109% at 46.1 mW | VDD 0.777%, VSS 0.714% at 228.4 mW |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; ECO: top <= 80% | 38% (Metal1, in a row rail) | 66% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
 | Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
 | ECO against release 1.0 (`frozen`): ports, pins, pin order, outline, logic, clock tree | unchanged | unchanged | unchanged |
@@ -54,15 +55,15 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
 | Mutants caught, all / control | >= 85% / >= 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN (static drop goal listed)** |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs":
 
 | Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | SRAMs |
 |---|---|---|---|
 | Four sectors | 4 x 15,058 = 60,232 | 4 x 15,764 = 63,056 | 16 |
-| The top's own placed cells | 32,199 | 33,962 | 0 |
-| Whole design as placed | 92,431 | 97,018 | 16 |
+| The top's own placed cells | 32,199 | 33,958 | 0 |
+| Whole design as placed | 92,431 | 97,014 | 16 |
 | Of these, logic cells from synthesis (the sizing figure) | 70,825 | 70,825 | |
 | Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | 72,000 | |
 
@@ -72,21 +73,20 @@ syntheses ([doc/implementation.rst](doc/implementation.rst), Size): the sector's
 is narrow, and the top holds the 2,048-flop road window table with its read multiplexers.
 The placed count adds the clock trees, repair and hold buffers, tie cells and antenna
 diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of release
-1.1, which added 706 cells to each sector and 1,723 to the top).
+1.1, which added 706 cells to each sector and 1,718 to the top).
 
 ## Releases
 
 | Release | Design | Sign-off |
 |---|---|---|
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
-| 1.1 | commit 5cee601 (layouts of commit fab837f), the margin ECO on release 1.0's layouts | sector SIGNOFF PASS in `sector_eco_signoff_3` and with `--release` in `sector_eco_release_1`; top not signed off: SIGNOFF OPEN on its static drop goal alone, in `make signoff` from a clean checkout (`clean_release_1_1`), after `top_eco_signoff_3`; [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.1 | commit 487408a (layouts of commits 7b6c2f2 and 06c2cbb), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from a clean checkout (`clean_release_1_1_2`); [runs/release_1_1.rst](runs/release_1_1.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
-antenna or timing violation in any mode or corner. Release 1.0 is signed off at both
-levels. In release 1.1 the sector is signed off and the top is not: its sign-off is open
-on one goal of the ECO, the static drop, which is listed in `signoff/pending`.
+antenna or timing violation in any mode or corner. Releases 1.0 and 1.1 are signed off
+at both levels, and `signoff/pending` is empty.
 
 Closed:
 - Release 1.1 holds every data net to 0.80 / 0.54 / 0.40 ns at slow / typical / fast, a
@@ -95,44 +95,49 @@ Closed:
   electrical check finds no net over it at either level. Release 1.0 had 661 pins over
   it in the sector and 3,495 at the top.
 - The ECO is a scripted stage of `make` on release 1.0's routed databases, in six rounds
-  a level ([doc/implementation.rst](doc/implementation.rst), Margin ECO). Sign-off's
-  `frozen` check finds ports, pins, pin order, outline, logic and clock tree unchanged
-  at both levels.
-- Setup slack in func at slow is +0.929 ns in the sector, +1.604 ns at the top and
+  a level and a seventh at the top for the supply rails
+  ([doc/implementation.rst](doc/implementation.rst), Margin ECO). Sign-off's `frozen`
+  check finds ports, pins, pin order, outline, logic and clock tree unchanged at both
+  levels.
+- Setup slack in func at slow is +0.929 ns in the sector, +1.556 ns at the top and
   +0.928 ns flat across the hierarchy, against the ECO's target of +0.80 ns (release 1.0:
-  +0.923, +0.152 and +0.151 ns). Hold at fast is +0.132, +0.102 and +0.020 ns, no worse
+  +0.923, +0.152 and +0.151 ns). Hold at fast is +0.132, +0.103 and +0.020 ns, no worse
   than release 1.0's +0.090, +0.102 and +0.019 ns.
-- `mtp_sector` is signed off in release 1.1: SIGNOFF PASS with 30 checks in
-  `sector_eco_signoff_3` and with 31 (record included) under `--release`, the kit's extra
-  DRC rules included.
+- The top's static drop is 0.777% on `VDD` at peak, within release 1.0's 0.787%, and its
+  EM check gives 66% of the derated limit, within the ECO's target of 80% (99% in release
+  1.0). Both had been missed on the first layouts of the ECO (0.836% and 91%). The cause
+  was in sign-off's static drop solver, which joins a Metal1 rail only through the cells'
+  supply stubs where stubs from both sides of the rail touch, so one buffer placed at such
+  a crossing moved the worst drop by 0.05%. The top's ECO now keeps its cells clear of
+  those crossings and moves cells off the ones that carry the most current
+  ([doc/implementation.rst](doc/implementation.rst), Supply rails).
+- Both levels are signed off in release 1.1: SIGNOFF PASS in `make signoff` from a clean
+  checkout, and in full runs with `--record` and then with `--release` on the layouts
+  that it built (the kit's extra DRC rules in the first). The top's DEF came out bit for
+  bit that of the earlier runs `top_eco_signoff_4` and `top_eco_release_2`.
 - The own checks run on the runs of release 1.1: scan shift through every chain,
   four-state reset, flat timing in both modes with the ECO's bounds, EM, clock slew, and
   BIST through the top bench on both levels' final netlists from all ones and three random
   starts, as sign-off's netlist runs start. Each fails on its bad input
-  (`make checks-bad-inputs`). A failing check with its own row in `signoff/pending` is
-  reported as open.
+  (`make checks-bad-inputs`).
 - `make handoff` writes the views of release 1.1, with the ECO's constraint files beside
   the source ones. The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 Open:
-- The top's static drop is 0.836% on VDD at peak, against the ECO's goal of no worse than
-  release 1.0 (0.787%); it stays within the top's share of 1.0%. The worst pin is a link
-  input buffer at the west edge, the far end of the supply from the taps, where the
-  transition repair of the link inputs sized the port buffers up and added buffers.
-  Three attempts gave 0.859%, 0.840% and 0.836%. The goal is listed in `signoff/pending`,
-  so the top's sign-off is open and its `--release` run cannot pass.
-- The top's EM check gives 91% of the derated limit at 1.25 x peak, against the ECO's
-  target of 80% (99% in release 1.0), in the Metal1 stubs of four cells in the west end
-  of the spine, one of them a clock buffer of the tree that the ECO keeps as released.
-  No attempt aimed at EM was made. It is listed in `signoff/pending`.
 - The clock trees' worst slew rose by up to 2 ps in the ECO, in the sector from 166 to
   168 ps at slow and at the top from 178 to 179 ps, 122 to 124 ps and 98 to 99 ps at
   slow, typical and fast, where the target was no worse than release 1.0. The tree's
   cells are those of release 1.0, but the router moved parts of its nets while it routed
   the changed data nets beside them. No attempt was made.
-- The clock trees keep only 7% to 10% below the fast corner's clock-path limit, whose
-  derivation scales the typical limit by the cells' speed while the worst pins sit at
-  the end of long wires.
+- The clock trees keep only 6% (top) and 9% (sector) below the fast corner's clock-path
+  limit, whose derivation scales the typical limit by the cells' speed while the worst
+  pins sit at the end of long wires.
+- The rail rule of the ECO is the top's alone. 47 of the cells that the top's margin
+  rounds changed found no free place clear of a crossing and stayed, and cells that the
+  ECO did not touch keep the crossings of release 1.0, so the solver's figures still
+  include some stub current (Supply rails).
+- The sector's repair rounds time `scan_mode` as a signal, which the top's no longer do.
+  The sector met every target, so it was left.
 - The sector's capture-register rule is checked on RTL and in the top's netlist
   simulations only, since the sector's netlist simulations flatten its clock gates.
 - Mutants that no port can show are listed with their reasons in
@@ -168,10 +173,9 @@ constraints with the release 1.1 file of each mode, the constraints of each mode
 corner as the timer resolves them, IR reports with drop maps, EM reports, and the BIST
 and scan results on the final netlists ([doc/implementation.rst](doc/implementation.rst),
 Hand-off views). From a clean checkout at 4 threads a step, `make signoff` took
-68 minutes in two parts (the first stopped after the sector's sign-off on a missing
-rule, mended in commit 5cee601) and `make handoff` after it 2.2 minutes on 15 cores
+51 minutes and `make handoff` after it 2.3 minutes on 15 cores
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The top's DRC, with the kit's extra rules,
-is the longest check at about 35 minutes. A level's sign-off run holds several GB, and the
+is the longest check at about 27 minutes. A level's sign-off run holds several GB, and the
 top's must start after the sector's has ended, because its LVS reads the sector's report.
 `build/` should be a link to a folder with room, such as one under `/var/cache`.
 
