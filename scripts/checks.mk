@@ -219,10 +219,23 @@ check-clock-slew-sector: $(SECTOR_CHECK_NETLIST)
 check-clock-slew-top: $(TOP_CHECK_NETLIST)
 	$(call clock_slew,halfbeak_mtp,$(TOP_RUN),$(TOP_CHECK_NETLIST),$(abspath $(SECTOR_CHECK_VIEWS)/mtp_sector_CORNER.lib),TOP)
 
+# The worst clock-path slew of each corner against that of release 1.0, from the reports that the
+# checks above wrote (make checks runs them first); release 1.0's figures are those of its own
+# clock slew check on the runs sector_signoff_7 and top_signoff_8
+CLOCK_SLEW_RELEASE_SECTOR ?= slow=0.1662 typ=0.1154 fast=0.0945
+CLOCK_SLEW_RELEASE_TOP ?= slow=0.1778 typ=0.1221 fast=0.0977
+
+check-clock-slew-release-sector:
+	python3 scripts/check_clock_slew_release.py mtp_sector $(CHECKS)/mtp_sector $(CLOCK_SLEW_RELEASE_SECTOR)
+
+check-clock-slew-release-top:
+	python3 scripts/check_clock_slew_release.py halfbeak_mtp $(CHECKS)/halfbeak_mtp $(CLOCK_SLEW_RELEASE_TOP)
+
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
-	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top check-bist-top
+	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top \
+	check-clock-slew-release-sector check-clock-slew-release-top check-bist-top
 
 # A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
 # treats its own listed items; a listed check that passes fails, since its row must go.
@@ -295,6 +308,13 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 	! $(CHECKS_MAKE) check-clock-slew-sector SECTOR_CHECK_NETLIST=$(BAD)/clock_root_weak.v CHECKS=$(BAD)
 	test $$(grep -l "pins over the limit: [1-9]" $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
 	test $$(grep -l "^OVER .* sg13g2_buf_1 " $(BAD)/mtp_sector/clock_slew_*.rpt | wc -l) -eq 6
+
+	# the checked sector against bounds below its own figures, and a report folder that does not exist
+	! $(CHECKS_MAKE) check-clock-slew-release-sector CLOCK_SLEW_RELEASE_SECTOR="slow=0.1 typ=0.1 fast=0.05" \
+		> $(BAD)/clock_slew_release.log
+	test $$(grep -c "^WORSE mtp_sector" $(BAD)/clock_slew_release.log) -eq 6
+	! $(CHECKS_MAKE) check-clock-slew-release-sector CHECKS=$(BAD)/no_checks 2> $(BAD)/clock_slew_release_missing.log
+	grep -q "clock_slew_func_slow.rpt does not exist" $(BAD)/clock_slew_release_missing.log
 
 	# the stuck-bit BIST run with the bench told to expect the fault in the wrong sector: the pattern still
 	# puts the fault in sector 1, but the bench reads the character after u_sector as the sector
