@@ -523,9 +523,9 @@ two steps:
   from OpenROAD's solver (``flow/eco/rail_currents.tcl``: cell powers at typical with the
   timer's default activity, sources at the floorplan's six taps a rail), ranks the
   crossings by the current through their stubs, and at each of the 82 that carry half of
-  the largest current or more moves one cell clear, within 80 um and ten rows. 81 cells
-  moved; the 82nd place was a second one of a pair of cells that an earlier move had
-  already parted. Cells held by ``dont_touch``, as the clock network is, stay. The moved
+  the largest current or more moves one cell clear, within 80 um and ten rows. 81 moves
+  of 77 cells parted 81 of them; the 82nd place was a second one of a pair of cells that
+  an earlier move had already parted. Cells held by ``dont_touch``, as the clock network is, stay. The moved
   cells' nets are routed again, with antenna repair, as in the other rounds.
 
 On the final layout the top's static drop is 0.777% on ``VDD``, against release 1.0's
@@ -547,7 +547,7 @@ On the final layouts no data net is over the limit at any corner, setup at slow 
 +0.929 ns in the sector, +1.556 ns at the top and +0.928 ns flat, and hold at fast is
 +0.132, +0.103 and +0.020 ns (``sector_eco_signoff_3``, ``top_eco_signoff_5`` and the
 flat timing check in ``clean_release_1_1_2``). Every target of the ECO is met but the
-clock slew, which rose by up to 1.7 ps. The figures against release 1.0 are in
+clock slew, which rose by up to 1.7 ps and stands open in ``signoff/pending``. The figures against release 1.0 are in
 ``runs/release_1_1.rst``.
 
 Hand-off views

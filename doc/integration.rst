@@ -12,40 +12,43 @@ and registers in Interface, and the derivation of sizes and budgets in Implement
 
 Each table names the run that its figures come from. Release 1.1 has two layouts, which
 its ECO made from the routed layouts of release 1.0 (runs ``top_signoff_8`` and
-``sector_signoff_7``). The top's figures are those of the sign-off run
-``top_eco_signoff_3`` and the sector's those of ``sector_eco_signoff_3``. The sector's run
-gave SIGNOFF PASS with 30 checks. The top's run passed 30 checks and failed one, the
-ECO's own goals, because the top's static drop on ``VDD`` rose above that of release 1.0
-(IR drop share). That miss and the top's EM, which is over the target of release 1.1
-(Supply), stand as open items in ``signoff/pending``. Both stay within the limits of the
-requirements. A few figures were measured on the layouts of these runs and are marked as
-measured. Coordinates are in um from the lower-left corner of the die, with the block
-in R0.
+``sector_signoff_7``). The top's figures are those of ``clean_release_1_1_2``, the top's
+sign-off in ``make signoff`` from a clean checkout of 487408a. The runs
+``top_eco_signoff_5`` and ``top_eco_release_3`` have the same top layout. The sector's
+figures are those of ``sector_eco_signoff_3``, and the sector's layout has not changed
+since. Both levels gave SIGNOFF PASS, the top with 32 checks and the sector with 30. The
+project's own checks passed on both layouts, except that the worst clock-path slew is up
+to 1.7 ps above release 1.0's at both levels (Clocks), which stands open in
+``signoff/pending``. A few figures were measured on the layouts of these runs and are
+marked as measured. Coordinates are in um from the lower-left corner of the die, with the
+block in R0.
 
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on the routed databases of release 1.0 (Implementation, Margin
-ECO). It adds buffers, resizes gates and pads hold paths, and changes no RTL, pin,
-outline, keep-out or clock tree. Sign-off checks this against release 1.0 on both levels
-and finds the ports, pins, pin order, outline, logic and clock tree unchanged. The block
-therefore has the pins, outline, clocks and keep-out of release 1.0, and a chip
-floorplan made for release 1.0 still fits.
+Release 1.1 is an ECO on the routed databases of release 1.0 (Implementation, Margin ECO).
+It adds buffers, resizes gates and pads hold paths, and changes no RTL, pin, outline,
+keep-out or clock tree. At the top it also moves cells clear of places where their Metal1
+supply stubs touch those of the row across the rail (Implementation, Supply rails).
+Sign-off checks this against release 1.0 on both levels and finds the ports, pins, pin
+order, outline, logic and clock tree unchanged. The block therefore has the pins, outline,
+clocks and keep-out of release 1.0, and a chip floorplan made for release 1.0 still fits.
 
 What is new for the chip is a limit on data transitions (Implementation, Data
-transitions). Every data net of both levels is held to 0.80 ns at slow, 0.54 ns at
-typical and 0.40 ns at fast, in both modes. The limit is set on the whole design, so it
-covers the nets at the block's pins too. With the ``sg13g2_buf_4`` and 20 fF that the
-constraints put on each port, the worst transition at our pins is 0.54 ns at an input
-(``reg_wdata[31]``) and 0.58 ns at an output (``reg_ack``) at slow, and 0.16 and 0.32 ns
-at fast (measured on ``top_eco_signoff_3``). The chip should hold the nets at our pins
-to the same limit with its own drivers and loads. The limit stands in a constraint file
-of each level and mode that is read after the release's own, and each hand-off folder
-holds these two files (``LEVEL_eco.sdc`` and ``LEVEL_shift_eco.sdc``) beside the source
-constraints. Every other view is written again from the layouts of release 1.1. Of the
-figures that follow, the supply figures moved most: the top's power at peak rose from
-226.7 to 228.4 mW, its static drop on ``VDD`` from 0.787% to 0.836%, and its worst EM
-use fell from 99% to 91% of the derated limit.
+transitions). Every data net of both levels is held to 0.80 ns at slow, 0.54 ns at typical
+and 0.40 ns at fast, in both modes. The limit is set on the whole design, so it covers the
+nets at the block's pins too. With the ``sg13g2_buf_4`` and 20 fF that the constraints put
+on each port, the worst transition at our pins is 0.54 ns at an input (``reg_wdata[12]``)
+and 0.64 ns at an output (``reg_rdata[20]``) at slow, and 0.15 and 0.28 ns at fast
+(measured on ``clean_release_1_1_2``, with both constraint files of the functional mode).
+The chip should hold the nets at our pins to the same limit with its own drivers and
+loads. The limit stands in a constraint file of each level and mode that is read after the
+release's own, and each hand-off folder holds these two files (``LEVEL_eco.sdc`` and
+``LEVEL_shift_eco.sdc``) beside the source constraints. Every other view is written again
+from the layouts of release 1.1. Of the figures that follow, the supply figures moved
+most: the top's power at peak rose from 226.7 to 228.4 mW, while its static drop on
+``VDD`` fell from 0.787% to 0.777% and its worst EM use from 99% to 66% of the derated
+limit.
 
 Placement
 ---------
@@ -55,7 +58,7 @@ and the pin sides below hold only in R0. The block uses every layer up to TopMet
 its abstract obstructs all seven routing layers over the whole die, so no chip wire
 crosses it.
 
-.. list-table:: Outline (layout of ``top_eco_signoff_3``, kept from release 1.0)
+.. list-table:: Outline (layout of ``clean_release_1_1_2``, kept from release 1.0)
    :header-rows: 1
    :widths: 25 75
 
@@ -72,7 +75,7 @@ crosses it.
    * - Layers
      - Metal1 to TopMetal2 at the top, Metal1 to Metal5 and TopMetal1 in the sectors
 
-.. list-table:: Pin sides (layout of ``top_eco_signoff_3``, kept from release 1.0)
+.. list-table:: Pin sides (layout of ``clean_release_1_1_2``, kept from release 1.0)
    :header-rows: 1
    :widths: 10 12 26 40 12
 
@@ -114,10 +117,10 @@ east on the north and south edges, south to north on the west and east ones), wi
 direction, layer and centre of each pin.
 
 The ECO kept the outline and every pin. Compared with the DEFs of release 1.0, the DEF of
-``top_eco_signoff_3`` has the same die, the same sector places and orientations and the
-same shape and place for each of the 643 pins, and the DEF of ``sector_eco_signoff_3``
-the same for each of the sector's pins. The pin order files are therefore those of
-release 1.0.
+``clean_release_1_1_2`` has the same die, the same sector places and orientations and the
+same shape and place for each of the 643 pins (measured), and the DEF of
+``sector_eco_signoff_3`` the same for each of the sector's pins. The pin order files are
+therefore those of release 1.0.
 
 Supply
 ------
@@ -132,7 +135,7 @@ the rail centred on each tap and on nowhere else, so the chip's connections from
 ring must land on these squares. A tap moved along the rail changes the drop, which was
 analysed for these points only.
 
-.. list-table:: Supply taps on TopMetal2 and their current at peak (measured, ``top_eco_signoff_3``)
+.. list-table:: Supply taps on TopMetal2 and their current at peak (measured, ``clean_release_1_1_2``)
    :header-rows: 1
 
    * - Rail
@@ -146,7 +149,7 @@ analysed for these points only.
      - 25.72
      - 37.81 mA
      - 20.45 mA
-     - 37.74 mA
+     - 37.75 mA
    * - ``VDD``
      - north
      - 2480.42
@@ -158,20 +161,20 @@ analysed for these points only.
      - 65.72
      - 38.44 mA
      - 19.14 mA
-     - 38.37 mA
+     - 38.38 mA
    * - ``VSS``
      - north
      - 2440.42
-     - 37.60 mA
-     - 18.37 mA
+     - 37.61 mA
+     - 18.38 mA
      - 38.38 mA
 
 The tap currents were measured from the current files of the sign-off IR run, as the
-current that leaves each source square. That is the current in every resistor that
-joins a TopMetal2 node inside the square to any other node, a wire across the edge of
-the square or a via down to TopMetal1. They add up to 190.3 mA a rail, the total below.
-The ECO left the ring, the straps and the taps as they were, so the taps are those of
-release 1.0, and each carries up to 0.3 mA more.
+current that leaves each source square. That is the current in every resistor that joins a
+TopMetal2 node inside the square to any other node, a wire across the edge of the square
+or a via down to TopMetal1. They add up to 190.3 mA a rail, the total below. The ECO left
+the ring, the straps and the taps as they were, so the taps are those of release 1.0.
+Together they carry 1.4 mA a rail more than at release 1.0's peak power of 226.7 mW.
 
 .. list-table:: Power and current at peak
    :header-rows: 1
@@ -182,19 +185,19 @@ release 1.0, and each carries up to 0.3 mA more.
      - Run
    * - Power at peak, typical corner (1.20 V, 25 C), workload run's sustained window
      - 228.4 mW
-     - ``top_eco_signoff_3``
+     - ``clean_release_1_1_2``
    * - of which each sector
      - 46.07 mW
      - ``sector_eco_signoff_3``
    * - Current a rail at peak, at 1.20 V
      - 190.3 mA
-     - ``top_eco_signoff_3``
+     - ``clean_release_1_1_2``
    * - Current a rail at 1.25 times peak
      - 237.9 mA
-     - ``top_eco_signoff_3``
+     - ``clean_release_1_1_2``
    * - EM at 1.25 times peak, worst use of the derated limit (60% of the LEF DC limit), top
-     - 91% (Metal1, in a cell pin), TopMetal1 30%, TopMetal2 12%, vias at most 24%
-     - ``top_eco_signoff_3``, own EM check
+     - 66% (Metal1, in a cell pin), TopMetal1 30%, TopMetal2 12%, vias at most 24%
+     - ``clean_release_1_1_2``, own EM check
    * - the same in a sector
      - 38% (Metal1, in a row rail), Metal4 and Metal5 4%, vias at most 7%
      - ``sector_eco_signoff_3``, own EM check
@@ -205,14 +208,14 @@ because the sign-off power check reads the typical corner. The IR analysis appli
 read in every cycle. Its activity comes from a simulation without cell delays, so glitch
 power is not included.
 
-The top's EM is within the requirements' limit, with 9% to spare, but over the target of
-80% that release 1.1 set itself, so the own EM check fails and stands open in
-``signoff/pending``. Its worst segment is Metal1 in the supply pin of a lane register
-(``sg13g2_sdfrbpq_1``) in the west end of the spine, at 0.546 mA/um against a derated
-limit of 0.6 mA/um. Three more cell pins in the west end use 83% to 90%, among them
-the ``sg13g2_buf_1`` (``load_slew31295``) that was the worst in release 1.0 at 99% and now
-uses 90%. The block's supply metal therefore has little room for more current than the
-peak given here.
+The top's EM is within the target of 80% that release 1.1 set itself, and so within the
+requirements' limit. Its worst segment is Metal1 in the ``VSS`` stub of a
+``sg13g2_nand4_1`` (``_26838_``) at (566.20, 1254.96), in the spine west of the keep-out,
+at 0.394 mA/um against a derated limit of 0.6 mA/um. The worst places of release 1.0 (99%)
+and of the ECO's layouts before its supply rail rule (91%) were stubs where the cells of
+two rows meet across a rail, and the top's ECO now moves cells away from such places
+(Implementation, Supply rails). At 1.25 times peak the worst segment thus has a third of
+its derated limit to spare.
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -223,12 +226,11 @@ The requirements allow a static drop of 2% a rail at 1.25 times peak power, whic
 add up to the whole 1.6%, so the specification leaves no share to the chip's supply
 network between the pads and the taps. The measured drops are below the shares, and
 what they leave is the most that the chip may add at the taps without the total going
-over 2%. The top's drop on ``VDD`` rose from 0.787% in release 1.0 to 0.836%, which is
-within its share but over the ECO's own goal of no worse than release 1.0 (0.788%). Its
-worst point is still a link input buffer at the west edge, the far end of the supply
-from the taps, where the ECO sized 11 link input buffers up from ``sg13g2_buf_1`` to
-``sg13g2_buf_2``. With the sector's drop, which rose from 0.092% to 0.109%, the chip has
-0.066% less in hand on ``VDD`` than in release 1.0.
+over 2%. The top's drop on ``VDD`` fell from 0.787% in release 1.0 to 0.777%, so it meets
+the ECO's own goal of no worse than release 1.0 (0.788%) as well as its share. Its worst
+point is a link input cell (``input26219``, ``sg13g2_dlygate4sd2_1``) at the west edge,
+the far end of the supply from the taps. With the sector's drop, which rose from 0.092% to
+0.109%, the chip has 0.007% less in hand on ``VDD`` than in release 1.0.
 
 .. list-table:: Static drop at peak, 1.20 V, ideal sources at the taps
    :header-rows: 1
@@ -239,33 +241,33 @@ from the taps, where the ECO sized 11 link input buffers up from ``sg13g2_buf_1`
      - Share at peak
      - Run
    * - top, from the taps
-     - 0.836% (10.03 mV)
-     - 0.715% (8.58 mV)
+     - 0.777% (9.32 mV)
+     - 0.714% (8.56 mV)
      - 1.0%
-     - ``top_eco_signoff_3``
+     - ``clean_release_1_1_2``
    * - sector, from its TopMetal1 pins
      - 0.109% (1.31 mV)
      - 0.102% (1.23 mV)
      - 0.6%
      - ``sector_eco_signoff_3``
    * - both levels, worst points added
-     - 0.945%
-     - 0.817%
+     - 0.886%
+     - 0.816%
      - 1.6%
      -
    * - left to the chip at peak
-     - 0.655% (7.9 mV)
-     - 0.783% (9.4 mV)
+     - 0.714% (8.6 mV)
+     - 0.784% (9.4 mV)
      - none
      -
    * - left to the chip at 1.25 times peak, of the 2%
-     - 0.819% (9.8 mV)
-     - 0.979% (11.7 mV)
+     - 0.893% (10.7 mV)
+     - 0.980% (11.8 mV)
      - none
      -
 
 Adding the two worst points is pessimistic, because the top's worst points are not at a
-sector pin. Both lie in the west end of the spine, ``VDD`` at (211.17, 1545.85) and
+sector pin. Both lie in the west end of the spine, ``VDD`` at (212.18, 1569.04) and
 ``VSS`` at (218.34, 1572.78).
 
 Monitor keep-out
@@ -275,7 +277,7 @@ The keep-out is a square of 5% of the core, centred on the spine at 0.38 of the 
 width, west of the centre channel (Implementation, Top floorplan). Corridors of about
 50 um above and below it, up to the sectors, hold no rows.
 
-.. list-table:: Keep-out (layout of ``top_eco_signoff_3``, kept from release 1.0)
+.. list-table:: Keep-out (layout of ``clean_release_1_1_2``, kept from release 1.0)
    :header-rows: 1
    :widths: 25 75
 
@@ -294,7 +296,7 @@ The layout holds a placement blockage and routing obstructions on Metal1 to Meta
 the square, and no supply strap below TopMetal1 crosses it. The ECO left the blockage,
 the obstructions, the rows and the supply grid exactly as release 1.0 had them, but
 its new and rerouted signal wires cross the square above Metal4. What the final layout
-leaves in the square was measured on the DEF of ``top_eco_signoff_3``, in a router
+leaves in the square was measured on the DEF of ``clean_release_1_1_2``, in an OpenROAD
 session that clips every cell, row, supply shape, signal wire and via to the square.
 The same session gives release 1.0's figures on the DEF of ``top_signoff_8``.
 
@@ -303,7 +305,7 @@ The same session gives release 1.0's figures on the DEF of ``top_signoff_8``.
    :widths: 20 45 35
 
    * - Layer
-     - Inside the square, ``top_eco_signoff_3``
+     - Inside the square, ``clean_release_1_1_2``
      - ``top_signoff_8`` (release 1.0)
    * - cells and rows
      - none
@@ -312,19 +314,19 @@ The same session gives release 1.0's figures on the DEF of ``top_signoff_8``.
      - nothing
      - nothing
    * - Metal5
-     - signal wires of 528 nets (52,279 um2, 17% of the square)
+     - signal wires of 533 nets (53,209 um2, 17% of the square)
      - 524 nets (51,966 um2)
    * - TopVia1
-     - 2,085 signal vias
+     - 1,886 signal vias
      - 1,651
    * - TopMetal1
-     - the spine's supply straps (81,235 um2) and signal wires of 338 nets (25,414 um2)
+     - the spine's supply straps (81,235 um2) and signal wires of 326 nets (27,707 um2)
      - the same straps, 298 nets (30,649 um2)
    * - TopVia2
-     - 127 supply vias and 67 signal vias
+     - 127 supply vias and 47 signal vias
      - 127 and 28
    * - TopMetal2
-     - supply straps (127,413 um2) and signal wires of 34 nets (7,611 um2)
+     - supply straps (127,413 um2) and signal wires of 25 nets (4,779 um2)
      - the same straps, 16 nets (4,239 um2)
 
 So the monitor has Metal1 to Metal4 of the square to itself, and Metal5 and above belong
@@ -353,15 +355,17 @@ feeds its own small tree in the register block for its 89 registers.
 The ECO held every cell and net of both clock trees, so the trees, the trunks and the
 register counts are those of release 1.0. The chip's clock driver at each pin therefore
 sees only the input of the pin buffer and the wire to it. We measured that load on the
-layout of ``top_eco_signoff_3`` in a timing session of the router (``report_net`` on the
+layout of ``clean_release_1_1_2`` in an OpenROAD timing session (``report_net`` on the
 run's DEF and the SPEF of each corner). It is the wire's capacitance from the sign-off
 extraction and the buffer's input capacitance from the kit's Liberty of the corner,
 taken at the larger of rise and fall. The ``reg_clk`` pin has more wire than ``clk``,
 because the pin placer put it 220 um west of its buffer, where the ``clk`` pin is fixed
-beside its own. The same session on the layout of ``top_signoff_8`` gives the same loads
-to 0.1 fF.
+beside its own. The same session on release 1.0's layout, with OpenROAD's extraction of
+its DEF, gives the same ``clk`` load but 2.0 fF less ``reg_clk`` wire at slow (30.8 fF).
+The ``reg_clk`` wire is routed exactly as in release 1.0, so the difference comes from
+the shapes that the ECO changed beside it.
 
-.. list-table:: Load of the clock pins (measured, ``top_eco_signoff_3``), fF
+.. list-table:: Load of the clock pins (measured, ``clean_release_1_1_2``), fF
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -374,28 +378,33 @@ to 0.1 fF.
      - 26.9
      - 27.1
    * - ``clk``, of which wire
-     - 10.8
+     - 10.7
      - 9.6
      - 8.4
    * - ``reg_clk``, total
-     - 47.0
-     - 44.8
-     - 42.8
+     - 49.0
+     - 46.6
+     - 44.4
    * - ``reg_clk``, of which wire
-     - 30.8
-     - 27.5
-     - 24.2
+     - 32.8
+     - 29.3
+     - 25.7
 
 The constraints of both modes and both levels limit the transition at every pin of the
 clock network to 225 ps at slow, 150 ps at typical and 105 ps at fast (Implementation,
 Clocks, derives them). The limit holds at the clock pins too, so the chip's driver must
 deliver ``clk`` and ``reg_clk`` within it. With the ``sg13g2_buf_4`` and 20 fF that the
 constraints put on each pin, the transition at the pin buffers is 95 ps (``clk``) and
-127 ps (``reg_clk``) at slow. Inside the block, the own clock slew check (Verification,
-Clock slew) finds at most 179 ps at slow, 124 ps at typical and 99 ps at fast at the top,
-and 168, 115 and 95 ps in the sector, in both modes, with no pin over the limit
-(``top_eco_signoff_3`` and ``sector_eco_signoff_3``), against 178, 122 and 98 ps and
-166, 115 and 95 ps in release 1.0.
+130 ps (``reg_clk``) at slow (measured). Inside the block, the own clock slew check
+(Verification, Clock slew) finds at most 179 ps at slow, 124 ps at typical and 99 ps at
+fast at the top, and 168, 115 and 95 ps in the sector, in both modes, with no pin over
+the limit (``clean_release_1_1_2`` and ``sector_eco_signoff_3``), against 178, 122 and
+98 ps and 166, 115 and 95 ps in release 1.0. The ECO kept every cell and net of the trees,
+but its incremental routing moved parts of their wires while it routed the changed data
+nets beside them, and the nets from the root buffers to the worst pins now carry 1.0% to
+1.2% more capacitance at slow. Release 1.1 set itself the target of no worse than release
+1.0, so the own check of that target fails at both levels and stands open in
+``signoff/pending``. The margin to the limit is what the chip should use.
 
 .. list-table:: Clock arrival after the pin, ns
    :header-rows: 1
@@ -407,25 +416,25 @@ and 168, 115 and 95 ps in the sector, in both modes, with no pin over the limit
      - fast (1.32 V, -40 C)
      - Run
    * - ``clk`` at the top's registers, mean
-     - 1.974
-     - 1.264
-     - 0.859
-     - ``top_eco_signoff_3``
+     - 1.971
+     - 1.262
+     - 0.858
+     - ``clean_release_1_1_2``
    * - ``clk`` at the top's registers, earliest to latest
-     - 1.850 to 2.070
-     - 1.182 to 1.320
-     - 0.804 to 0.893
-     - ``top_eco_signoff_3``
+     - 1.847 to 2.067
+     - 1.180 to 1.318
+     - 0.803 to 0.892
+     - ``clean_release_1_1_2``
    * - ``clk`` skew among the top's registers
      - 0.220
      - 0.138
-     - 0.090
-     - ``top_eco_signoff_3``
+     - 0.089
+     - ``clean_release_1_1_2``
    * - ``clk`` at the four sector clock pins
-     - 0.924 to 0.976
-     - 0.603 to 0.633
-     - 0.419 to 0.435
-     - measured on ``top_eco_signoff_3``
+     - 0.921 to 0.974
+     - 0.601 to 0.631
+     - 0.418 to 0.434
+     - measured on ``clean_release_1_1_2``
    * - ``clk`` from a sector pin to its registers, mean
      - 0.956
      - 0.609
@@ -437,21 +446,23 @@ and 168, 115 and 95 ps in the sector, in both modes, with no pin over the limit
      - 0.385 to 0.470
      - ``sector_eco_signoff_3``
    * - ``reg_clk`` at its registers, earliest to latest (mean)
-     - 0.984 to 0.994 (0.988)
-     - 0.625 to 0.632 (0.629)
-     - 0.412 to 0.419 (0.415)
-     - ``top_eco_signoff_3``
+     - 0.990 to 1.000 (0.994)
+     - 0.629 to 0.637 (0.633)
+     - 0.414 to 0.421 (0.417)
+     - ``clean_release_1_1_2``
 
 These arrivals are taken as the sign-off takes them, with a ``sg13g2_buf_4`` driving the
-pin, 20 fF on it and no on-chip variation derate. The sector pin arrivals were measured
-in the same router session as the pin loads, under the same conditions, and that session
-gives the sign-off's mean, earliest and latest top register arrivals to within 1 ps at
-all three corners. The sector's figures were read from the timing files of
-``sector_eco_signoff_3``. A sector register thus sees the clock about 1.91 ns after the
-pin at slow, within the spread of the top's own registers. The ECO moved these arrivals
-by at most 6 ps from those of release 1.0. The Liberty views give the insertion delay of
-``clk`` and ``reg_clk`` as minimum and maximum clock tree path arcs, for the chip's
-clock tree to balance against.
+pin, 20 fF on it and no on-chip variation derate. The sector pin arrivals were measured in
+the same OpenROAD session as the pin loads, under the same conditions, and that session
+gives the sign-off's arrival at every top register to 0.01 ps at all three corners. The
+sector's figures were read from the timing files of ``sector_eco_signoff_3``. A sector
+register thus sees the clock about 1.90 ns after the pin at slow, within the spread of the
+top's own registers. Against release 1.0, measured in the same way on its DEF with
+OpenROAD's extraction, the ECO moved the mean ``clk`` arrival of the top's registers by
+under 1 ps and the sector pins by at most 1.4 ps at every corner. Single top registers
+moved by up to 14 ps, and the ``reg_clk`` registers arrive 3 to 13 ps later. The Liberty
+views give the insertion delay of ``clk`` and ``reg_clk`` as minimum and maximum clock
+tree path arcs, for the chip's clock tree to balance against.
 
 Port budgets
 ------------
@@ -461,8 +472,8 @@ capture registers at the west edge, and the candidate words leave straight from 
 output register at the east edge. The constraints count each budget from the clock edge
 as the block's registers see it, not from the ``clk`` pin. Every input and output delay
 refers to the register clock pin nearest the mean arrival of its clock
-(``-reference_pin`` in the resolved constraints), which is 1.974 ns after the pin at
-slow in ``top_eco_signoff_3``. A chip clock tree that delivers the edge to the
+(``-reference_pin`` in the resolved constraints), which is 1.971 ns after the pin at
+slow in ``clean_release_1_1_2``. A chip clock tree that delivers the edge to the
 neighbouring blocks' registers at the same time as to ours therefore sees the budgets
 below as plain input and output delays. The Liberty views state the same constraints at
 the pins, with the insertion delay included.
@@ -471,7 +482,7 @@ Every port was timed with a ``sg13g2_buf_4`` driving it and 20 fF of load, since
 neighbours are other blocks of the ASIC. The chip must check its own drivers and loads
 with the Liberty views.
 
-.. list-table:: Functional mode budgets and worst slack (``top_eco_signoff_3``)
+.. list-table:: Functional mode budgets and worst slack (``clean_release_1_1_2``)
    :header-rows: 1
    :widths: 30 10 24 18 18
 
@@ -483,8 +494,8 @@ with the Liberty views.
    * - ``link_*`` inputs (388)
      - ``clk``
      - input 3.7 and 0.0 ns
-     - +2.408 ns
-     - +0.102 ns
+     - +2.405 ns
+     - +0.103 ns
    * - ``cand_*`` outputs (130)
      - ``clk``
      - output 3.3 and 0.0 ns
@@ -493,29 +504,29 @@ with the Liberty views.
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 25.0 and 0.0 ns
-     - +22.257 ns
-     - +0.214 ns
+     - +22.001 ns
+     - +0.196 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 25.0 and 0.0 ns
-     - +22.056 ns
-     - +0.380 ns
+     - +21.886 ns
+     - +0.358 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - at most 8.316 ns to the first synchronizer stage
-     - +4.731 and +6.167 ns
+     - +4.892 and +6.176 ns
      - not checked
 
-The link inputs have the smallest margin of the block, 0.102 ns of hold at fast, since
+The link inputs have the smallest margin of the block, 0.103 ns of hold at fast, since
 the top's ECO repairs hold with 0.1 ns in hand. Their minimum input delay is zero, so
-link data must not change more than 0.102 ns before the clock edge reaches our
+link data must not change more than 0.103 ns before the clock edge reaches our
 registers. Across the hierarchy, with both levels' netlists and parasitics, the sectors'
 registers count in the mean that the budgets start from, and at fast the budgets'
-reference edge comes 66 ps earlier (0.7506 ns against the sign-off's 0.8163 ns in the
+reference edge comes 65 ps earlier (0.750 ns against the sign-off's 0.815 ns in the
 link inputs' hold paths). The own flat timing check (Verification, Flat timing) then
 gives the link inputs +0.020 ns of hold at fast, and a chip analysis of the whole
 hierarchy should expect a figure near that. The sign-off clocks check finds the clock
-arrivals of the port registers within 0.093 ns of their mean at slow (534 ``clk`` port
+arrivals of the port registers within 0.095 ns of their mean at slow (534 ``clk`` port
 registers), and within 0.006 ns for ``reg_clk`` (84).
 
 Inside the block ``clk`` and ``reg_clk`` meet only in the register port's four-phase
@@ -547,13 +558,13 @@ either clock. The clock of the domain must run for the whole minimum length.
      - the register side of the port crossing
      - The open request ends without an acknowledge, an access that the core has started completes, and a new request is taken once the core's acknowledge is low.
 
-The resets need no order. Either may be applied alone, in mid-traffic or in any cycle of
-a register transfer, and both may be applied together (top bench runs ``reset_traffic``,
+The resets need no order. Either may be applied alone, in mid-traffic or in any cycle of a
+register transfer, and both may be applied together (top bench runs ``reset_traffic``,
 ``reset_core`` and ``reset_reg``, passed on the top's final netlist from all ones and
-three random starts in ``top_eco_signoff_3``). The top's registers are in reset from the
+three random starts in ``clean_release_1_1_2``). The top's registers are in reset from the
 second ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and the
-sectors follow two cycles later. ``scan_mode`` must be held low in function, because
-with it high the internal resets follow the pins directly.
+sectors follow two cycles later. ``scan_mode`` must be held low in function, because with
+it high the internal resets follow the pins directly.
 
 Register port and BIST
 ----------------------
@@ -606,14 +617,14 @@ resets is:
 On the top's final netlist, the top bench run ``bist_coeff`` starts BIST in all four
 sectors under full traffic, reads back 5,126 drops in each and then a coefficient written
 to each of the 16 SRAMs, and two ``bist_fault`` runs find an injected SRAM fault and an
-address alias, each from all ones and three random starts (``top_eco_signoff_3``). In
+address alias, each from all ones and three random starts (``clean_release_1_1_2``). In
 these runs sign-off simulates the sectors as RTL under the top's netlist. The sector's
 own netlist is simulated in the sector's sign-off, where the sector bench runs ``bist``
 and five ``bist_fault`` runs pass from the same four starts (``sector_eco_signoff_3``).
 The own check ``check-bist-top`` runs ``bist_coeff`` and both ``bist_fault`` runs once
 more on the top's final netlist with the sector's final netlist under it, each from all
 ones and three random starts, and all twelve runs pass on the netlists of
-``top_eco_signoff_3`` and ``sector_eco_signoff_3``.
+``clean_release_1_1_2`` and ``sector_eco_signoff_3``.
 
 Scan
 ----
@@ -623,7 +634,7 @@ clock gate, and ``scan_mode`` makes the internal resets follow the reset pins. I
 both are high and both clocks run at 25 MHz (40 ns), and the tester changes the resets
 only while the clocks are still. In function both must be held low.
 
-.. list-table:: Scan chains (own scan check on the final netlists of ``top_eco_signoff_3`` and ``sector_eco_signoff_3``)
+.. list-table:: Scan chains (own scan check on the final netlists of ``clean_release_1_1_2`` and ``sector_eco_signoff_3``)
    :header-rows: 1
    :widths: 12 12 26 16 34
 
@@ -650,7 +661,7 @@ every chain of the top's and the sector's final netlists together and found ever
 one chain length later (Verification, Scan shift). No test patterns are part of the
 hand-off.
 
-.. list-table:: Shift mode budgets and worst slack (``top_eco_signoff_3``)
+.. list-table:: Shift mode budgets and worst slack (``clean_release_1_1_2``)
    :header-rows: 1
    :widths: 30 10 24 18 18
 
@@ -662,28 +673,28 @@ hand-off.
    * - ``scan_in[15:0]``
      - ``clk``
      - input 20.0 and 0.0 ns
-     - +17.620 ns
+     - +17.629 ns
      - +0.166 ns
    * - ``scan_out[15:0]``
      - ``clk``
      - output 20.0 and 0.0 ns
-     - +17.480 ns
+     - +17.517 ns
      - +0.479 ns
    * - ``scan_in[16]``
      - ``reg_clk``
      - input 20.0 and 0.0 ns
-     - +18.368 ns
+     - +18.366 ns
      - +0.247 ns
    * - ``scan_out[16]``
      - ``reg_clk``
      - output 20.0 and 0.0 ns
-     - +18.344 ns
+     - +18.345 ns
      - +0.374 ns
    * - whole block
      - both
      - every other port 20.0 ns each side, register port 25.0 ns
-     - +3.089 ns
-     - +0.102 ns
+     - +3.256 ns
+     - +0.103 ns
 
 Views and corners
 -----------------
@@ -746,12 +757,12 @@ view includes it.
 What sign-off covered
 ---------------------
 
-The sign-off command judged each level in full. On the top 30 checks passed in
-``top_eco_signoff_3`` and one failed, the ECO's own goals, on the static drop of
-``VDD`` alone (IR drop share). On the sector 30 checks passed in
+The sign-off command judged each level in full. On the top 32 checks passed in
+``clean_release_1_1_2``, the ECO's own goals among them, and on the sector 30 passed in
 ``sector_eco_signoff_3``. The rest were not applicable. The project's own checks
-(Verification) passed on the same layouts, except the top's EM against the target of
-release 1.1 (Supply). Both misses stand as open items in ``signoff/pending``.
+(Verification) passed on the same layouts, the top's EM against the target of release
+1.1 included, except the clock slew against release 1.0's figures (Clocks), which is open
+in ``signoff/pending``.
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -768,13 +779,13 @@ release 1.1 (Supply). Both misses stand as open items in ``signoff/pending``.
    * - own checks
      - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, BIST runs of the top bench on both final netlists
 
-The top's DRC in ``top_eco_signoff_3`` ran the kit's main and extra rules (862 rules, in
-2,065 s) and found no marker. The sector's DRC in ``sector_eco_signoff_3`` ran the main
+The top's DRC in ``clean_release_1_1_2`` ran the kit's main and extra rules (862 rules, in
+1,624 s) and found no marker. The sector's DRC in ``sector_eco_signoff_3`` ran the main
 and extra rules too and passed in 915 s. A run with ``--release`` leaves the extra rules
 out, as the sign-off command does for a release of over 10,000 cells, so on these GDS
-files they were judged in the two runs above. The top's LVS compared 100,489 instances,
-33,681 nets and 643 ports. The top's DRC and LVS take the sector as a black box, which
-its own run checked, and the sector's take the kit's SRAM as a black box.
+files they were judged in the two runs above. The top's LVS compared 101,348 instances,
+33,676 nets and 643 ports. The top's DRC and LVS take the sector as a black box, which its
+own run checked, and the sector's take the kit's SRAM as a black box.
 
 Not covered:
 
@@ -788,4 +799,4 @@ Not covered:
 - The top was timed with the sector's Liberty views. Flat timing of both netlists with
   both levels' parasitics is one of the project's own checks. On the final layouts it
   gives +0.928 ns of setup at slow and +0.020 ns of hold at fast in the functional mode,
-  and +3.229 ns and +0.020 ns in shift.
+  and +3.396 ns and +0.020 ns in shift.

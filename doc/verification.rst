@@ -43,6 +43,10 @@ Own checks
      - ``check-clock-slew-sector``, ``check-clock-slew-top``
      - netlist of the level, its parasitics and Liberty of each corner (at the top with the sector's timing view), its constraints of each mode
      - no pin of the clock network has a slew above the constraints' clock-path limit, at the slow, typical and fast corners in both modes
+   * - Clock slew against release 1.0
+     - ``check-clock-slew-release-sector``, ``check-clock-slew-release-top``
+     - the reports of the clock slew check above
+     - the worst slew of each corner and mode is no higher than release 1.0's, 166.2 / 115.4 / 94.5 ps in the sector and 177.8 / 122.1 / 97.7 ps at the top at slow / typical / fast (``make checks`` on ``sector_signoff_7`` and ``top_signoff_8``)
    * - BIST on both netlists
      - ``check-bist-top``
      - the top's final netlist with the sector's under it, the top bench and the SRAM model
@@ -340,6 +344,10 @@ swaps it for the smallest drive of its kind.
      - sector ``final.v`` with the root buffer that ``clk`` drives (``clkbuf_0_clk``, ``sg13g2_buf_8``) swapped for ``sg13g2_buf_1``
      - pins over the limit in all six runs, the swapped buffer among them
      - 5 pins over in each run (the buffer's output and the four buffers it drives), 1.025 ns at slow, 0.634 ns at typical and 0.392 ns at fast
+   * - Clock slew against release 1.0
+     - the sector's reports against bounds of 100 / 100 / 50 ps, and a report folder that does not exist
+     - every corner and mode worse; the missing report named
+     - six WORSE lines (0.1678 ns at slow against 0.1000 ns), then "clock_slew_func_slow.rpt does not exist"
    * - BIST on both netlists
      - the stuck-bit run with the fault named ``u_sector*1*g_bank[3]``, which the SRAM model places in sector 1 and the bench, reading the character after ``u_sector``, expects in sector 0
      - the bench's BIST status check fails in both sectors
@@ -358,10 +366,11 @@ Results
 
 The checks read the runs of ``make signoff`` from a clean checkout (``clean_release_1_1_2``):
 the sector's sign-off, on the layout of ``sector_eco_signoff_3``, and the top's, on the
-layout of ``top_eco_signoff_5``, both SIGNOFF PASS. ``make checks`` passed there, with no
-row left in ``signoff/pending``. The times of ``make checks`` and ``make checks-bad-inputs``
-were not taken in that run; on the layouts of ``top_eco_signoff_3`` they took 4.2 and 5.3
-minutes. The release 1.0 figures are in ``runs/release_1_0.rst``.
+layout of ``top_eco_signoff_5``, both SIGNOFF PASS. ``make checks`` passed there. The
+check against release 1.0's clock slew was added after that run, and ``make checks`` in the
+working checkout on the same runs took 3.7 minutes and passed with that check open at both
+levels, as listed in ``signoff/pending``. ``make checks-bad-inputs`` took 1.2 minutes and passed.
+The release 1.0 figures are in ``runs/release_1_0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +397,10 @@ minutes. The release 1.0 figures are in ``runs/release_1_0.rst``.
      - passed: 3,278 pins a run, worst 168 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
    * - Clock slew, top
      - passed: 7,918 pins a run, worst 179 ps at slow, 124 ps at typical and 99 ps at fast, in both modes
+   * - Clock slew against release 1.0, sector
+     - open (listed): 167.8 ps at slow and 95.3 ps at fast against 166.2 and 94.5 ps; typical 115.2 ps against 115.4 ps
+   * - Clock slew against release 1.0, top
+     - open (listed): 178.7 / 123.8 / 99.0 ps against 177.8 / 122.1 / 97.7 ps
    * - BIST on both netlists, top
      - passed: all 12 runs, ``bist_coeff`` in 14 to 18 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
 

@@ -324,9 +324,9 @@ Targets of the ECO
      - outline goals; ``frozen``; trunks report
      - die area, pins and keep-out unchanged; the trunks keep their rule
    * - Clock slew no worse than release 1.0
-     - ``check-clock-slew-*`` (limit); figures above
-     - within the limit, but up to 1.6 ps worse in the sector and 1.7 ps at the top; not
-       mended
+     - ``check-clock-slew-*`` (limit); ``check-clock-slew-release-*`` (release 1.0's figures)
+     - **missed**: within the limit, but up to 1.6 ps worse in the sector and 1.7 ps at the
+       top; listed in ``signoff/pending``, no attempt made
 
 The static drop goal took four attempts. The first ECO padded 254 hold buffers, most on the
 link inputs at the west edge, where the worst pin is: 0.859%. Hold repair only below the
@@ -351,6 +351,21 @@ control output at either level; flat timing func setup +0.928 ns and hold +0.020
 top bench on both final netlists, ``bist_coeff`` and both ``bist_fault`` runs from all ones
 and from random starts 1, 2 and 3, all 12 passed (4 to 18 s each).
 
+The check of the clock slew against release 1.0 was added after that run. ``make checks`` in
+the working checkout, on the same runs, took 3.7 minutes and passed with
+``check-clock-slew-release-sector`` and ``check-clock-slew-release-top`` open, as listed:
+
+.. code-block:: text
+
+   WORSE mtp_sector func slow: worst 0.1678 ns at clkbuf_leaf_6__00159_/A (sg13g2_inv_8), release 0.1662 ns
+   ok    mtp_sector func typ: worst 0.1152 ns at clkbuf_3_4__f__00163_/A (sg13g2_inv_8), release 0.1154 ns
+   WORSE mtp_sector func fast: worst 0.0953 ns at clkbuf_3_4__f__00163_/A (sg13g2_inv_8), release 0.0945 ns
+   WORSE halfbeak_mtp func slow: worst 0.1787 ns at clkbuf_leaf_0__00404_/A (sg13g2_buf_1), release 0.1778 ns
+   WORSE halfbeak_mtp func typ: worst 0.1238 ns at clkbuf_2_2__f__00402_/A (sg13g2_buf_8), release 0.1221 ns
+   WORSE halfbeak_mtp func fast: worst 0.0990 ns at clkbuf_2_2__f__00402_/A (sg13g2_buf_8), release 0.0977 ns
+   OPEN check-clock-slew-release-sector: listed in signoff/pending
+   OPEN check-clock-slew-release-top: listed in signoff/pending
+
 Hand-off
 --------
 
@@ -362,9 +377,15 @@ verdict of each level's run (PASS for both).
 Left open
 ---------
 
-- Clock slew rose by up to 1.7 ps. The ECO leaves the clock tree's cells as released, but the
-  router moved parts of its nets while it routed the changed data nets beside them. Not
-  mended.
+- Clock slew rose by up to 1.7 ps, against the target of no worse than release 1.0. The ECO
+  leaves the clock tree's cells as released, but the router moved parts of its nets while it
+  routed the changed data nets beside them, and the nets from the root buffers to the worst
+  pins carry 1.0% (``reg_clk``) and 1.2% (``clk``) more capacitance at slow. No attempt was
+  made. An own check of the target was added after ``clean_release_1_1_2``
+  (``check-clock-slew-release-sector`` and ``-top``); it fails at both levels and both rows
+  stand in ``signoff/pending``. Holding the clock nets' wires while the ECO routes would
+  need the changed nets routed around them as fixed shapes, at both levels, and both
+  levels signed off again.
 - The rail rule is the top's alone, and only cells that the ECO changes or that sit at the
   largest crossings are moved. 47 changed cells had no free place clear of a crossing and
   stayed, so the solver's drop and EM figures still carry some stub current.

@@ -37,7 +37,7 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 | Flat timing across the hierarchy, func setup / hold (own check) | ECO: >= +0.80 / >= +0.019 ns | | +0.928 / +0.020 ns |
 | Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.396 / +0.020 ns |
 | Data transition, worst at slow / typical / fast | ECO: <= 0.80 / 0.54 / 0.40 ns on every net | 0.653 / 0.465 / 0.364 ns, none over | 0.709 / 0.500 / 0.389 ns, none over |
-| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; ECO: no worse than 1.0 | 168 / 115 / 95 ps (1.0: 166 / 115 / 95) | 179 / 124 / 99 ps (1.0: 178 / 122 / 98) |
+| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; ECO: no worse than 1.0 | 167.8 / 115.2 / 95.3 ps (1.0: 166.2 / 115.4 / 94.5), **ECO target missed** | 178.7 / 123.8 / 99.0 ps (1.0: 177.8 / 122.1 / 97.7), **ECO target missed** |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
 | Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,197 own (22,400), `SORT_DEPTH` 12 |
@@ -86,7 +86,8 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
 antenna or timing violation in any mode or corner. Releases 1.0 and 1.1 are signed off
-at both levels, and `signoff/pending` is empty.
+at both levels. `signoff/pending` holds one target of the ECO that is missed, the clock
+slew no worse than release 1.0's, which the own checks report as open.
 
 Closed:
 - Release 1.1 holds every data net to 0.80 / 0.54 / 0.40 ns at slow / typical / fast, a
@@ -116,26 +117,30 @@ Closed:
   that it built (the kit's extra DRC rules in the first). The top's DEF came out bit for
   bit that of the earlier runs `top_eco_signoff_4` and `top_eco_release_2`.
 - The own checks run on the runs of release 1.1: scan shift through every chain,
-  four-state reset, flat timing in both modes with the ECO's bounds, EM, clock slew, and
-  BIST through the top bench on both levels' final netlists from all ones and three random
+  four-state reset, flat timing in both modes with the ECO's bounds, EM, clock slew
+  against the limit and against release 1.0, and BIST through the top bench on both levels' final netlists from all ones and three random
   starts, as sign-off's netlist runs start. Each fails on its bad input
   (`make checks-bad-inputs`).
 - `make handoff` writes the views of release 1.1, with the ECO's constraint files beside
   the source ones. The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 Open:
-- The clock trees' worst slew rose by up to 2 ps in the ECO, in the sector from 166 to
-  168 ps at slow and at the top from 178 to 179 ps, 122 to 124 ps and 98 to 99 ps at
-  slow, typical and fast, where the target was no worse than release 1.0. The tree's
-  cells are those of release 1.0, but the router moved parts of its nets while it routed
-  the changed data nets beside them. No attempt was made.
+- The clock trees' worst slew rose by up to 1.7 ps in the ECO, in the sector from 166.2 to
+  167.8 ps at slow and 94.5 to 95.3 ps at fast, and at the top from 177.8 to 178.7 ps,
+  122.1 to 123.8 ps and 97.7 to 99.0 ps at slow, typical and fast, where the target was
+  no worse than release 1.0. The tree's cells are those of release 1.0, but the router
+  moved parts of its nets while it routed the changed data nets beside them, and the nets
+  to the worst pins carry 1.0% to 1.2% more capacitance. No attempt aimed at it was made.
+  The own checks `check-clock-slew-release-sector` and `-top` fail on it, and both are
+  listed in `signoff/pending`.
 - The clock trees keep only 6% (top) and 9% (sector) below the fast corner's clock-path
   limit, whose derivation scales the typical limit by the cells' speed while the worst
   pins sit at the end of long wires.
 - The rail rule of the ECO is the top's alone. 47 of the cells that the top's margin
   rounds changed found no free place clear of a crossing and stayed, and cells that the
   ECO did not touch keep the crossings of release 1.0, so the solver's figures still
-  include some stub current (Supply rails).
+  include some stub current ([doc/implementation.rst](doc/implementation.rst), Supply
+  rails).
 - The sector's repair rounds time `scan_mode` as a signal, which the top's no longer do.
   The sector met every target, so it was left.
 - The sector's capture-register rule is checked on RTL and in the top's netlist
