@@ -173,6 +173,12 @@ Runs
      - as above, ``--release`` into its own folder
      - **SIGNOFF PASS**, 32 checks (record included), 13.3 minutes; the kit's main DRC rules
        only, as a release run of over 10,000 cells takes them
+   * - ``clean_release_1_1_3``
+     - ``make signoff THREADS=4`` and ``make handoff`` from a clean checkout of c2099a6, which
+       adds the own check of the clock slew against release 1.0 and lists it as open
+     - sector and top **SIGNOFF PASS** (31 and 32 checks, record included); ``make checks``
+       passed with the two clock slew rows open, as listed; 52.5 and 2.6 minutes; all four
+       DEF and GDS files bit for bit those of ``clean_release_1_1_2``
 
 .. code-block:: text
 
@@ -194,9 +200,9 @@ The verdict lines of every run above are in ``excerpts/mtp_sector_eco_signoff_3.
 ``excerpts/mtp_sector_eco_release_1.txt``, ``excerpts/halfbeak_mtp_eco_signoff_3.txt``,
 ``excerpts/halfbeak_mtp_eco_release_1.txt``, ``excerpts/halfbeak_mtp_eco_signoff_4.txt``,
 ``excerpts/halfbeak_mtp_eco_release_2.txt``, ``excerpts/halfbeak_mtp_eco_signoff_5.txt``,
-``excerpts/halfbeak_mtp_eco_release_3.txt``, ``excerpts/clean_release_1_1_2.txt`` (both
-levels and the own checks) and, for the runs before the ECO,
-``excerpts/release_1_1_before.txt``.
+``excerpts/halfbeak_mtp_eco_release_3.txt``, ``excerpts/clean_release_1_1_2.txt`` and
+``excerpts/clean_release_1_1_3.txt`` (both levels and the own checks) and, for the runs before
+the ECO, ``excerpts/release_1_1_before.txt``.
 
 Release 1.0 against 1.1
 -----------------------
@@ -353,7 +359,8 @@ and from random starts 1, 2 and 3, all 12 passed (4 to 18 s each).
 
 The check of the clock slew against release 1.0 was added after that run. ``make checks`` in
 the working checkout, on the same runs, took 3.7 minutes and passed with
-``check-clock-slew-release-sector`` and ``check-clock-slew-release-top`` open, as listed:
+``check-clock-slew-release-sector`` and ``check-clock-slew-release-top`` open, as listed,
+and so did ``make signoff`` in ``clean_release_1_1_3``:
 
 .. code-block:: text
 
@@ -372,7 +379,8 @@ Hand-off
 ``make handoff`` in the clean checkout wrote both levels' folders with the release 1.1 views,
 the ECO constraint files beside the source ones (``LEVEL_eco.sdc``, ``LEVEL_shift_eco.sdc``),
 and a ``README.txt`` that names the commit (487408a, clean working tree) and the sign-off
-verdict of each level's run (PASS for both).
+verdict of each level's run (PASS for both). In ``clean_release_1_1_3`` it did the same at
+commit c2099a6.
 
 Left open
 ---------

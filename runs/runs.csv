@@ -52,3 +52,4 @@ top_eco_release_2,2026-12-26,halfbeak_mtp,sign-off with --release (PASS; pending
 clean_release_1_1_2,2026-12-26,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed),1.556,0.000,0.103,0,0,617685,487408a
 top_eco_signoff_5,2026-12-26,halfbeak_mtp,sign-off with --record (PASS),1.556,0.000,0.103,0,0,617685,487408a
 top_eco_release_3,2026-12-26,halfbeak_mtp,sign-off with --release (PASS),1.556,0.000,0.103,0,0,617685,487408a
+clean_release_1_1_3,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew target against release 1.0 open as listed),1.556,0.000,0.103,0,0,617685,c2099a6

@@ -80,7 +80,7 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 | Release | Design | Sign-off |
 |---|---|---|
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
-| 1.1 | commit 487408a (layouts of commits 7b6c2f2 and 06c2cbb), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from a clean checkout (`clean_release_1_1_2`); [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.1 | commit c2099a6 (layouts of commits 7b6c2f2 and 06c2cbb, built the same from 487408a), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from clean checkouts of 487408a (`clean_release_1_1_2`) and c2099a6 (`clean_release_1_1_3`, with the clock slew target listed as open); [runs/release_1_1.rst](runs/release_1_1.rst) |
 
 ## Status
 
@@ -112,8 +112,8 @@ Closed:
   a crossing moved the worst drop by 0.05%. The top's ECO now keeps its cells clear of
   those crossings and moves cells off the ones that carry the most current
   ([doc/implementation.rst](doc/implementation.rst), Supply rails).
-- Both levels are signed off in release 1.1: SIGNOFF PASS in `make signoff` from a clean
-  checkout, and in full runs with `--record` and then with `--release` on the layouts
+- Both levels are signed off in release 1.1: SIGNOFF PASS in `make signoff` from two clean
+  checkouts, both with the layouts bit for bit the same, and in full runs with `--record` and then with `--release` on the layouts
   that it built (the kit's extra DRC rules in the first). The top's DEF came out bit for
   bit that of the earlier runs `top_eco_signoff_4` and `top_eco_release_2`.
 - The own checks run on the runs of release 1.1: scan shift through every chain,
@@ -178,7 +178,7 @@ constraints with the release 1.1 file of each mode, the constraints of each mode
 corner as the timer resolves them, IR reports with drop maps, EM reports, and the BIST
 and scan results on the final netlists ([doc/implementation.rst](doc/implementation.rst),
 Hand-off views). From a clean checkout at 4 threads a step, `make signoff` took
-51 minutes and `make handoff` after it 2.3 minutes on 15 cores
+51 to 53 minutes and `make handoff` after it 2.3 to 2.6 minutes on 15 cores
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The top's DRC, with the kit's extra rules,
 is the longest check at about 27 minutes. A level's sign-off run holds several GB, and the
 top's must start after the sector's has ended, because its LVS reads the sector's report.
