@@ -33,6 +33,7 @@ include tools/tools.mk
 include flow/mtp_sector.mk
 -include flow/halfbeak_mtp.mk
 -include flow/eco.mk
+-include flow/spares.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 include flow/handoff.mk
@@ -42,7 +43,7 @@ all: handoff
 
 help:
 	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
-	@echo "make signoff   both levels from a clean checkout to GDS and the ECO of release 1.1, the sign-off command on each, then the own checks"
+	@echo "make signoff   both levels from a clean checkout to GDS, the ECO of release 1.1 and the spare cells of release 1.2, the sign-off command on each, then the own checks"
 	@echo "stages: synth-sector place-sector cts-sector route-sector final-sector views-sector synth-top place-top"
 
 # CI
@@ -65,7 +66,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of what release 1.1 ships: both levels after the margin ECO on the release 1.0 layouts,
+# Sign-off of what release 1.2 ships: both levels with their spare cells on the release 1.1 layouts,
 # the sector first, then the own checks, which read what the runs write
 signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
@@ -80,10 +81,10 @@ $(CHECKS_PASSED): $(SECTOR_SIGNED) $(TOP_SIGNED)
 # configuration. The run's recipe first asks whether the last report still covers them all, and
 # afterwards writes the stamp from the sums that the report recorded.
 signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
-SECTOR_RUN ?= mtp_sector_eco
-TOP_RUN ?= halfbeak_mtp_eco
+SECTOR_RUN ?= mtp_sector_spares
+TOP_RUN ?= halfbeak_mtp_spares
 
-$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE eco-sector views-eco-sector
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector
 	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
 $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
@@ -91,7 +92,7 @@ $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
 	$(call signoff_inputs,$(SECTOR_RUN)) --stamp $< --recorded
 	touch $@
 
-$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE eco-top $(SECTOR_SIGNED)
+$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE spares-top $(SECTOR_SIGNED)
 	@$(call signoff_inputs,$(TOP_RUN)) --stamp $@
 
 $(TOP_SIGNED): $(BUILD)/signoff/$(TOP_RUN).inputs $(SECTOR_SIGNED)

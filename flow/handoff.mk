@@ -6,9 +6,9 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
 # Stamps of each level's sign-off run and of the own checks, which the Makefile's signoff rules write.
-# The views are those of release 1.1, the margin ECO on the layouts of release 1.0.
-SECTOR_SIGNED := $(BUILD)/signoff/mtp_sector_eco.signed
-TOP_SIGNED := $(BUILD)/signoff/halfbeak_mtp_eco.signed
+# The views are those of release 1.2, the spare-cell stage on the layouts of release 1.1.
+SECTOR_SIGNED := $(BUILD)/signoff/mtp_sector_spares.signed
+TOP_SIGNED := $(BUILD)/signoff/halfbeak_mtp_spares.signed
 CHECKS_PASSED := $(BUILD)/checks/passed
 
 # $(call pin_order,DATABASE,OUTPUT)
@@ -55,7 +55,7 @@ handoff_notes = python3 scripts/handoff_results.py notes $(1) --run $(BUILD)/sig
 	--final $(3) $(2)
 
 # The sector
-$(HANDOFF)/mtp_sector/mtp_sector.pins: $(SECTOR_ECO_FINAL)/final.odb scripts/pin_order.tcl scripts/pin_order_of.tcl
+$(HANDOFF)/mtp_sector/mtp_sector.pins: $(SECTOR_SPARES_FINAL)/final.odb scripts/pin_order.tcl scripts/pin_order_of.tcl
 	mkdir -p $(dir $@)
 	$(call pin_order,$<,$@)
 
@@ -78,25 +78,26 @@ $(HANDOFF)/mtp_sector/mtp_sector_em.rpt: $(CHECKS_PASSED) scripts/handoff_result
 handoff-signoff-sector: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mtp_sector/mtp_sector_$(corner).spef) \
 	$(call handoff_resolved,mtp_sector) $(HANDOFF)/mtp_sector/mtp_sector_ir.rpt $(HANDOFF)/mtp_sector/mtp_sector_em.rpt
 
-handoff-sector: views-eco-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
+handoff-sector: views-spares-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
 	mkdir -p $(HANDOFF)/mtp_sector
-	cp $(SECTOR_ECO_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
-	cp $(SECTOR_ECO_VIEWS)/mtp_sector.lef $(SECTOR_ECO_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
-	cp $(SECTOR_ECO_FINAL)/final.v $(HANDOFF)/mtp_sector/mtp_sector.v
+	cp $(SECTOR_SPARES_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
+	cp $(SECTOR_SPARES_VIEWS)/mtp_sector.lef $(SECTOR_SPARES_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
+	cp $(SECTOR_SPARES_FINAL)/final.v $(HANDOFF)/mtp_sector/mtp_sector.v
 	rm -f $(HANDOFF)/mtp_sector/mtp_sector.spef
 	cp constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc constraints/mtp_sector_eco.sdc \
 		constraints/mtp_sector_shift_eco.sdc $(HANDOFF)/mtp_sector/
+	python3 scripts/check_spares.py list $(SECTOR_SPARES_FINAL)/final.def $(HANDOFF)/mtp_sector/mtp_sector_spares.txt
 	$(call handoff_tests,mtp_sector,check-scan-sector,$(SECTOR_CHECK_NETLIST))
-	$(call handoff_notes,mtp_sector,,$(SECTOR_ECO_FINAL))
+	$(call handoff_notes,mtp_sector,,$(SECTOR_SPARES_FINAL))
 
 .PHONY: handoff handoff-sector handoff-signoff-sector
 handoff: handoff-sector
 
 # The top: its pin order and resolved constraints need the sector's abstract and timing models
 # beside the kit's views
-$(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_ECO_FINAL)/final.def scripts/pin_order.tcl scripts/pin_order_of.tcl
+$(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_SPARES_FINAL)/final.def scripts/pin_order.tcl scripts/pin_order_of.tcl
 	mkdir -p $(dir $@)
-	PIN_EXTRA_LEFS=$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef $(call pin_order,$(TOP_ECO_FINAL)/final.odb,$@)
+	PIN_EXTRA_LEFS=$(abspath $(SECTOR_SPARES_VIEWS))/mtp_sector.lef $(call pin_order,$(TOP_SPARES_FINAL)/final.odb,$@)
 
 $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.spef: $(TOP_SIGNED)
 	mkdir -p $(@D)
@@ -105,7 +106,7 @@ $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.spef: $(TOP_SIGNED)
 $(call handoff_resolved,halfbeak_mtp): $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.sdc: $(TOP_SIGNED) \
 		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) $(TOP_ECO_SDC) constraints/halfbeak_mtp_shift.sdc \
 		constraints/halfbeak_mtp_shift_eco.sdc
-	$(call resolved_sdc,$(@D),halfbeak_mtp,$*,$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef,$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector)
+	$(call resolved_sdc,$(@D),halfbeak_mtp,$*,$(abspath $(SECTOR_SPARES_VIEWS))/mtp_sector.lef,$(abspath $(SECTOR_SPARES_VIEWS))/mtp_sector)
 
 $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_ir.rpt: $(TOP_SIGNED) scripts/ir_report.py
 	python3 scripts/ir_report.py halfbeak_mtp $(BUILD)/signoff/$(TOP_RUN) $(@D)
@@ -120,19 +121,20 @@ handoff-signoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/halfbeak_mtp
 
 # The BIST runs on both netlists are run again here, as they take under two minutes, so that their logs stand
 # beside the hand-off even where the own checks passed before the run joined them.
-handoff-top: $(TOP_ECO_FINAL)/final.gds views-eco-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
+handoff-top: $(TOP_SPARES_FINAL)/final.gds views-spares-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
 		$(CHECKS_PASSED)
 	$(MAKE) --no-print-directory check-bist-top
 	mkdir -p $(HANDOFF)/halfbeak_mtp
-	cp $(TOP_ECO_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
-	cp $(TOP_ECO_VIEWS)/halfbeak_mtp.lef $(TOP_ECO_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
-	cp $(TOP_ECO_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
+	cp $(TOP_SPARES_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
+	cp $(TOP_SPARES_VIEWS)/halfbeak_mtp.lef $(TOP_SPARES_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
+	cp $(TOP_SPARES_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
 	rm -f $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
 	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc constraints/halfbeak_mtp_eco.sdc \
 		constraints/halfbeak_mtp_shift_eco.sdc $(HANDOFF)/halfbeak_mtp/
+	python3 scripts/check_spares.py list $(TOP_SPARES_FINAL)/final.def $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_spares.txt
 	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector) \
 		--bist-target "make check-bist-top" --bist-logs $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
-	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_ECO_FINAL))
+	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_SPARES_FINAL))
 
 .PHONY: handoff-top handoff-signoff-top
 handoff: handoff-top

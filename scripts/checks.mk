@@ -9,8 +9,8 @@ TYPICAL_CORNER := typ_1p20V_25C
 FAST_CORNER := fast_1p32V_m40C
 
 # Sign-off run of each level whose layout is checked, by the name of its run folder
-SECTOR_RUN ?= mtp_sector_eco
-TOP_RUN ?= halfbeak_mtp_eco
+SECTOR_RUN ?= mtp_sector_spares
+TOP_RUN ?= halfbeak_mtp_spares
 
 # Newest layout database of a run's build folder, from placement on
 LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco 6_1_eco 6_2_eco 6_3_eco 6_4_eco 6_5_eco 6_6_eco 6_7_eco
@@ -231,11 +231,45 @@ check-clock-slew-release-sector:
 check-clock-slew-release-top:
 	python3 scripts/check_clock_slew_release.py halfbeak_mtp $(CHECKS)/halfbeak_mtp $(CLOCK_SLEW_RELEASE_TOP)
 
+# Spare cells of each level's final layout: the mix of every cluster, the tie nets, and the distance
+# from every logic cell to the centre of its nearest cluster. The design target reads both levels and
+# counts the sector once for each of its instances in the top. Each level also writes its spare list.
+SPARE_MIX ?= inv:sg13g2_inv_1:2 nand2:sg13g2_nand2_1:1 nor2:sg13g2_nor2_1:1 mux2:sg13g2_mux2_1:1 \
+	xor2:sg13g2_xor2_1:1 aoi21:sg13g2_a21oi_1:1 oai21:sg13g2_o21ai_1:1 buf:sg13g2_buf_2:1 dff:sg13g2_sdfrbpq_1:2
+SPARE_CLUSTERS_SECTOR ?= 22
+SPARE_CLUSTERS_TOP ?= 40
+SPARE_BOUND_UM ?= 230
+SECTOR_SPARE_DEF = $(SIGNOFF_DIR)/$(SECTOR_RUN)/layout/final.def
+TOP_SPARE_DEF = $(SIGNOFF_DIR)/$(TOP_RUN)/layout/final.def
+# The top's clock pin buffers stand with the trunk in the centre channel, which holds no spare
+SPARE_UNCOUNTED ?= clk_pin* reg_clk_pin*
+spare_check = python3 scripts/check_spares.py check --mix "$(SPARE_MIX)" --bound $(SPARE_BOUND_UM) \
+	$(if $(SPARE_UNCOUNTED),--uncounted $(foreach glob,$(SPARE_UNCOUNTED),'$(glob)'))
+
+# $(call spares,LEVEL,DEF,CLUSTERS)
+define spares
+mkdir -p $(CHECKS)/$(1)
+$(spare_check) --level $(2) $(3) --report $(CHECKS)/$(1)/spares.rpt || status=1; \
+	python3 scripts/check_spares.py list $(2) $(CHECKS)/$(1)/spare_cells.txt || status=1; exit $${status:-0}
+endef
+
+check-spares-sector:
+	$(call spares,mtp_sector,$(SECTOR_SPARE_DEF),$(SPARE_CLUSTERS_SECTOR))
+
+check-spares-top:
+	$(call spares,halfbeak_mtp,$(TOP_SPARE_DEF),$(SPARE_CLUSTERS_TOP))
+
+check-spares-design:
+	mkdir -p $(CHECKS)/halfbeak_mtp
+	$(spare_check) --level $(SECTOR_SPARE_DEF) $(SPARE_CLUSTERS_SECTOR) --level $(TOP_SPARE_DEF) $(SPARE_CLUSTERS_TOP) \
+		--report $(CHECKS)/halfbeak_mtp/spares_design.rpt
+
 # Every check goes on after a failure, and the target fails if any did
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
 	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top \
 	check-clock-slew-release-sector check-clock-slew-release-top check-bist-top
+CHECK_TARGETS += check-spares-sector check-spares-top check-spares-design
 
 # A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
 # treats its own listed items; a listed check that passes fails, since its row must go.
@@ -343,6 +377,36 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 	# the router's stream of the top, in which every cell shared with the sector is drawn twice
 	! $(PYTHON_EXE) flow/lib/merge_blocks.py --check $(TOP_ECO_FINAL)/stream.gds $(SECTOR_ECO_FINAL)/final.gds > $(BAD)/merge.log
 	grep -q "cell sg13g2_inv_1 differs from the block's" $(BAD)/merge.log
+
+	# the checked sector's spares against a bound below its own distance, and edited copies of its DEF: a spare
+	# removed, a spare input moved onto a logic net, a spare output connected, a spare input tied by the next
+	# cluster's tie, and no NETS section
+	! $(CHECKS_MAKE) check-spares-sector SPARE_BOUND_UM=1 CHECKS=$(BAD)
+	grep -q "^ERROR mtp_sector: logic cell .* um from the nearest cluster centre (..), over the bound of 1 um" \
+		$(BAD)/mtp_sector/spares.rpt
+	awk '/^COMPONENTS /{$$2--} /^ *- spare_00_mux2_0 /{next} {gsub(/ ?\( spare_00_mux2_0 [A-Z0-9_]+ \)/, "")} 1' \
+		$(SECTOR_SPARE_DEF) > $(BAD)/spare_removed.def
+	! $(CHECKS_MAKE) check-spares-sector SECTOR_SPARE_DEF=$(BAD)/spare_removed.def CHECKS=$(BAD)
+	grep -q "^ERROR mtp_sector: cluster 00 has 0 of kind mux2 (sg13g2_mux2_1), 1 expected" $(BAD)/mtp_sector/spares.rpt
+	awk '{gsub(/ ?\( spare_00_nand2_0 A \)/, "")} nets && !moved && /^ *- / && !/^ *- spare_/ \
+		{sub(/^ *- [^ ]+/, "& ( spare_00_nand2_0 A )"); moved = 1} /^NETS /{nets = 1} 1' \
+		$(SECTOR_SPARE_DEF) > $(BAD)/spare_on_logic.def
+	! $(CHECKS_MAKE) check-spares-sector SECTOR_SPARE_DEF=$(BAD)/spare_on_logic.def CHECKS=$(BAD)
+	grep -q "^ERROR mtp_sector: spare_00_nand2_0 input A is on net [^ ]*, which no spare tie drives" \
+		$(BAD)/mtp_sector/spares.rpt
+	awk 'nets && !moved && /^ *- / && !/^ *- spare_/ {sub(/^ *- [^ ]+/, "& ( spare_00_inv_0 Y )"); moved = 1} \
+		/^NETS /{nets = 1} 1' $(SECTOR_SPARE_DEF) > $(BAD)/spare_output.def
+	! $(CHECKS_MAKE) check-spares-sector SECTOR_SPARE_DEF=$(BAD)/spare_output.def CHECKS=$(BAD)
+	grep -q "^ERROR mtp_sector: spare_00_inv_0 output Y is connected to net" $(BAD)/mtp_sector/spares.rpt
+	awk '{gsub(/ ?\( spare_01_inv_0 A \)/, "")} /^ *- spare_00_low_0 /{sub(/spare_00_low_0/, "& ( spare_01_inv_0 A )")} 1' \
+		$(SECTOR_SPARE_DEF) > $(BAD)/spare_other_tie.def
+	! $(CHECKS_MAKE) check-spares-sector SECTOR_SPARE_DEF=$(BAD)/spare_other_tie.def CHECKS=$(BAD)
+	grep -q "^ERROR mtp_sector: spare_01_inv_0 input A is on net spare_00_low_0 of spare_00_tie_0, a tie of cluster 00" \
+		$(BAD)/mtp_sector/spares.rpt
+	awk '/^NETS /{skip = 1} !skip; /^END NETS/{skip = 0}' $(SECTOR_SPARE_DEF) > $(BAD)/spare_no_nets.def
+	! $(CHECKS_MAKE) check-spares-sector SECTOR_SPARE_DEF=$(BAD)/spare_no_nets.def CHECKS=$(BAD)
+	grep -q "^ERROR .*spare_no_nets.def has no NETS section" $(BAD)/mtp_sector/spares.rpt
+
 	# a row in the pending list for a check that passes, and a failing check that a row keeps open
 	printf 'check-em-sector  a row for a check that passes\n' > $(BAD)/pending
 	! $(CHECKS_MAKE) checks CHECK_TARGETS=check-em-sector PENDING=$(BAD)/pending CHECKS=$(BAD) > $(BAD)/pending.log 2>&1

@@ -355,6 +355,7 @@ def describe(level, name, top):
         f"{level}_ir.rpt": "static IR drop of each rail: worst drop and its place, power, supply sources",
         f"{level}_em.rpt": "supply EM: worst use of the derated limit on each layer, with rail, place and current",
         f"{level}_tests.rpt": "BIST and scan shift results on the final netlist, with the commit and sign-off's inputs",
+        f"{level}_spares.txt": "spare and tie cells: instance, cell, placement and cluster",
         "logs": "logs of the sessions that resolved the constraints and read them back",
         "README.txt": "this file",
     }
@@ -375,7 +376,8 @@ def notes(args):
     expected = [f"{args.level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + \
         [f"{args.level}_{corner}.spef" for corner in CORNERS] + \
         [f"{args.level}{suffix}" for suffix in (".gds", ".lef", ".v", ".sdc", "_shift.sdc", "_eco.sdc",
-                                                "_shift_eco.sdc", ".pins", "_ir.rpt", "_em.rpt", "_tests.rpt")]
+                                                "_shift_eco.sdc", ".pins", "_ir.rpt", "_em.rpt", "_tests.rpt",
+                                                "_spares.txt")]
     missing = [name for name in expected if name not in names]
     if missing:
         raise InputError(f"{args.folder} lacks {', '.join(missing)}")
@@ -387,8 +389,9 @@ def notes(args):
     out += commit_lines() + [""]
     out += paragraph(f"""
         The layout, abstract, timing models, netlist and pin order come from the final database in
-        {args.final}/, which the margin ECO of release 1.1 wrote on the routed database of release
-        1.0. The parasitics, the resolved constraints, the IR drop and the BIST results
+        {args.final}/, which the spare-cell stage of release 1.2 wrote on the routed database of
+        release 1.1. Its spare and tie cells, named spare_*, are listed in {level}_spares.txt with
+        their places and clusters, for a later change in the metal layers alone. The parasitics, the resolved constraints, the IR drop and the BIST results
         come from the sign-off run in {args.run} (sign-off {report.get('version')}, verdict
         {report.get('verdict')}), which judged that database. The EM report and the scan shift results
         come from the own checks on that run's currents and netlist.""")

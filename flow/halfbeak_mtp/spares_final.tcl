@@ -1,0 +1,22 @@
+# halfbeak_mtp release 1.2: final database and netlists with the spare clusters, from the DEF with the
+# tie nets spliced in, timed at each corner on its extraction
+
+set ::timing_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(ECO_LIB)
+source $::env(SPARES_LIB)
+read_top_views
+read_def $::env(SPARES_DEF)
+read_constraints
+check_spare_supplies
+
+set final_dir $::env(FINAL_DIR)
+write_db $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_*} $final_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $final_dir/final_pg.v
+
+read_corner_parasitics $final_dir/final.spef
+report_final $final_dir
+report_trunks $final_dir/clock_trunks.rpt
