@@ -550,10 +550,191 @@ flat timing check in ``clean_release_1_1_2``). Every target of the ECO is met bu
 clock slew, which rose by up to 1.7 ps and stands open in ``signoff/pending``. The figures against release 1.0 are in
 ``runs/release_1_1.rst``.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a logic change found after the
+base layers are fixed can be made in the metal layers alone. They go in as a stage
+of ``make`` on the routed databases of release 1.1 (``flow/spares.mk``,
+``flow/eco/spares.tcl`` and each level's ``spares.tcl`` and ``spares_final.tcl``),
+which leave the RTL, constraints and scripts of releases 1.0 and 1.1 as they are.
+
+Each cluster holds eleven spares, chosen from the gates that the netlists use most
+and from what a small change needs: inverters and a buffer to mend polarity or drive,
+the common two- and three-input gates, a multiplexer and an XOR for a changed
+selection or parity, and two flip-flops for a changed register or an added
+pipeline stage.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - A
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 1
+     - A, B
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 1
+     - A, B
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - A0, A1, S
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - A, B
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - A1, A2, B1
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - A1, A2, B1
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - A
+   * - flip-flop, asynchronous reset, scan form (the design's register)
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD, SCE, CLK, RESET_B
+
+The count is about 2% of each level's logic cells: 22 clusters (242 spares) for the
+sector's 12,157 and 40 clusters (440) for the top's 22,197. The whole design holds
+4 x 242 + 440 = 1,408 spares. They serve a later change, not the function, so every
+size figure and table keeps them apart and counts the logic alone.
+
+Every input of a spare is tied low by an ``sg13g2_tielo`` of its own cluster, at most
+eight inputs a tie (the Liberty fanout limit), and every output is left open. A
+flip-flop thus sits in reset with its clock, scan enable and scan data low: it holds
+still, loads no clock tree, and is on no scan chain. A change that uses one takes
+it onto a chain as well, or leaves it off and says so. The ties are placed after the
+spares, one beside each group of up to eight inputs within 40 um, so a cluster has
+four to six. The names share the prefix ``spare_``: ``spare_CC_KIND_I`` for a spare
+of cluster ``CC``, ``spare_CC_tie_I`` for a tie and ``spare_CC_low_I`` for its net.
+``make handoff`` lists every spare and tie with its cell, place and cluster.
+
+Spread
+~~~~~~
+
+A spare must reach the logic that a change rewires within the data transition limit
+of 0.80 ns at slow. The weakest driver of the mix is ``sg13g2_o21ai_1``, which reaches
+0.80 ns at 45.4 fF with a 0.80 ns input transition (slow Liberty). Less a load pin of
+about 3 fF, that leaves 42 fF of wire. The sign-off extraction of the sector of
+release 1.1 gives 0.161 fF an um on the nets over 50 um at slow (its 1.12 scaling
+included), so the driver reaches 263 um of wire. Routed two-pin nets there run 0.96
+times their Manhattan distance at the median and 1.14 times at the 95th percentile,
+which gives a bound of 230 um from a logic cell to the centre of its nearest cluster.
+The wire's resistance adds some 20 ps at that length and is left out.
+
+The cluster centres are chosen on the logic cells of the routed layout by a
+farthest-point start and a minimax refinement (``scripts/spare_clusters.py``). The
+logic likeliest to change counts more, so that its clusters stand closer: the
+reciprocal, interpolation and BIST control in the sector (``u_recip``, ``u_interp``,
+``u_bist``, weight 1.5), and at the top the ranking (``u_sorter``, ``u_sort4``), the
+window table with its read multiplexers (``u_window_table``) and the register port and
+core, which hold the BIST control (``u_reg_port``, ``u_reg_core``, weight 1.25). Only
+registers keep their module's name, so a gate belongs to the module of its nearest
+register. A centre stands on a logic cell with at least 100 um2 of free sites within
+40 um.
+
+A cluster's centre is the median of its spares' centres in x and in y, and the
+distance is Manhattan, as the own check measures it:
+
+.. list-table:: Distance from a logic cell to the nearest cluster centre, final layouts
+   :header-rows: 1
+
+   * - Level
+     - Logic of the dense modules, max
+     - Other logic, max
+     - All logic, 90th percentile
+     - Over 230 um
+   * - ``mtp_sector``
+     - 156.8 um
+     - 206.4 um
+     - 130.4 um
+     - none
+   * - ``halfbeak_mtp``
+     - 186.5 um
+     - 334.1 um (215.8 um outside the repeater row)
+     - 138.2 um
+     - 64 cells, all in the repeater row
+
+At the top, 207 repeaters stand in the one row along the foot of the spine under the
+monitor keep-out, between the keep-out's south corridor and the sectors. That row is
+full (about 10 um2 free in each 100 um), and neither the corridor nor the keep-out may
+hold a cell, so no cluster can stand within 230 um of the middle of the row. Those
+cells count at 0.7 of the rest when the centres are chosen, so that they do not draw a
+centre to a place with no room, and the 64 farthest of them stay over the bound. The
+target is listed in ``signoff/pending``. A repeater there is buffering a wire that
+passes the keep-out, so a change to it would take a buffer from the clusters at either
+end of the row. The clock pins' input buffers at the foot of the centre channel, which
+stand with the trunk where no spare may go, are left out of the distance.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage takes the fill cells out, places the spares of each cluster into free sites
+nearest its centre, widest first, and fills again. No existing cell moves. A spare
+keeps out of the macros and the monitor keep-out (neither has rows), 10 um clear of
+the clock trunks' wires (the top's nets from the ``clk`` pin to each sector's pin, and
+the sector's from its pin through the root buffer), 0.3 um clear of any signal wire's
+Metal1 and Via1, and off the places where its supply stubs would meet a stub across a
+rail, which the supply rail round of release 1.1 keeps clear (Supply rails). Each of its
+input pins must also have a point that a Via1 can take, 0.4 um clear of any Metal2 over
+it. A cell looks for a place within 12 rows and 60 um first, then twice that, then
+without the stub rule, then four times the window. The sector places every cell in the
+first window. In the top's spine gaps that take a 16.8 um flip-flop are scarce, so
+flip-flops of 9 clusters stand 50 to 250 um from their centre, and three of them sit on
+a stub crossing. The gates of the cluster at the east end of the repeater row stand 85
+to 97 um from its centre, which is at the row's end.
+
+The tie nets are then routed alone. A router on the whole database also moves
+neighbouring wires and the clock trunks, whatever their wire type, so the routing runs
+in a session of its own, read from the DEF, in which every other net is made a special
+net with its wires as special wiring (``flow/eco/spares_route.tcl``). It routes the tie
+nets on Metal2 to Metal4, and fails on any violation that is left. Their wiring is
+then spliced into the placed DEF (``scripts/splice_nets.py``), which leaves every other
+net's text as it was. Where the router finds a spare pin with no access point or walled
+in, that cell is placed again clear of its place, for up to six tries: the sector routed
+at the first, the top at the fourth, with seven cells moved.
+
+.. list-table:: The spare stage, from sign-off's ``frozen`` check against release 1.1
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Moved, resized, removed
+     - Nets routed
+     - Tie wire
+   * - ``mtp_sector``
+     - 330 (242 spares, 88 ties)
+     - 0, 0, 0
+     - 88, the tie nets
+     - 2,524 um
+   * - ``halfbeak_mtp``
+     - 610 (440 spares, 170 ties)
+     - 0, 0, 0
+     - 170, the tie nets
+     - 5,333 um
+
+The final database is read from the spliced DEF, checked for antennas and the spares'
+supply pins, and written with its netlists and views as in release 1.1.
+
 Hand-off views
 --------------
 
-``make handoff``, which ``make`` runs, writes both levels' views of release 1.1
+``make handoff``, which ``make`` runs, writes both levels' views of release 1.2
 into ``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
 lists its files and names the commit at which it was written, and whether the
 working tree was clean.

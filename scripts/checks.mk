@@ -231,6 +231,17 @@ check-clock-slew-release-sector:
 check-clock-slew-release-top:
 	python3 scripts/check_clock_slew_release.py halfbeak_mtp $(CHECKS)/halfbeak_mtp $(CLOCK_SLEW_RELEASE_TOP)
 
+# The same against release 1.1, whose clock nets the spare stage does not route again. Its figures
+# stand to 0.1 ps in the release record, so each bound is the figure with half of that added.
+CLOCK_SLEW_ECO_SECTOR ?= slow=0.16785 typ=0.11525 fast=0.09535
+CLOCK_SLEW_ECO_TOP ?= slow=0.17875 typ=0.12385 fast=0.09905
+
+check-clock-slew-eco-sector:
+	python3 scripts/check_clock_slew_release.py mtp_sector $(CHECKS)/mtp_sector $(CLOCK_SLEW_ECO_SECTOR)
+
+check-clock-slew-eco-top:
+	python3 scripts/check_clock_slew_release.py halfbeak_mtp $(CHECKS)/halfbeak_mtp $(CLOCK_SLEW_ECO_TOP)
+
 # Spare cells of each level's final layout: the mix of every cluster, the tie nets, and the distance
 # from every logic cell to the centre of its nearest cluster. The design target reads both levels and
 # counts the sector once for each of its instances in the top. Each level also writes its spare list.
@@ -268,7 +279,8 @@ check-spares-design:
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/checks.mk Makefile),,-f scripts/checks.mk)
 CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-reset-x-top check-flat-timing-func \
 	check-flat-timing-shift check-em-sector check-em-top check-clock-slew-sector check-clock-slew-top \
-	check-clock-slew-release-sector check-clock-slew-release-top check-bist-top
+	check-clock-slew-release-sector check-clock-slew-release-top check-clock-slew-eco-sector check-clock-slew-eco-top \
+	check-bist-top
 CHECK_TARGETS += check-spares-sector check-spares-top check-spares-design
 
 # A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
@@ -349,6 +361,8 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 	test $$(grep -c "^WORSE mtp_sector" $(BAD)/clock_slew_release.log) -eq 6
 	! $(CHECKS_MAKE) check-clock-slew-release-sector CHECKS=$(BAD)/no_checks 2> $(BAD)/clock_slew_release_missing.log
 	grep -q "clock_slew_func_slow.rpt does not exist" $(BAD)/clock_slew_release_missing.log
+	! $(CHECKS_MAKE) check-clock-slew-eco-top CLOCK_SLEW_ECO_TOP="slow=0.1 typ=0.1 fast=0.05" > $(BAD)/clock_slew_eco.log
+	test $$(grep -c "^WORSE halfbeak_mtp" $(BAD)/clock_slew_eco.log) -eq 6
 
 	# the stuck-bit BIST run with the bench told to expect the fault in the wrong sector: the pattern still
 	# puts the fault in sector 1, but the bench reads the character after u_sector as the sector
