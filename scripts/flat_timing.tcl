@@ -87,11 +87,23 @@ foreach {side check} {max setup min hold} {
     puts $out "$check failing endpoints, both corners: [sta::endpoint_violation_count $side]"
 }
 
-# Every driver but the tie cells must have parasitics, or a sector's SPEF missed its instance
+# Every driver but the tie cells must have parasitics, or a sector's SPEF missed its instance. An
+# output on no net, as every spare cell's is, has no wire to annotate.
 report_parasitic_annotation -report_unannotated > $report.annotation
 set annotation [open $report.annotation]
-set missing [lsearch -all -inline -not -regexp [split [read $annotation] "\n"] {^Found |/L_(HI|LO)$|^\s*$}]
+set unannotated [lsearch -all -inline -not -regexp [split [read $annotation] "\n"] {^Found |/L_(HI|LO)$|^\s*$}]
 close $annotation
+set missing {}
+set open_outputs 0
+foreach line $unannotated {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        incr open_outputs
+        continue
+    }
+    lappend missing $line
+}
+puts $out "outputs on no net, which have no wire: $open_outputs"
 puts $out "drivers without parasitics, ties aside: [llength $missing]"
 if {[llength $missing] > 0} {
     set failed 1
