@@ -67,7 +67,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off of what release 1.2 ships: both levels with their spare cells on the release 1.1 layouts,
-# the sector first, then the own checks, which read what the runs write
+# the sector first, then the own checks, which read what the runs write. The GDS of release 1.1 is
+# built as well, to be compared with the released one.
 signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
 	touch $(CHECKS_PASSED)
@@ -84,7 +85,7 @@ signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
 SECTOR_RUN ?= mtp_sector_spares
 TOP_RUN ?= halfbeak_mtp_spares
 
-$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector eco-sector
 	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
 $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
@@ -92,7 +93,7 @@ $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
 	$(call signoff_inputs,$(SECTOR_RUN)) --stamp $< --recorded
 	touch $@
 
-$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE spares-top $(SECTOR_SIGNED)
+$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE spares-top eco-top $(SECTOR_SIGNED)
 	@$(call signoff_inputs,$(TOP_RUN)) --stamp $@
 
 $(TOP_SIGNED): $(BUILD)/signoff/$(TOP_RUN).inputs $(SECTOR_SIGNED)

@@ -58,6 +58,10 @@ SECTOR_SPARES_FINAL := $(SECTOR_SPARES)/final
 SECTOR_SPARES_VIEWS := $(SECTOR_SPARES)/views
 sector_spares_env = $(sector_env) BUILD_DIR=$(CURDIR)/$(SECTOR_SPARES)/layout SDC_FILE="$(addprefix $(CURDIR)/,$(SECTOR_ECO_SDC))"
 
+# The top's rounds and the spare stage name the sector's views by their absolute paths
+$(abspath $(SECTOR_ECO_VIEWS))/mtp_sector.lef: $(SECTOR_ECO_VIEWS)/mtp_sector.lef
+$(abspath $(SECTOR_SPARES_VIEWS))/mtp_sector.lef: $(SECTOR_SPARES_VIEWS)/mtp_sector.lef
+
 $(eval $(call spare_stage,$(SECTOR_SPARES),$(SECTOR_ECO_FINAL),$(SECTOR_FLOW),$(sector_spares_env),22,u_recip u_interp u_bist,,Metal2-Metal4,$(SECTOR_ECO_INPUTS),--weight 1.5))
 
 $(SECTOR_SPARES_FINAL)/final.gds: $(SECTOR_SPARES_FINAL)/final.def $(TOOLS_DIR)/gds.tcl
