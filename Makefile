@@ -67,8 +67,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off of what release 1.2 ships: both levels with their spare cells on the release 1.1 layouts,
-# the sector first, then the own checks, which read what the runs write. The GDS of release 1.1 is
-# built as well, to be compared with the released one.
+# the sector first, then the own checks, which read what the runs write. Release 1.1's GDS is built
+# as well, to be compared with the released one, and the sector's views of release 1.1 at every
+# corner, which the top's ECO rounds read.
 signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
 	touch $(CHECKS_PASSED)
@@ -85,7 +86,7 @@ signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
 SECTOR_RUN ?= mtp_sector_spares
 TOP_RUN ?= halfbeak_mtp_spares
 
-$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector eco-sector
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector eco-sector views-eco-sector
 	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
 $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
