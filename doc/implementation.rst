@@ -776,6 +776,9 @@ working tree was clean.
      - BIST runs on the final netlist and the scan shift through every chain,
        with sign-off's record of the files that it judged
      - the sign-off run's netlist simulations and the own scan check
+   * - ``LEVEL_spares.txt``
+     - every spare and tie cell with its cell, placement and cluster
+     - the final database
 
 - Each timing model is written in a session that loads only its own corner,
   because with several corners loaded every model takes the slow corner's clock

@@ -10,7 +10,10 @@ block's outline. The block has two asynchronous clocks (``clk`` at 120.24 MHz an
 reset, test and sign off the block. The behaviour is in the specification, the ports
 and registers in Interface, and the derivation of sizes and budgets in Implementation.
 
-Each table names the run that its figures come from. Release 1.1 has two layouts, which
+Each table names the run that its figures come from. Release 1.2 is signed off in
+``sector_spares_signoff_1`` and ``top_spares_signoff_1`` (SIGNOFF PASS at both levels) and
+in ``clean_release_1_2_1`` from a clean checkout, and its spares, density and fill are
+described in the next two sections. Release 1.1 has two layouts, which
 its ECO made from the routed layouts of release 1.0 (runs ``top_signoff_8`` and
 ``sector_signoff_7``). The top's figures are those of ``clean_release_1_1_2``, the top's
 sign-off in ``make signoff`` from a clean checkout of 487408a. The runs
@@ -49,6 +52,40 @@ from the layouts of release 1.1. Of the figures that follow, the supply figures 
 most: the top's power at peak rose from 226.7 to 228.4 mW, while its static drop on
 ``VDD`` fell from 0.787% to 0.777% and its worst EM use from 99% to 66% of the derated
 limit.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels' routed databases of release 1.1
+(Implementation, Spare cells) and changes nothing else. Sign-off checks it against release
+1.1 on both levels and finds the ports, pins, pin order, outline, logic, clock tree and
+placement unchanged apart from the spares, with no cell moved, resized or removed and no
+net routed again but the spares' own tie nets. The constraints are those of release 1.1.
+Every view is written again from the layouts of release 1.2. Against release 1.1 the worst
+setup slack moved by at most 5 ps and the hold slack, data and clock transitions, static
+drop, EM and power not at all to the digits given in these notes (``runs/release_1_2.rst``),
+so the figures that follow, measured on release 1.1, stand for release 1.2 too.
+
+The block holds 22 spare clusters in each sector and 40 in the top's spine, 1,408 spares in
+all. Each cluster has two ``sg13g2_inv_1``, one each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1`` and ``sg13g2_buf_2``, and two ``sg13g2_sdfrbpq_1``, the design's
+register with asynchronous reset and scan. Every input is tied low by an ``sg13g2_tielo``
+of its own cluster and every output is open, so a spare flip-flop sits in reset, loads no
+clock tree and is on no scan chain. The cells are named ``spare_CC_KIND_I``, their ties
+``spare_CC_tie_I`` and the tie nets ``spare_CC_low_I``. ``LEVEL_spares.txt`` in each
+hand-off folder lists every spare and tie with its cell, placement and cluster, and a
+spare inside a sector is reached through the sector's instance name.
+
+A metal-only change that uses a spare cuts the input from its tie net and wires it to the
+logic, takes the output to its loads, and for a flip-flop ties ``RESET_B`` to the right
+reset and ``CLK`` to a leaf of the tree, and decides whether it joins a scan chain. The
+weakest spare, ``sg13g2_o21ai_1``, drives about 230 um of Manhattan distance within the
+data transition limit at slow. Every logic cell of a sector is within 207 um of a cluster,
+and of the top within 216 um, except 64 of the repeaters in the one row under the monitor
+keep-out, which lie up to 334 um away. A change there needs a stronger spare, such as the
+buffer, between them. Nine of the top's clusters have their flip-flops 50 to 250 um from
+the rest of the cluster, where the spine had room for them.
 
 Placement
 ---------
@@ -335,6 +372,268 @@ corridors and the spine around it carry the block's own wires on Metal2 to Metal
 abstract also obstructs every layer over the whole die, the keep-out included. How the
 monitor's quiet supply and its signals reach it is not settled yet, and the abstract
 needs an opening at the keep-out before the chip's tools can place the monitor there.
+
+Density and fill
+----------------
+
+The block is handed over without fill shapes. Its rows are closed with the kit's plain
+fill cells, but no active or metal fill is drawn, because the chip places fill over the
+whole die in one pass. The kit's density rules judge a filled layout, so the release
+configurations leave them out. To show the chip team what its fill has to add, and where
+it may put it, we ran the kit's density deck on the unfilled GDS of both levels of
+release 1.2. The runs use configurations of their own, ``signoff/mtp_sector_density.toml``
+and ``signoff/halfbeak_mtp_density.toml``, with ``--only drc``, so the kit's main rules ran
+with the density rules and the extra rules were left out as in a release. They judged the
+GDS files that release 1.2 was signed off on (runs ``sector_density_1`` and ``top_density_1``). The
+main rules found nothing, so every marker of these runs comes from the density deck.
+
+The deck has two kinds of rule. A global rule bounds the density of a layer over the
+whole layout. A window rule bounds it in every 800 x 800 um square, stepped by 400 um
+from the lower-left corner, with one more row and column of squares flush with the top
+and right edges. That gives 42 windows at the top and 6 in the sector. On the chip the
+global rules count the whole die, so the block's own figure only tells how much the
+block lacks. The window rules apply as they are, because a window is smaller than the
+block.
+
+.. list-table:: Density rules on the unfilled GDS of release 1.2 (runs ``sector_density_1`` and ``top_density_1``)
+   :header-rows: 1
+   :widths: 11 12 18 9 25 25
+
+   * - Rule
+     - Layer
+     - Bound
+     - Limit
+     - ``mtp_sector``
+     - ``halfbeak_mtp``
+   * - AFil.g
+     - Activ
+     - global minimum
+     - 35%
+     - 32.71%, **below**
+     - 24.75%, **below**
+   * - AFil.g1
+     - Activ
+     - global maximum
+     - 55%
+     - met
+     - met
+   * - AFil.g2
+     - Activ
+     - window minimum
+     - 25%
+     - met, lowest window 33.14%
+     - **14 of 42 below**, lowest 14.45%
+   * - AFil.g3
+     - Activ
+     - window maximum
+     - 65%
+     - met, highest window 33.84%
+     - met, highest window 34.35%
+   * - GFil.g
+     - GatPoly
+     - global minimum
+     - 15%
+     - met, 24.36%
+     - met, 18.48%
+   * - M1.j
+     - Metal1
+     - global minimum
+     - 35%
+     - 26.37%, **below**
+     - 19.43%, **below**
+   * - M2.j to M5.j
+     - Metal2 to Metal5
+     - global minimum
+     - 35%
+     - 14.69%, 17.89%, 17.09%, 12.05%, **all below**
+     - 9.64%, 12.74%, 11.71%, 10.27%, **all below**
+   * - M1.k to M5.k
+     - Metal1 to Metal5
+     - global maximum
+     - 60%
+     - met
+     - met
+   * - M1Fil.h
+     - Metal1
+     - window minimum
+     - 25%
+     - met, lowest window 25.33%
+     - **32 of 42 below**, lowest 11.39%
+   * - M2Fil.h to M5Fil.h
+     - Metal2 to Metal5
+     - window minimum
+     - 25%
+     - **6 of 6 below** on each, lowest 11.49%, 14.55%, 12.64%, 9.81%
+     - **42, 41, 42 and 42 of 42 below**, lowest 2.35%, 6.23%, 3.79%, 3.59%
+   * - M1Fil.k to M5Fil.k
+     - Metal1 to Metal5
+     - window maximum
+     - 75%
+     - met, highest window 29.77%
+     - met, highest window 30.34%
+   * - TM1.c
+     - TopMetal1
+     - global minimum
+     - 25%
+     - 5.83%, **below**
+     - 22.94%, **below**
+   * - TM2.c
+     - TopMetal2
+     - global minimum
+     - 25%
+     - 0%, **below** (the sector has no TopMetal2)
+     - met, 41.64%
+   * - TM1.d, TM2.d
+     - TopMetal1, TopMetal2
+     - global maximum
+     - 70%
+     - met
+     - met
+   * - LBE.i
+     - LBE
+     - global maximum
+     - 20%
+     - met, none drawn
+     - met, none drawn
+   * - Slt.i
+     - Metal1 to TopMetal2
+     - slits in plates over 35 x 35 um
+     - 6%
+     - met
+     - met
+
+No maximum rule is broken at either level, so the block holds nothing that fill could not
+mend. The nearest to a maximum are Activ, with 32.7% over the sector against 55% and
+34.4% in the top's densest window against 65%, and the top's TopMetal2 at 41.6% against
+70%, which its supply straps give. The same configurations with ``-D stage=eco`` ran on
+release 1.1 (runs ``sector_density_eco_1`` and ``top_density_eco_1``). Every rule gave the same verdict there,
+every figure was within 0.2% of release 1.2's, and one more Metal1 window of the top was
+below 25% (33 of 42). The spare cells took the place of fill cells, which raised Activ and Metal1
+a little and lowered GatPoly a little, since the kit's fill cells carry more GatPoly than
+the small spares.
+
+What the fill must add
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every minimum on Activ and Metal1 to Metal5 is missed over most of the block, so the
+chip's fill has to cover the whole of it, not a few places. The table gives what the top
+lacks against the global minimum, with the area counted over the whole block.
+
+.. list-table:: Shortfall of the top against the kit's minimums (``top_density_1``, block area 7.776 mm2)
+   :header-rows: 1
+   :widths: 14 12 10 22 42
+
+   * - Layer
+     - Density
+     - Minimum
+     - Area to add
+     - Windows under 25%
+   * - Activ
+     - 24.75%
+     - 35%
+     - 0.80 mm2
+     - 14 of 42, the lowest over the keep-out (14.45%)
+   * - GatPoly
+     - 18.48%
+     - 15%
+     - none
+     - no window rule
+   * - Metal1
+     - 19.43%
+     - 35%
+     - 1.21 mm2
+     - 32 of 42, the lowest over the keep-out (11.39%)
+   * - Metal2
+     - 9.64%
+     - 35%
+     - 1.97 mm2
+     - 42 of 42, the lowest east of the keep-out (2.35%)
+   * - Metal3
+     - 12.74%
+     - 35%
+     - 1.73 mm2
+     - 41 of 42, the lowest east of the keep-out (6.23%)
+   * - Metal4
+     - 11.71%
+     - 35%
+     - 1.81 mm2
+     - 42 of 42, the lowest east of the keep-out (3.79%)
+   * - Metal5
+     - 10.27%
+     - 35%
+     - 1.92 mm2
+     - 42 of 42, the lowest on the east edge (3.59%)
+   * - TopMetal1
+     - 22.94%
+     - 25%
+     - 0.16 mm2
+     - no window rule
+   * - TopMetal2
+     - 41.64%
+     - 25%
+     - none
+     - no window rule
+
+The windows along the spine are the thinnest on Metal1 to Metal4. The keep-out and the
+corridors beside it hold no rows, and the top's own logic in the spine routes far less
+than a sector does (2.8% of Metal2 in the window east of the keep-out, of which the
+sectors take a sixth). The routing layers are thin inside the sectors
+as well (15% to 18% on Metal2 to Metal4), so the fill must go over the rows too, between
+our wires.
+
+Active fill can only go where no cell is. The rows are full of cells and fill cells,
+which give them about a third Activ already. Outside the rows, the SRAMs and the keep-out the
+block has 1.87 mm2 (the ring, the centre channel, the corridors and the edges of the
+sectors). To reach 35% over the block from that area alone, the fill would have to cover
+43% of it, so the chip should expect to make up part of the global Activ minimum
+elsewhere on the die.
+
+Where the fill may go
+~~~~~~~~~~~~~~~~~~~~~
+
+*Monitor keep-out.* The square from (950.16, 972.32) to (1508.40, 1530.56) holds no cell
+and none of our Activ, GatPoly or Metal1 to Metal4, and the chip's fill must leave those
+layers to the monitor there (Monitor keep-out). Above them our layout already crosses the
+square with Metal5 signal wires (17.1% of the square), TopMetal1 straps and signal wires
+(34.8%) and TopMetal2 straps and signal wires (42.4%), and fill may go between them. The
+core clock trunk is among the Metal5 wires (Clock trunks below).
+
+The square makes the window that holds it the block's worst on Activ and Metal1. In the
+block's grid that is the window from (800, 800) to (1600, 1600), of which the square takes
+48.7%. If the square stays empty on Activ and Metal1 to Metal4, the rest of the window
+must reach about 49% on each of these layers to meet the window minimum of 25%. On Activ
+that cannot be done, because the window lacks 67,495 um2 of Activ and has only 76,852 um2
+outside rows and the square. The monitor's layout must therefore bring Activ and lower
+metal of its own, up to about 22% of the square on Activ, or leave room for fill in the
+part of the square that it does not use. The chip's windows start from the die's corner, not
+ours, so the square can fall whole into one window on the chip as it does here.
+
+*SRAMs.* The four SRAMs of each sector (16 in the block, 1.28 mm2) obstruct Metal1 to
+Metal4 in their abstract, and the fill must leave their outlines alone on Activ, GatPoly
+and Metal1 to Metal4. They need nothing there, since the kit's layout inside them has 35%
+Activ, 20% GatPoly and 37% to 48% on Metal1 to Metal4. They lift the sector's windows:
+the sector's west windows, which hold most of the SRAM block, have 19% to 20% on Metal2,
+against 11% to 12% in the east ones. Over the SRAMs the sector's Metal5 straps and wires
+cover 28%. Their abstract leaves Metal5 and above open, so fill may go there as anywhere
+else.
+
+*Clock trunks.* The core clock trunk climbs the centre channel on Metal4 from the ``clk``
+pin to the root buffer, runs along the spine on Metal5, where it crosses the keep-out at
+y 1306.74, and reaches the four sector clock pins on Metal4 and TopMetal1 at x 867 to 932
+and 2204 to 2237. In each sector it goes on for 144 um on Metal4 and Metal5 from the pin
+to the first buffer level. These 14 nets hold 5.5 mm of wire, and with the tree's upper
+branches, which take the same rule, the clock nets with the rule ``clock_trunk`` hold
+71 mm at the top and 26 mm in each sector. The rule doubles the kit's width and spacing
+(0.40 and 0.42 um on Metal2 to Metal5, 3.28 um on TopMetal1), and fill beside these nets
+must keep the rule's spacing, not the kit's minimum. Our extraction has no fill in it, and
+at the top the clock tree's worst slew at fast is 99.0 ps against a limit of 105 ps
+(Clocks). We ask for 2 um between fill and the trunk's wires on their own layer, a band of
+about 25,700 um2 at the top, too small to change a window's figure, and for the chip's
+timing after fill to extract the clock nets with the fill.
+
+*TopMetal2.* The top already has 41.6% TopMetal2, so it needs no fill there. Any
+TopMetal2 fill beside the wide straps and ring rails must keep the kit's 5 um from lines
+wider than 5 um where they run side by side for over 50 um (TM2.bR).
 
 Clocks
 ------
@@ -734,6 +1033,8 @@ the whole block or flat timing.
      - the worst use of the derated EM limit on each supply layer and via layer, with its rail, place and current
    * - ``LEVEL_tests.rpt``
      - the BIST bench runs on the final netlist and the scan shift through every chain, with the sign-off's record of the files that it judged
+   * - ``LEVEL_spares.txt``
+     - every spare and tie cell (``spare_*``) with its cell, placement (x and y of its origin in um, orientation) and cluster
    * - ``README.txt``
      - the files of the folder, the commit at which they were written, and whether the working tree was clean
 
@@ -757,12 +1058,14 @@ view includes it.
 What sign-off covered
 ---------------------
 
-The sign-off command judged each level in full. On the top 32 checks passed in
-``clean_release_1_1_2``, the ECO's own goals among them, and on the sector 30 passed in
-``sector_eco_signoff_3``. The rest were not applicable. The project's own checks
-(Verification) passed on the same layouts, the top's EM against the target of release
-1.1 included, except the clock slew against release 1.0's figures (Clocks), which is open
-in ``signoff/pending``.
+The sign-off command judged each level of release 1.2 in full. On the top 31 checks passed
+in ``top_spares_signoff_1`` and 32 in ``top_spares_release_1``, the release goals, the
+``levels`` check on the sector's views and the comparison with the recorded figures among
+them, and on the sector 30 and 31 in ``sector_spares_signoff_1`` and
+``sector_spares_release_1``. The rest were not applicable. The project's own checks
+(Verification) passed on the same layouts, except the clock slew against release 1.0's
+figures (Clocks) and the top's spare distance in the repeater row under the keep-out
+(Release 1.2), which are open in ``signoff/pending``.
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -775,28 +1078,31 @@ in ``signoff/pending``.
    * - timing
      - setup, hold, recovery and removal in both modes at slow, typical and fast with extracted parasitics and 5% OCV, port budgets and port register skew, clock slew, slew, capacitance and fanout, constraints and exceptions
    * - layout
-     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS, and ports, pins, pin order, outline, logic and clock tree unchanged from release 1.0
+     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS, and ports, pins, pin order, outline, logic, clock tree and placement unchanged from release 1.1 apart from the spares
    * - own checks
-     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, BIST runs of the top bench on both final netlists
+     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, the spare cells' mix, ties and count, BIST runs of the top bench on both final netlists
 
-The top's DRC in ``clean_release_1_1_2`` ran the kit's main and extra rules (862 rules, in
-1,624 s) and found no marker. The sector's DRC in ``sector_eco_signoff_3`` ran the main
-and extra rules too and passed in 915 s. A run with ``--release`` leaves the extra rules
-out, as the sign-off command does for a release of over 10,000 cells, so on these GDS
-files they were judged in the two runs above. The top's LVS compared 101,348 instances,
-33,676 nets and 643 ports. The top's DRC and LVS take the sector as a black box, which its
-own run checked, and the sector's take the kit's SRAM as a black box.
+The DRC of both levels in ``sector_spares_signoff_1`` and ``top_spares_signoff_1`` ran the
+kit's main and extra rules (862 rules) and found no marker. A run with ``--release`` leaves
+the extra rules out, as the sign-off command does for a release of over 10,000 cells, so
+on these GDS files they were judged in those two runs. The top's LVS compared 101,593
+instances, 34,286 nets and 643 ports. The top's DRC and LVS take the sector as a black
+box, which its own run checked, and the sector's take the kit's SRAM as a black box.
 
 Not covered:
 
-- Neither level has metal fill, and the kit's density rules were not run.
+- Neither level has metal fill. The release configurations leave the kit's density rules
+  out, because they judge the block before the chip's fill, which only the chip can place
+  over the whole die. Configurations of their own ran them on the same GDS files (Density
+  and fill): no maximum rule is broken, and the minimums that fail are the fill's to make
+  up.
 - The kit's antenna deck in its stricter form, where a net counts as protected only by a
   diode on that net, was run once on the GDS of ``top_signoff_4`` and found nothing. It
-  was not run on the layouts of release 1.0 or 1.1.
+  was not run on the layouts of releases 1.0 to 1.2.
 - IR drop is static, with ideal sources at the six taps, so no package, pad ring or
   dynamic drop is included.
 - EM was checked on supply wires and vias only.
 - The top was timed with the sector's Liberty views. Flat timing of both netlists with
   both levels' parasitics is one of the project's own checks. On the final layouts it
-  gives +0.928 ns of setup at slow and +0.020 ns of hold at fast in the functional mode,
+  gives +0.927 ns of setup at slow and +0.020 ns of hold at fast in the functional mode,
   and +3.396 ns and +0.020 ns in shift.

@@ -34,7 +34,7 @@ Own checks
    * - Flat timing
      - ``check-flat-timing-func``, ``check-flat-timing-shift``
      - both netlists linked flat, each level's parasitics (a sector's under each instance), the top's constraints of the mode followed by its release 1.1 file
-     - func: setup slack at least +0.80 ns at slow and hold slack at least +0.0186 ns (release 1.0's) at fast; shift: slack not negative; every driver except the tie cells has parasitics
+     - func: setup slack at least +0.80 ns at slow and hold slack at least +0.0186 ns (release 1.0's) at fast; shift: slack not negative; every driver on a net except the tie cells has parasitics
    * - EM
      - ``check-em-sector``, ``check-em-top``
      - the level's DEF and every ``NET.current.csv`` of its sign-off IR run
@@ -47,6 +47,14 @@ Own checks
      - ``check-clock-slew-release-sector``, ``check-clock-slew-release-top``
      - the reports of the clock slew check above
      - the worst slew of each corner and mode is no higher than release 1.0's, 166.2 / 115.4 / 94.5 ps in the sector and 177.8 / 122.1 / 97.7 ps at the top at slow / typical / fast (``make checks`` on ``sector_signoff_7`` and ``top_signoff_8``)
+   * - Clock slew against release 1.1
+     - ``check-clock-slew-eco-sector``, ``check-clock-slew-eco-top``
+     - the reports of the clock slew check above
+     - the worst slew of each corner and mode is no higher than release 1.1's, 167.8 / 115.2 / 95.3 ps in the sector and 178.7 / 123.8 / 99.0 ps at the top, each with 0.05 ps added for the rounding of that record
+   * - Spare cells
+     - ``check-spares-sector``, ``check-spares-top``, ``check-spares-design``
+     - the final DEF of each level's sign-off run and the cell LEF
+     - every cluster holds the planned mix of ``spare_*`` cells, every spare input is on a tie net of its own cluster with at most 8 loads, no spare output is connected, the cluster count is 22 / 40, and every logic cell lies within 230 um (Manhattan) of the nearest cluster centre; the design target counts each kind over four sectors and the top
    * - BIST on both netlists
      - ``check-bist-top``
      - the top's final netlist with the sector's under it, the top bench and the SRAM model
@@ -92,7 +100,8 @@ sector instance (``u_sector0`` to ``u_sector3``) gets the sector's parasitics. E
 mode is timed in its own session with the top's constraints for that mode. Clocks are
 propagated once the top has a clock tree, and ideal before. A SPEF read under the
 wrong instance path annotates nothing and gives no error, so the check counts the
-drivers left without parasitics. Only tie cells may be among them. A check with no
+drivers left without parasitics. Only tie cells may be among them, and outputs on no
+net, which are every spare cell's and have no wire, are counted apart. A check with no
 timed path fails as well.
 
 EM
@@ -348,6 +357,14 @@ swaps it for the smallest drive of its kind.
      - the sector's reports against bounds of 100 / 100 / 50 ps, and a report folder that does not exist
      - every corner and mode worse; the missing report named
      - six WORSE lines (0.1678 ns at slow against 0.1000 ns), then "clock_slew_func_slow.rpt does not exist"
+   * - Clock slew against release 1.1
+     - the top's reports against bounds of 100 / 100 / 50 ps
+     - every corner and mode worse
+     - six WORSE lines
+   * - Spare cells
+     - the sector's spares against a bound of 1 um, and copies of its final DEF with ``spare_00_mux2_0`` removed, an input of ``spare_00_nand2_0`` moved onto a logic net, the output of ``spare_00_inv_0`` connected, an input of cluster 01 on a tie net of cluster 00, and no NETS section
+     - each named in an error line
+     - each expected error line, for example "cluster 00 has 0 of kind mux2 (sg13g2_mux2_1), 1 expected" and "spare_01_inv_0 input A is on net spare_00_low_0 of spare_00_tie_0, a tie of cluster 00"
    * - BIST on both netlists
      - the stuck-bit run with the fault named ``u_sector*1*g_bank[3]``, which the SRAM model places in sector 1 and the bench, reading the character after ``u_sector``, expects in sector 0
      - the bench's BIST status check fails in both sectors
@@ -364,13 +381,14 @@ swaps it for the smallest drive of its kind.
 Results
 -------
 
-The checks read the runs of ``make signoff`` from a clean checkout (``clean_release_1_1_2``):
-the sector's sign-off, on the layout of ``sector_eco_signoff_3``, and the top's, on the
-layout of ``top_eco_signoff_5``, both SIGNOFF PASS. ``make checks`` passed there. The
-check against release 1.0's clock slew was added after that run, and ``make checks`` in the
-working checkout on the same runs took 3.7 minutes and passed with that check open at both
-levels, as listed in ``signoff/pending``. ``make checks-bad-inputs`` took 1.2 minutes and passed.
-The release 1.0 figures are in ``runs/release_1_0.rst``.
+The checks read the release 1.2 runs ``sector_spares_signoff_1`` and
+``top_spares_signoff_1``, both SIGNOFF PASS, and then the runs of ``make signoff`` from a
+clean checkout (``clean_release_1_2_1``), which built the same layouts. ``make checks``
+passed there with the three listed items open: the clock slew against release 1.0 at both
+levels and the top's spare distance (``check-spares-top``, and ``check-spares-design``,
+which reads the top too). ``make checks-bad-inputs`` took 1.3 minutes in the working
+checkout and passed. The release 1.0 and 1.1 figures are in ``runs/release_1_0.rst`` and
+``runs/release_1_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +396,7 @@ The release 1.0 figures are in ``runs/release_1_0.rst``.
    * - Check
      - Result
    * - Scan shift, sector
-     - passed: four chains of 542, 542, 542 and 543 flops
+     - passed: four chains of 542, 542, 542 and 543 flops, no spare flip-flop among them
    * - Scan shift, top
      - passed: 16 chains of 885 to 887 flops through the sectors, and chain 16 of 86 flops on ``reg_clk``
    * - Four-state reset, sector
@@ -386,7 +404,7 @@ The release 1.0 figures are in ``runs/release_1_0.rst``.
    * - Four-state reset, top
      - passed: no unknown control output, one acknowledge, 227 candidate words
    * - Flat timing, func
-     - passed: setup 0.928 ns at slow (inside the sector's interpolation) and 2.900 ns at fast, hold 0.248 ns at slow and 0.020 ns at fast
+     - passed: setup 0.927 ns at slow (inside the sector's interpolation) and 2.900 ns at fast, hold 0.248 ns at slow and 0.020 ns at fast; the 1,408 spare outputs on no net counted apart
    * - Flat timing, shift
      - passed: setup 3.396 ns at slow and 6.215 ns at fast, hold 0.248 ns at slow and 0.020 ns at fast
    * - EM, sector
@@ -397,6 +415,12 @@ The release 1.0 figures are in ``runs/release_1_0.rst``.
      - passed: 3,278 pins a run, worst 168 ps at slow, 115 ps at typical and 95 ps at fast, in both modes
    * - Clock slew, top
      - passed: 7,918 pins a run, worst 179 ps at slow, 124 ps at typical and 99 ps at fast, in both modes
+   * - Clock slew against release 1.1, sector and top
+     - passed: every corner and mode equal to release 1.1's to 0.1 ps
+   * - Spare cells, sector
+     - passed: 22 clusters of the planned mix, 242 spares and 88 ties, every input tied in its own cluster, largest distance 206.4 um (90th percentile 130.4 um)
+   * - Spare cells, top and design
+     - open (listed): 40 clusters of the planned mix, 440 spares and 170 ties, all tied as planned; largest distance 334.1 um, over the bound of 230 um in 64 repeaters of the row under the keep-out, 215.8 um elsewhere; the design holds 1,408 spares and 522 ties
    * - Clock slew against release 1.0, sector
      - open (listed): 167.8 ps at slow and 95.3 ps at fast against 166.2 and 94.5 ps; typical 115.2 ps against 115.4 ps
    * - Clock slew against release 1.0, top

@@ -53,3 +53,10 @@ clean_release_1_1_2,2026-12-26,both,make signoff and make handoff from a clean c
 top_eco_signoff_5,2026-12-26,halfbeak_mtp,sign-off with --record (PASS),1.556,0.000,0.103,0,0,617685,487408a
 top_eco_release_3,2026-12-26,halfbeak_mtp,sign-off with --release (PASS),1.556,0.000,0.103,0,0,617685,487408a
 clean_release_1_1_3,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew target against release 1.0 open as listed),1.556,0.000,0.103,0,0,617685,c2099a6
+sector_spares_signoff_1,2026-12-27,mtp_sector,sign-off with --record (PASS; spare stage of 8cd5096),0.928,0.000,0.133,0,0,271737,8cd5096
+top_spares_signoff_1,2026-12-27,halfbeak_mtp,sign-off with --record (PASS; levels on the sector's 1.2 views),1.551,0.000,0.103,0,0,627410,8cd5096
+sector_spares_release_1,2026-12-27,mtp_sector,sign-off with --release (PASS),0.928,0.000,0.133,0,0,271737,8cd5096
+top_spares_release_1,2026-12-27,halfbeak_mtp,sign-off with --release (PASS),1.551,0.000,0.103,0,0,627410,8cd5096
+sector_density_1,2026-12-27,mtp_sector,density rules on the unfilled GDS of release 1.2 (--only drc; no maximum broken; minimums below as listed),,,,,,,88d2d29
+top_density_1,2026-12-27,halfbeak_mtp,density rules on the unfilled GDS of release 1.2 (--only drc; no maximum broken; minimums below as listed),,,,,,,88d2d29
+clean_release_1_2_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew against release 1.0 and the top spare spread open as listed; 1.0 and 1.1 layouts as released),1.551,0.000,0.103,0,0,627410,cba319b

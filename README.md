@@ -9,35 +9,38 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 `halfbeak_mtp` with four copies of the hardened sector partition `mtp_sector`
 (four 512 x 32 SRAMs each, 16 in all).
 
-![Routed top level](runs/halfbeak_mtp_routed.png)
+![Routed top level with its spare clusters](runs/halfbeak_mtp_spares.png)
 
-*Final `halfbeak_mtp` layout of release 1.1 (commit 06c2cbb, signed off in runs
-`top_eco_signoff_5` and `top_eco_release_3`): four sectors around the spine, the monitor
-keep-out west of the centre channel, link logic and table at the west end, ranking at the
-east end, and the clock pin buffers at the foot of the channel. The routed sector is in
+*Final `halfbeak_mtp` layout of release 1.2 (stage of commit 8cd5096, built the same at cba319b, signed off in runs
+`top_spares_signoff_1` and `top_spares_release_1`), drawn from its GDS with the supply straps
+left out: four sectors around the spine, the monitor keep-out west of the centre channel,
+and the top's 40 spare clusters marked in red. The sector with its 22 clusters is in
+[runs/mtp_sector_spares.png](runs/mtp_sector_spares.png); the routed layouts of release 1.1
+are in [runs/halfbeak_mtp_routed.png](runs/halfbeak_mtp_routed.png) and
 [runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
 
 ## Targets and results
 
-Release 1.1 is a margin ECO on the routed databases of release 1.0: a data transition limit
-of 0.80 / 0.54 / 0.40 ns at slow / typical / fast, and buffering and sizing for it and for
-setup margin ([doc/implementation.rst](doc/implementation.rst), Data transitions and Margin
-ECO; [runs/release_1_1.rst](runs/release_1_1.rst)). Figures come from the full sign-off runs
-of the ECO configurations, `sector_eco_signoff_3` (`signoff/mtp_sector_eco.toml`, layout of
-commit 7b6c2f2) and `top_eco_signoff_5` (`signoff/halfbeak_mtp_eco.toml`, layout of commit
-06c2cbb), and the own checks' figures from `make checks` in `clean_release_1_1_2`, which
-built and signed off the same layouts from a clean checkout. The release 1.0
-figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.2 adds spare-cell clusters to the routed databases of release 1.1, which was a
+margin ECO on release 1.0 with a data transition limit of 0.80 / 0.54 / 0.40 ns at slow /
+typical / fast ([doc/implementation.rst](doc/implementation.rst), Data transitions, Margin
+ECO and Spare cells; [runs/release_1_2.rst](runs/release_1_2.rst)). Figures come from the
+full sign-off runs of the release 1.2 configurations, `sector_spares_signoff_1`
+(`signoff/mtp_sector_spares.toml`) and `top_spares_signoff_1`
+(`signoff/halfbeak_mtp_spares.toml`), on the layouts of commit 8cd5096's stage, and the own
+checks' figures from `make checks` on them. The clean checkout `clean_release_1_2_1` built
+and signed off the same layouts. Releases 1.0 and 1.1 are in
+[runs/release_1_0.rst](runs/release_1_0.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
 
-| Target | Requirement or ECO target | `mtp_sector` | `halfbeak_mtp` |
+| Target | Requirement or release target | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; ECO: >= +0.80 ns | +0.929 ns | +1.556 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; ECO: no worse than 1.0 (+0.090 / +0.102) | +0.132 ns | +0.103 ns |
-| Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.426 / +0.132 ns | +3.256 / +0.103 ns |
-| Flat timing across the hierarchy, func setup / hold (own check) | ECO: >= +0.80 / >= +0.019 ns | | +0.928 / +0.020 ns |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; 1.1 and 1.2: >= +0.80 ns | +0.928 ns | +1.551 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; no worse than 1.0 (+0.090 / +0.102) | +0.133 ns | +0.103 ns |
+| Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.425 / +0.133 ns | +3.256 / +0.103 ns |
+| Flat timing across the hierarchy, func setup / hold (own check) | >= +0.80 / >= +0.019 ns | | +0.927 / +0.020 ns |
 | Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.396 / +0.020 ns |
-| Data transition, worst at slow / typical / fast | ECO: <= 0.80 / 0.54 / 0.40 ns on every net | 0.653 / 0.465 / 0.364 ns, none over | 0.709 / 0.500 / 0.389 ns, none over |
-| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; ECO: no worse than 1.0 | 167.8 / 115.2 / 95.3 ps (1.0: 166.2 / 115.4 / 94.5), **ECO target missed** | 178.7 / 123.8 / 99.0 ps (1.0: 177.8 / 122.1 / 97.7), **ECO target missed** |
+| Data transition, worst at slow / typical / fast | <= 0.80 / 0.54 / 0.40 ns on every net | 0.654 / 0.465 / 0.364 ns, none over | 0.709 / 0.500 / 0.389 ns, none over |
+| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; 1.2: as 1.1; 1.1: no worse than 1.0 | 167.8 / 115.2 / 95.3 ps, as 1.1 (1.0: 166.2 / 115.4 / 94.5, **1.1 target missed**) | 178.7 / 123.8 / 99.0 ps, as 1.1 (1.0: 177.8 / 122.1 / 97.7, **1.1 target missed**) |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
 | Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,197 own (22,400), `SORT_DEPTH` 12 |
@@ -45,11 +48,15 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.9% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; ECO: no worse than 1.0 (0.113% / 0.787%) | 0.109% at 46.1 mW | VDD 0.777%, VSS 0.714% at 228.4 mW |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; ECO: top <= 80% | 38% (Metal1, in a row rail) | 66% (Metal1, in a cell pin) |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; no worse than 1.0 (0.113% / 0.788%) | 0.109% at 46.1 mW | VDD 0.777%, VSS 0.711% at 228.4 mW |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; top <= 80% | 38% (Metal1, in a row rail) | 66% (Metal1, in a cell pin) |
 | Antenna | no violation | 0 | 0 |
 | Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
-| ECO against release 1.0 (`frozen`): ports, pins, pin order, outline, logic, clock tree | unchanged | unchanged | unchanged |
+| Kit density rules on the unfilled GDS (own configuration, `--only drc`) | no maximum rule broken | none broken; global Activ, Metal1 to Metal5 and TopMetal1 and 2 and the Metal2 to Metal5 windows below their minimums | none broken; global Activ, Metal1 to Metal5 and TopMetal1 and 14 / 32 / 42 / 41 / 42 / 42 of 42 windows on Activ and Metal1 to Metal5 below their minimums |
+| Against release 1.1 (`frozen`): ports, pins, pin order, outline, logic, clock tree, placement | unchanged, spares aside | unchanged; 0 cells moved, resized or removed | unchanged; 0 cells moved, resized or removed |
+| Nets routed by the spare stage (`nets_rerouted`) | no more than the nets the spares add | 88 of 88 | 170 of 170 |
+| Spare cells (own check) | about 2% of the logic cells, mix of the plan | 242 in 22 clusters (2.0% of 12,157) | 440 in 40 clusters (2.0% of 22,197) |
+| Spare spread, logic cell to nearest cluster (own check) | <= 230 um | 206.4 um | 334.1 um, **64 repeaters under the keep-out over**; 215.8 um elsewhere |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
 | BIST, then a coefficient in each of the 16 SRAMs read back | passes | bench `bist`, `bist_fault` | bench `bist_coeff`, `bist_fault`; own runs on both netlists from 4 starts |
 | Coverage, lines / branches | >= 90% | 99.3% / 96.4% | 98.7% / 96.5% |
@@ -57,15 +64,18 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs":
+The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs".
+Spare and tie cells serve a later change, not the function, so they stand apart:
 
-| Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | SRAMs |
-|---|---|---|---|
-| Four sectors | 4 x 15,058 = 60,232 | 4 x 15,764 = 63,056 | 16 |
-| The top's own placed cells | 32,199 | 33,958 | 0 |
-| Whole design as placed | 92,431 | 97,014 | 16 |
-| Of these, logic cells from synthesis (the sizing figure) | 70,825 | 70,825 | |
-| Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | 72,000 | |
+| Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | Release 1.2 | SRAMs |
+|---|---|---|---|---|
+| Four sectors | 4 x 15,058 = 60,232 | 4 x 15,764 = 63,056 | 4 x 15,764 = 63,056 | 16 |
+| The top's own placed cells | 32,199 | 33,958 | 33,958 | 0 |
+| Whole design as placed, spares aside | 92,431 | 97,014 | 97,014 | 16 |
+| Of these, logic cells from synthesis (the sizing figure) | 70,825 | 70,825 | 70,825 | |
+| Planned logic cells, 4 x 12,400 + 22,400 | 72,000 | 72,000 | 72,000 | |
+| Spare cells, 4 x 242 + 440 | | | 1,408 | |
+| Tie cells of the spares, 4 x 88 + 170 | | | 522 | |
 
 The requirements' 80,000 follows from their estimates of 17,000 cells a sector and 12,000
 for the top. The planned sizes were corrected to 12,400 and 22,400 from the first
@@ -81,66 +91,58 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 |---|---|---|
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | commit c2099a6 (layouts of commits 7b6c2f2 and 06c2cbb, built the same from 487408a), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from clean checkouts of 487408a (`clean_release_1_1_2`) and c2099a6 (`clean_release_1_1_3`, with the clock slew target listed as open); [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | commit cba319b (layouts of the stage of commit 8cd5096), the spare cells on release 1.1's layouts | SIGNOFF PASS at both levels: the sector in `sector_spares_signoff_1` (`--record`) and `sector_spares_release_1` (`--release`), the top in `top_spares_signoff_1` (`--record`) and `top_spares_release_1` (`--release`), and both in `make signoff` from a clean checkout of cba319b (`clean_release_1_2_1`), with the top's spare spread listed as open; [runs/release_1_2.rst](runs/release_1_2.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
-antenna or timing violation in any mode or corner. Releases 1.0 and 1.1 are signed off
-at both levels. `signoff/pending` holds one target of the ECO that is missed, the clock
-slew no worse than release 1.0's, which the own checks report as open.
+antenna or timing violation in any mode or corner. Releases 1.0, 1.1 and 1.2 are signed
+off at both levels. `signoff/pending` holds two targets that are missed, the clock slew no
+worse than release 1.0's (from release 1.1) and the spare spread at the top, which the own
+checks report as open.
 
 Closed:
-- Release 1.1 holds every data net to 0.80 / 0.54 / 0.40 ns at slow / typical / fast, a
-  limit derived from the period and the cells' characterization
-  ([doc/implementation.rst](doc/implementation.rst), Data transitions); sign-off's
-  electrical check finds no net over it at either level. Release 1.0 had 661 pins over
-  it in the sector and 3,495 at the top.
-- The ECO is a scripted stage of `make` on release 1.0's routed databases, in six rounds
-  a level and a seventh at the top for the supply rails
-  ([doc/implementation.rst](doc/implementation.rst), Margin ECO). Sign-off's `frozen`
-  check finds ports, pins, pin order, outline, logic and clock tree unchanged at both
-  levels.
-- Setup slack in func at slow is +0.929 ns in the sector, +1.556 ns at the top and
-  +0.928 ns flat across the hierarchy, against the ECO's target of +0.80 ns (release 1.0:
-  +0.923, +0.152 and +0.151 ns). Hold at fast is +0.132, +0.103 and +0.020 ns, no worse
-  than release 1.0's +0.090, +0.102 and +0.019 ns.
-- The top's static drop is 0.777% on `VDD` at peak, within release 1.0's 0.787%, and its
-  EM check gives 66% of the derated limit, within the ECO's target of 80% (99% in release
-  1.0). Both had been missed on the first layouts of the ECO (0.836% and 91%). The cause
-  was in sign-off's static drop solver, which joins a Metal1 rail only through the cells'
-  supply stubs where stubs from both sides of the rail touch, so one buffer placed at such
-  a crossing moved the worst drop by 0.05%. The top's ECO now keeps its cells clear of
-  those crossings and moves cells off the ones that carry the most current
-  ([doc/implementation.rst](doc/implementation.rst), Supply rails).
-- Both levels are signed off in release 1.1: SIGNOFF PASS in `make signoff` from two clean
-  checkouts, both with the layouts bit for bit the same, and in full runs with `--record` and then with `--release` on the layouts
-  that it built (the kit's extra DRC rules in the first). The top's DEF came out bit for
-  bit that of the earlier runs `top_eco_signoff_4` and `top_eco_release_2`.
-- The own checks run on the runs of release 1.1: scan shift through every chain,
-  four-state reset, flat timing in both modes with the ECO's bounds, EM, clock slew
-  against the limit and against release 1.0, and BIST through the top bench on both levels' final netlists from all ones and three random
-  starts, as sign-off's netlist runs start. Each fails on its bad input
-  (`make checks-bad-inputs`).
-- `make handoff` writes the views of release 1.1, with the ECO's constraint files beside
-  the source ones. The integration notes are in [doc/integration.rst](doc/integration.rst).
+- Release 1.2 holds 22 spare clusters in the sector and 40 at the top, 1,408 spares in the
+  whole design, each cluster two inverters, a NAND, a NOR, a multiplexer, an XOR, an
+  AND-OR-invert, an OR-AND-invert, a buffer and two flip-flops of the design's kind, every
+  input tied low by a tie cell of its own cluster
+  ([doc/implementation.rst](doc/implementation.rst), Spare cells). `make handoff` lists
+  them with place and cluster for the chip's ECO tools.
+- The spare stage is scripted in `make` on release 1.1's routed databases, which `make`
+  still builds bit for bit. Sign-off's `frozen` check finds no cell moved, resized or
+  removed and only the tie nets routed (88 and 170), with ports, pins, pin order, outline,
+  logic, clock tree and placement unchanged apart from the spares.
+- Every goal of release 1.1 still holds: setup +0.928 / +1.551 / +0.927 ns (sector, top,
+  flat), hold +0.133 / +0.103 / +0.020 ns, no data net over 0.80 / 0.54 / 0.40 ns, static
+  drop 0.109% / 0.777%, top EM 66%, clock slew as in release 1.1 to 0.1 ps.
+- The kit's density rules were run on both unfilled GDS files in configurations of their
+  own (`signoff/*_density.toml`, `--only drc`). No maximum rule is broken at either level, and the minimums that fail are what the chip's fill must make up (runs `sector_density_1` and `top_density_1`). The release configurations
+  do not run them, because they judge the block before the chip's fill, which only the
+  chip can place ([doc/integration.rst](doc/integration.rst), Density and fill).
+- The own checks run on the release 1.2 runs: scan shift through every chain, four-state
+  reset, flat timing, EM, clock slew against the limit and against releases 1.0 and 1.1,
+  the spare check, and BIST through the top bench on both levels' final netlists from
+  all ones and three random starts. Each fails on its bad input (`make checks-bad-inputs`).
 
 Open:
-- The clock trees' worst slew rose by up to 1.7 ps in the ECO, in the sector from 166.2 to
-  167.8 ps at slow and 94.5 to 95.3 ps at fast, and at the top from 177.8 to 178.7 ps,
-  122.1 to 123.8 ps and 97.7 to 99.0 ps at slow, typical and fast, where the target was
-  no worse than release 1.0. The tree's cells are those of release 1.0, but the router
-  moved parts of its nets while it routed the changed data nets beside them, and the nets
-  to the worst pins carry 1.0% to 1.2% more capacitance. No attempt aimed at it was made.
-  The own checks `check-clock-slew-release-sector` and `-top` fail on it, and both are
-  listed in `signoff/pending`.
+- 64 of the 207 repeaters in the one row under the monitor keep-out lie 230 to 334 um from
+  the nearest spare cluster, over the bound of 230 um that the weakest spare driver allows
+  within the transition limit. The row is full, and the corridor and keep-out beside it
+  may hold no cell, so no cluster can stand nearer. All other logic is within 216 um at the
+  top and 207 um in the sector. `check-spares-top` and `check-spares-design` are listed.
+- Flip-flops of 9 top clusters stand 50 to 250 um from their cluster's centre, where the
+  spine had no free gap for them nearer, and three sit on a supply stub crossing.
+- The clock trees' worst slew rose by up to 1.7 ps in the ECO of release 1.1 against
+  release 1.0 (sector 167.8 ps at slow against 166.2, top 178.7 / 123.8 / 99.0 ps against
+  177.8 / 122.1 / 97.7), where the target was no worse than release 1.0. The router moved
+  parts of the clock nets while it routed the ECO's data nets. Release 1.2 keeps the 1.1
+  figures. `check-clock-slew-release-sector` and `-top` are listed.
 - The clock trees keep only 6% (top) and 9% (sector) below the fast corner's clock-path
   limit, whose derivation scales the typical limit by the cells' speed while the worst
   pins sit at the end of long wires.
-- The rail rule of the ECO is the top's alone. 47 of the cells that the top's margin
-  rounds changed found no free place clear of a crossing and stayed, and cells that the
-  ECO did not touch keep the crossings of release 1.0, so the solver's figures still
-  include some stub current ([doc/implementation.rst](doc/implementation.rst), Supply
-  rails).
+- The rail rule of the top's ECO leaves 47 of its cells, and the cells that no ECO
+  touched, on supply stub crossings, so the solver's figures still include some stub
+  current ([doc/implementation.rst](doc/implementation.rst), Supply rails).
 - The sector's repair rounds time `scan_mode` as a signal, which the top's no longer do.
   The sector met every target, so it was left.
 - The sector's capture-register rule is checked on RTL and in the top's netlist
@@ -148,10 +150,10 @@ Open:
 - Mutants that no port can show are listed with their reasons in
   [doc/verification.rst](doc/verification.rst): top 18, and top 28, which the mutant
   check proves equivalent in some runs and leaves undecided in others.
-- The density rules are not run: neither level has metal fill. The kit's antenna
-  deck in a stricter form (a net counts as protected only by a diode on it) was run
-  by hand on the GDS of `top_signoff_4` and found nothing; it is not part of the flow
-  and was not run on the final layouts.
+- Neither level has metal fill, which is the chip's. The kit's antenna deck in a
+  stricter form (a net counts as protected only by a diode on it) was run by hand on the
+  GDS of `top_signoff_4` and found nothing; it is not part of the flow and was not run on
+  the final layouts.
 
 ## Building and testing
 
@@ -167,22 +169,26 @@ minutes on 15 cores, depending on the load, and ends with a count of passed and 
 steps.
 
 `make signoff` builds both levels from RTL to the GDS of release 1.0, applies the margin
-ECO of release 1.1 to both, runs the sign-off command on each level's ECO configuration,
-sector first, and then the project's own checks (scan shift through every chain,
-four-state reset, flat timing across the hierarchy, EM, clock-path slew and BIST on both
-netlists). A level's sign-off run is redone only where a file that it judges has
-changed. `make`, which is `make handoff`, does all of that and then writes the hand-off
-views of each level into `build/handoff/`: GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, pin order, SPEF at each sign-off extraction corner, the source
-constraints with the release 1.1 file of each mode, the constraints of each mode and
-corner as the timer resolves them, IR reports with drop maps, EM reports, and the BIST
-and scan results on the final netlists ([doc/implementation.rst](doc/implementation.rst),
-Hand-off views). From a clean checkout at 4 threads a step, `make signoff` took
-51 to 53 minutes and `make handoff` after it 2.3 to 2.6 minutes on 15 cores
-([runs/release_1_1.rst](runs/release_1_1.rst)). The top's DRC, with the kit's extra rules,
-is the longest check at about 27 minutes. A level's sign-off run holds several GB, and the
-top's must start after the sector's has ended, because its LVS reads the sector's report.
-`build/` should be a link to a folder with room, such as one under `/var/cache`.
+ECO of release 1.1 and the spare cells of release 1.2 to both, runs the sign-off command on
+each level's release 1.2 configuration, sector first, and then the project's own checks
+(scan shift through every chain, four-state reset, flat timing across the hierarchy, EM,
+clock-path slew, the spare cells and BIST on both netlists). A level's sign-off run is
+redone only where a file that it judges has changed. `make`, which is `make handoff`, does
+all of that and then writes the hand-off views of each level into `build/handoff/`: GDS,
+LEF, Liberty at the slow, typical and fast corners, netlist, pin order, SPEF at each
+sign-off extraction corner, the source constraints with the release 1.1 file of each mode,
+the constraints of each mode and corner as the timer resolves them, IR reports with drop
+maps, EM reports, the BIST and scan results on the final netlists, and the list of spare
+cells ([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean
+checkout at 4 threads a step, `make signoff` took
+55 minutes and `make handoff` after it 2.2 minutes on 15 cores ([runs/release_1_2.rst](runs/release_1_2.rst)).
+The top's DRC, with the kit's extra rules, is the longest check at about 24 minutes. A
+level's sign-off run holds several GB, and the top's must start after the sector's has
+ended, because its LVS reads the sector's report. `build/` should be a link to a folder
+with room, such as one under `/var/cache`. The density runs are not part of `make
+signoff`: `signoff run signoff/mtp_sector_density.toml --only drc --out
+build/signoff/mtp_sector_density` and the same for `halfbeak_mtp_density` run them on the
+built GDS.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
@@ -195,10 +201,10 @@ Verilator, OpenROAD and KLayout are used as installed.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, ranking, latency, resets, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, words and registers |
-| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size |
+| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size, the ECO of release 1.1, spare cells |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
-| [doc/integration.rst](doc/integration.rst) | integration notes: placement, supply, clocks, budgets, resets, test, views |
+| [doc/integration.rst](doc/integration.rst) | integration notes: spare cells, placement, supply, density and fill, clocks, budgets, resets, test, views |
 | [runs/](runs/) | run table, run records, layout pictures and sign-off excerpts |
 | [signoff/pending](signoff/pending) | items not met yet, with their figures |
 
@@ -211,5 +217,5 @@ Verilator, OpenROAD and KLayout are used as installed.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and the stages of each level |
 | `scripts/` | floorplan check, own sign-off checks, pin order, hand-off reports |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configurations of each release and of the density runs, locked limits, open items |
 | `tools/` | tool commands, synthesis script and tool versions |
