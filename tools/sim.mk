@@ -19,6 +19,9 @@ SIM_SORT_DEPTH = $(SIM) tests/sort_depth.sv --top sort_depth +define+SORT_DEPTH=
 # the same from a random start state of the design
 SIM_RANDOM_START = $(SIM) --two-state=random:$(1) --two-state-module halfbeak_mtp
 
+# a directed bench of its own with the kit's models: $(call SIM_TEST,TOP,FILES) PLUSARGS
+SIM_TEST = poppy sim +define+FUNCTIONAL -nospecify --threads 1 --seed 1 --top $(1) $(SIM_MODELS) $(2)
+
 # Verilator build of the bench, as the sign-off check makes it
 SIM_VERILATOR_DIR := build/tb_top/verilator
 sim-verilator:
