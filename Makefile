@@ -56,7 +56,7 @@ ci-early: $(SECTOR_LAYOUT)/3_3_place.def views-sector $(TOP_NETLIST)
 	signoff run signoff/halfbeak_mtp.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/early_halfbeak_mtp
 
 # Each step runs even after one fails, and the last line counts them
-CI_STEPS := ci-function test-sorter test-random-start ci-flow ci-early
+CI_STEPS := ci-function test-sorter test-random-start test-interface test-interface-bad ci-flow ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

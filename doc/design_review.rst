@@ -98,3 +98,36 @@ Second round
      - serious
      - The crossing's address, write-data and read-data holding registers have no reset and change only when a transfer starts from an idle handshake. The minimum reset lengths cover the other side's capture.
      - Top bench ``reset_core`` and ``reset_reg``, swept over every core and register cycle of a write and a read.
+
+Released RTL against the documents
+----------------------------------
+
+A functional reading of the released RTL against the specification and the
+interface found three places where they disagreed. In each the RTL is kept and the
+documents now state what it does. The tests are runs of the directed interface
+bench, ``make test-interface`` (Verification, Interface tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``rst_n`` falls a few core cycles after the core has made a ``WINDOW[5]`` write and raised its acknowledge. ``reg_ack`` still comes, up to 19.5 core cycles after the fall, and ``WINDOW[5]`` then reads 0x7F807F80. The documents said that no ``reg_ack`` is given in a core reset and that such a request is carried out after it.
+     - serious
+     - No RTL change, because an acknowledge can always meet a core reset that began less than a synchroniser's delay earlier. The documents give the window (the first four ``reg_clk`` edges after ``rst_n`` falls) and the rule that software writes its windows and registers again after a core reset.
+     - ``reset_ack``, a write with ``rst_n`` falling in each core cycle from 0 to 48 after the request, at three phases of ``reg_clk``.
+   * - F2
+     - A ``CUT_COUNT`` write made in the cycle in which a cut is counted loads the written value, and the cut is lost. No document gave the order, nor that of a read against a cut or against the setting of ``STATUS``.
+     - minor
+     - No RTL change. The interface states that the write wins, that a read returns the value from before the edge, and when ``STATUS`` reads 1.
+     - ``cut_count``, a write and a read swept over the cut cycle, and a ``STATUS`` read swept over the first ``link_bcr``.
+   * - F3
+     - A ``WINDOW`` write applies to the link word that arrives in the cycle in which the core makes the access, one cycle earlier than the specification said.
+     - minor
+     - No RTL change. The specification gives the cycle, and that from the ports the change lands between the request and the acknowledge.
+     - ``window_cycle``, eight window writes under a link word in every cycle.

@@ -227,11 +227,30 @@ low for at least one cycle before the next request. Only one request is open at 
 time, so requests are carried out in order. An access typically takes 6 to 9
 ``reg_clk`` cycles, plus 5 core cycles for a sector access.
 
-A request is not acknowledged while either domain is in reset. A request that
-meets a core reset is withdrawn inside the block and carried out after the core
-reset ends, so the master sees one acknowledge. A table write may then be made
-twice, which leaves the same word. A register reset ends the open request without
-an acknowledge; an access that the core has already started completes.
+A request that meets a core reset is acknowledged once. If the core has not yet
+made the access when its registers are reset, the request is withdrawn inside the
+block and carried out after the core reset ends. A table write may then be made
+twice, which leaves the same word. If the core has already made the access, its
+acknowledge is on its way through the register side's synchroniser, and ``reg_ack``
+still comes after ``rst_n`` falls. The master then samples ``reg_ack`` high at one of
+the first four ``reg_clk`` edges after the fall (five where a synchroniser resolves
+late), and a write acknowledged this way has been cleared by the reset. For example,
+a ``WINDOW[5]`` write acknowledged at the third edge after the fall leaves
+``WINDOW[5]`` at 0x7F807F80. A read acknowledged this way returns the value from
+before the reset. After that edge no ``reg_ack`` is given until the core reset ends.
+No logic can remove the case, because an acknowledge can always meet a core reset
+that began less than a synchroniser's delay earlier.
+
+Software must therefore not take an acknowledge that meets a core reset as proof
+that a write still holds. After a core reset it writes again every window and
+register that it had set (``WINDOW``, ``CUT_COUNT`` where it uses a start value, and
+``CHORD`` and ``DROPS`` of each sector), acknowledged or not. Table words keep their
+contents, unless BIST was running, in which case BIST is started again and the
+tables are loaded again.
+
+The register side gives no ``reg_ack`` while it is in reset. A register reset ends
+the open request without an acknowledge, and an access that the core has already
+started completes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -264,6 +283,35 @@ an acknowledge; an access that the core has already started completes.
 
 Reads of unused addresses return zero, and writes to them or to read-only
 registers are ignored. Both are acknowledged.
+
+``CUT_COUNT`` and ``STATUS`` change at core clock edges, so an access can meet a
+change. The core makes a top register access in one core cycle, called cycle a
+below (Specification, Register crossing). In RTL simulation it is the third core
+cycle after the one in progress at the ``reg_clk`` edge that first samples
+``reg_req`` high. A ``link_bcr`` in cycle b that cuts a crossing is counted at the
+edge that ends cycle b+23, where the phase-0 slot of cycle b reaches the ranking
+list.
+
+.. list-table:: Access against a counter change
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Access in cycle a
+     - Outcome
+   * - ``CUT_COUNT`` write
+     - The written value is loaded at the edge that ends cycle a. A cut counted at
+       that edge is lost, because the write wins. The count is then the written
+       value plus the cuts counted at later edges.
+   * - ``CUT_COUNT`` read
+     - The count before the edge that ends cycle a. A cut counted at that edge
+       shows in the next read.
+   * - ``STATUS`` read
+     - 1 when ``link_bcr`` was high in cycle a-2 or earlier since the core reset,
+       0 when the first ``link_bcr`` came in cycle a-1 or later.
+
+Seen from the ports, cycle a lies between the request and the acknowledge, so a cut
+or a first ``link_bcr`` in that time may or may not be in the result. Software that
+writes ``CUT_COUNT`` while crossings are being cut can lose one cut.
 
 .. list-table:: Window word (four signed 8-bit bounds)
    :header-rows: 1

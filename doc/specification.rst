@@ -33,8 +33,12 @@ the middle superpoint's road. With ``d = (pos_X - pos_middle) >>> 6`` (a 15-bit
 difference shifted arithmetically, so -256 to 255) the point passes when
 ``lower <= d <= upper``, with the signed bounds of ``WINDOW[road]``. The reset
 window (-128 to 127 on both stations) passes every difference in that range. A
-write to ``WINDOW`` takes effect for the link words that arrive in the cycle after
-the core carries it out.
+write to ``WINDOW`` applies to the link words that arrive in the cycle in which the
+core makes the access (Register crossing) and later. Seen from the ports, the
+change lands between the request and the acknowledge. Link words taken at ``clk``
+edges up to the ``reg_clk`` edge that first samples ``reg_req`` high see the old
+window, and words taken at or after the edge that samples ``reg_ack`` high see the
+new one.
 
 Sector pipeline
 ---------------
@@ -290,11 +294,14 @@ The lengths cover both synchronisers and the handshake: 24 core cycles are more
 than the three register cycles that the register side needs to see a core reset,
 and 4 register cycles are more than the core needs to see a register reset.
 
-While the core is in reset, no link word is taken, the candidate outputs are low,
-and no ``reg_ack`` is given. A request that is open when the core reset comes is
-withdrawn and carried out once after the core reset ends. After a register reset
-the register side waits until it sees the core's acknowledge low before it takes a
-new request.
+While the core is in reset, no link word is taken and the candidate outputs are
+low. A request that is open when the core reset comes is withdrawn and carried out
+once after the core reset ends, unless the core has already made the access. Its
+acknowledge then still reaches the register side early in the core reset, and a
+write acknowledged this way has been cleared by the reset (Interface, Register
+port). Later in the core reset no ``reg_ack`` is given. After a register reset the
+register side waits until it sees the core's acknowledge low before it takes a new
+request.
 
 Reset cycles. Each level samples its reset pin with a chain of flip-flops and
 resets its registers from the second one. If ``rst_n`` is low in cycle r, the

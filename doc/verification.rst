@@ -255,6 +255,84 @@ neither changes anything at the ports:
        CPU time that the check gives it, and left undecided, so counted as a
        survivor, in ``top_bench5`` and ``top_mutants_7``
 
+Interface tests
+---------------
+
+``tests/interface/interface_tb.sv`` is a directed bench of the top, apart from the
+top bench. It drives the register port and the link inputs itself, with the kit's
+SRAM models as in the other simulations, and judges what the ports show against the
+interface document. Two internal signals time the cases: the core's read data load,
+which marks the core cycle in which it makes a top register access, and the sorter's
+``cut``. ``make test-interface`` runs it in CI, about 2 s for all five runs, and each
+run ends with ``INTERFACE PASS`` or ``INTERFACE FAIL`` and an error exit on a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Passes when
+   * - ``reset_ack``
+     - A ``WINDOW[5]`` write with ``rst_n`` falling in each core cycle from 0 to 48
+       after the ``reg_clk`` edge that first samples ``reg_req``, held for 24
+       cycles. It runs three times, with ``reg_clk`` starting 3.7, 21.0 and 47.1 ns
+       after ``clk``.
+     - Every write is acknowledged once. A write acknowledged before the fall or at
+       one of the first four ``reg_clk`` edges after it is cleared, one acknowledged
+       after the reset is made, and no acknowledge comes later in the reset. At
+       least one acknowledge meets the reset.
+   * - ``cut_count``
+     - A ``CUT_COUNT`` write and a ``CUT_COUNT`` read with a cut placed from 2 cycles
+       before to 2 cycles after the core's access, and a ``STATUS`` read after a
+       core reset with the first ``link_bcr`` 4 to 0 cycles before the access.
+     - A cut comes 23 cycles after its ``link_bcr``. Every read equals the written
+       value plus the cuts counted after the write's edge and before the read's.
+       ``STATUS`` reads 1 exactly when ``link_bcr`` came 2 or more cycles before
+       the access. Each coincidence is reached.
+   * - ``window_cycle``
+     - A link word in every cycle whose lane 0 triplet lies on road 9 at distance 0,
+       and eight ``WINDOW[9]`` writes that alternately let it pass and refuse it.
+     - From the candidate words, every write applies from the link word of the
+       core's access cycle on, and that word's sampling edge lies after the
+       request's first ``reg_clk`` edge and before the edge that samples
+       ``reg_ack``.
+
+``make test-interface-bad`` shows that each run can fail. It runs the three with
+``+bad_expectation``, under which they expect what the documents said before (no
+``reg_ack`` in a core reset, a cut counted beside a ``CUT_COUNT`` write or read,
+``STATUS`` set one cycle earlier, the window one cycle later), and ``cut_count`` on a
+copy of the register core in which a cut wins over a ``CUT_COUNT`` write. It passes
+only when each of the four fails with its fault line, and runs in CI after the
+tests.
+
+.. list-table:: Results on the released RTL
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result
+   * - ``reset_ack``
+     - passed at all three phases. 19 or 20 of the 49 writes were acknowledged in the
+       reset, where ``rst_n`` fell 4.5 to 23.8 core cycles after the request's first
+       edge. ``reg_ack`` was sampled 0.2 to 19.5 core cycles after the fall, at most
+       at the fourth ``reg_clk`` edge, and ``WINDOW[5]`` read 0x7F807F80 after each.
+       A synchroniser that resolves late cannot be simulated here, so the fifth edge
+       that the interface allows for it is not shown.
+   * - ``cut_count``
+     - passed. The ``CUT_COUNT`` write of 0x0000A100 in the cycle of a cut read back
+       0x0000A100, a read in the cycle of a cut returned 0x0000B100 and the next
+       0x0000B101, and ``STATUS`` read 1 with ``link_bcr`` 2 cycles before the access
+       and 0 with it 1 cycle before.
+   * - ``window_cycle``
+     - passed. The core made each access 3 core cycles after the cycle of the
+       request's first edge, and ``reg_ack`` was sampled 24 core cycles after it.
+       582 link words were judged.
+   * - bad runs
+     - all four failed as expected, for example "WINDOW write 0 applies from the link
+       word of cycle 325, expected 326" and, on the copy, "read 0000a0f1, expected
+       0000a100".
+
 Floorplan targets
 -----------------
 
