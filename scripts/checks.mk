@@ -429,6 +429,9 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 		SECTOR_EM_DEF=tests/cases/em_over/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over/VDD.current.csv \
 		> $(BAD)/pending_open.log 2>&1
 	grep -q "OPEN check-em-sector: listed" $(BAD)/pending_open.log
+
+	# the strict antenna deck on a drawn layout with two unprotected gates, and on a kit deck it cannot edit
+	$(CHECKS_MAKE) check-antenna-strict-bad
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
