@@ -34,8 +34,11 @@ include flow/mtp_sector.mk
 -include flow/halfbeak_mtp.mk
 -include flow/eco.mk
 -include flow/spares.mk
+-include flow/fill.mk
+-include flow/fill_timing.mk
 -include tests/tests.mk
 -include scripts/checks.mk
+-include scripts/antenna.mk
 include flow/handoff.mk
 
 # Both levels to GDS and their hand-off views
