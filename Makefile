@@ -46,7 +46,8 @@ all: handoff
 
 help:
 	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
-	@echo "make signoff   both levels from a clean checkout to GDS, the ECO of release 1.1 and the spare cells of release 1.2, the sign-off command on each, then the own checks"
+	@echo "make signoff   both levels from a clean checkout to GDS, the ECO of release 1.1, the spare cells of release 1.2 and the fill of release 1.3, the sign-off command on each, then the own checks"
+	@echo "make density   the kit's density rules on both levels' filled GDS, apart from the release runs"
 	@echo "stages: synth-sector place-sector cts-sector route-sector final-sector views-sector synth-top place-top"
 
 # CI
@@ -69,10 +70,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of what release 1.2 ships: both levels with their spare cells on the release 1.1 layouts,
-# the sector first, then the own checks, which read what the runs write. Release 1.1's GDS is built
-# as well, to be compared with the released one, and the sector's views of release 1.1 at every
-# corner, which the top's ECO rounds read.
+# Sign-off of what release 1.3 ships: both levels with their fill on the release 1.2 layouts, the
+# sector first, then the own checks, which read what the runs write. The GDS of releases 1.1 and 1.2
+# are built as well, to be compared with the released ones, and the sector's views of both, which
+# the top's ECO rounds and spare stage read.
 signoff: $(SECTOR_SIGNED) $(TOP_SIGNED)
 	$(MAKE) checks
 	touch $(CHECKS_PASSED)
@@ -86,10 +87,11 @@ $(CHECKS_PASSED): $(SECTOR_SIGNED) $(TOP_SIGNED)
 # configuration. The run's recipe first asks whether the last report still covers them all, and
 # afterwards writes the stamp from the sums that the report recorded.
 signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
-SECTOR_RUN ?= mtp_sector_spares
-TOP_RUN ?= halfbeak_mtp_spares
+SECTOR_RUN ?= mtp_sector_fill
+TOP_RUN ?= halfbeak_mtp_fill
 
-$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE spares-sector views-spares-sector eco-sector views-eco-sector
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE fill-sector views-fill-sector spares-sector views-spares-sector eco-sector \
+		views-eco-sector
 	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
 $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
@@ -97,10 +99,18 @@ $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
 	$(call signoff_inputs,$(SECTOR_RUN)) --stamp $< --recorded
 	touch $@
 
-$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE spares-top eco-top $(SECTOR_SIGNED)
+$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE fill-top spares-top eco-top $(SECTOR_SIGNED)
 	@$(call signoff_inputs,$(TOP_RUN)) --stamp $@
 
 $(TOP_SIGNED): $(BUILD)/signoff/$(TOP_RUN).inputs $(SECTOR_SIGNED)
 	$(call signoff_inputs,$(TOP_RUN)) --covered || signoff run signoff/$(TOP_RUN).toml --out $(BUILD)/signoff/$(TOP_RUN)
 	$(call signoff_inputs,$(TOP_RUN)) --stamp $< --recorded
 	touch $@
+
+# The kit's density rules on the filled GDS of release 1.3, apart from the release configurations,
+# since the sector's global Activ and TopMetal2 and some of the top's rules stay below their minimums
+# (doc/integration.rst, Density and fill)
+density: fill-sector fill-top views-fill-sector
+	signoff run signoff/mtp_sector_density.toml -D stage=fill --only drc --out $(BUILD)/signoff/mtp_sector_density_fill
+	signoff run signoff/halfbeak_mtp_density.toml -D stage=fill --only drc --out $(BUILD)/signoff/halfbeak_mtp_density_fill
+.PHONY: density

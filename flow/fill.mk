@@ -69,8 +69,19 @@ $(TOP_FILL_FINAL)/final.%: $(TOP_SPARES_FINAL)/final.def
 	mkdir -p $(TOP_FILL_FINAL)
 	cp $(TOP_SPARES_FINAL)/final.$* $@
 
-FILL_DATABASE := def odb v
+FILL_DATABASE := def odb v spef
 .PHONY: fill-sector fill-top fill
 fill-sector: $(SECTOR_FILL_FINAL)/final.gds $(foreach kind,$(FILL_DATABASE),$(SECTOR_FILL_FINAL)/final.$(kind))
 fill-top: $(TOP_FILL_FINAL)/final.gds $(foreach kind,$(FILL_DATABASE),$(TOP_FILL_FINAL)/final.$(kind))
 fill: fill-sector fill-top
+
+# Pictures of each level's Metal2, drawn and fill
+FILL_PICTURE_LAYER := Metal2
+$(SECTOR_FILL_FINAL)/fill.png: $(SECTOR_FILL_FINAL)/final.gds flow/lib/picture_fill.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/lib/picture_fill.py $< $@ $(FILL_PICTURE_LAYER) 900
+
+$(TOP_FILL_FINAL)/fill.png: $(TOP_FILL_FINAL)/final.gds flow/lib/picture_fill.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/lib/picture_fill.py $< $@ $(FILL_PICTURE_LAYER) 900
+
+fill-sector: $(SECTOR_FILL_FINAL)/fill.png
+fill-top: $(TOP_FILL_FINAL)/fill.png

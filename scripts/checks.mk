@@ -9,8 +9,8 @@ TYPICAL_CORNER := typ_1p20V_25C
 FAST_CORNER := fast_1p32V_m40C
 
 # Sign-off run of each level whose layout is checked, by the name of its run folder
-SECTOR_RUN ?= mtp_sector_spares
-TOP_RUN ?= halfbeak_mtp_spares
+SECTOR_RUN ?= mtp_sector_fill
+TOP_RUN ?= halfbeak_mtp_fill
 
 # Newest layout database of a run's build folder, from placement on
 LAYOUT_STAGES := 3_3_place 4_1_cts 5_1_grt 5_3_route 5_4_eco 6_1_eco 6_2_eco 6_3_eco 6_4_eco 6_5_eco 6_6_eco 6_7_eco
@@ -283,6 +283,26 @@ CHECK_TARGETS := check-scan-sector check-scan-top check-reset-x-sector check-res
 	check-bist-top
 CHECK_TARGETS += check-spares-sector check-spares-top check-spares-design
 
+# Release 1.3 against release 1.2: the same database files, and a GDS that differs by fill alone
+FILL_DATABASE_FILES := final.def final.v
+# $(call fill_database,LEVEL,BEFORE_FINAL,AFTER_FINAL)
+fill_database = mkdir -p $(CHECKS)/$(1) && $(PYTHON_EXE) scripts/check_fill_database.py --level $(1) \
+	$(foreach file,$(FILL_DATABASE_FILES),--database $(2)/$(file) $(3)/$(file)) --gds $(2)/final.gds $(3)/final.gds \
+	> $(CHECKS)/$(1)/fill_database.rpt; status=$$?; cat $(CHECKS)/$(1)/fill_database.rpt; exit $$status
+
+FILL_DATABASE_SECTOR ?= $(BUILD)/mtp_sector_fill/final
+check-fill-database-sector:
+	$(call fill_database,mtp_sector,$(BUILD)/mtp_sector_spares/final,$(FILL_DATABASE_SECTOR))
+
+check-fill-database-top:
+	$(call fill_database,halfbeak_mtp,$(BUILD)/halfbeak_mtp_spares/final,$(BUILD)/halfbeak_mtp_fill/final)
+
+CHECK_TARGETS += check-fill-database-sector check-fill-database-top
+
+# Timing, slew and power with the fill, on an extraction of its own (flow/fill_timing.mk)
+CHECK_TARGETS += check-fill-timing-sector check-fill-timing-top check-fill-timing-flat check-fill-power-sector \
+	check-fill-power-top
+
 # A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
 # treats its own listed items; a listed check that passes fails, since its row must go.
 PENDING := signoff/pending
@@ -429,6 +449,20 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 		SECTOR_EM_DEF=tests/cases/em_over/em_over.def SECTOR_EM_CURRENTS=tests/cases/em_over/VDD.current.csv \
 		> $(BAD)/pending_open.log 2>&1
 	grep -q "OPEN check-em-sector: listed" $(BAD)/pending_open.log
+
+	# release 1.3's sector against a copy of its own GDS with one shape of a cell taken off
+	mkdir -p $(BAD)/fill_database
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+		cell = layout.cell("sg13g2_inv_1"); index = layout.find_layer(8, 0); shape = next(cell.shapes(index).each()); \
+		cell.shapes(index).erase(shape); layout.write(sys.argv[2])' \
+		$(BUILD)/mtp_sector_fill/final/final.gds $(BAD)/fill_database/final.gds
+	cp $(BUILD)/mtp_sector_fill/final/final.def $(BUILD)/mtp_sector_fill/final/final.v $(BAD)/fill_database/
+	! $(CHECKS_MAKE) check-fill-database-sector CHECKS=$(BAD) FILL_DATABASE_SECTOR=$(BAD)/fill_database
+	grep -q "FAULT cell sg13g2_inv_1: 0 shapes more, 1 fewer" $(BAD)/mtp_sector/fill_database.rpt
+
+	# the fill checks against a hold limit above their figures, a slow net, a figure that does not parse and a
+	# missing report
+	$(CHECKS_MAKE) check-fill-timing-bad
 
 	# the strict antenna deck on a drawn layout with two unprotected gates, and on a kit deck it cannot edit
 	$(CHECKS_MAKE) check-antenna-strict-bad

@@ -1,9 +1,9 @@
-# Top level: the kit's density rules on the unfilled layout of a release
+# Top level: the kit's density rules on the layout of a release
 include = "signoff/halfbeak_mtp.limits.toml"
 design = "design.json"
 patience = 3
 
-# release 1.2 by default, release 1.1 with -D stage=eco
+# release 1.2 by default, release 1.1 with -D stage=eco, and the filled layout of release 1.3 with -D stage=fill
 [vars]
 stage = "spares"
 

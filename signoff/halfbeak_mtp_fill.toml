@@ -113,11 +113,14 @@ scheme = "reset"
 from = ["u_core_reset.stage_n[1]", "u_register_reset.stage_n[1]"]
 reason = "each domain's synchronized reset reaches the other only through a two-flop synchronizer"
 
-# The fill stage draws in the GDS alone, so the database is release 1.2's as it stands
+# The fill stage draws in the GDS alone, so the database is release 1.2's as it stands. Sign-off
+# refuses a start that is byte for byte the final layout, so the comparison is with release 1.1,
+# as release 1.2's was, and check-fill-database shows release 1.2's files unchanged.
 [frozen]
-start = "build/halfbeak_mtp_spares/final/final.def"
+start = "build/halfbeak_mtp_eco/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-reason = "release 1.3 adds fill shapes to the GDS of release 1.2 and changes nothing in its database"
+except = ["spare_*"]
+reason = "release 1.3 ships the database of release 1.2 unchanged, which added spare-cell clusters to the routed database of release 1.1; spare_* names the spares, their tie cells and tie nets, and the spare flip-flops count as new registers and clock sinks in logic and clock_tree (their clock pins are tied low)"
 
 # Every data net is held to the constraints' transition limit of the corner, 0.80 ns at slow
 [timing]
@@ -141,10 +144,11 @@ min = 0.1015
 figure = "ir_drop_pct"
 max = 0.788
 
-# no cell added, moved, resized or removed, and no net routed again
+# against release 1.1: only the spares and their ties added, no cell moved, resized or removed, and no
+# net routed again but the 170 tie nets
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 610
 
 [[goal]]
 figure = "cells_moved"
@@ -160,4 +164,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 170

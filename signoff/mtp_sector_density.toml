@@ -1,8 +1,8 @@
-# Sector partition: the kit's density rules on the unfilled layout of a release
+# Sector partition: the kit's density rules on the layout of a release
 include = "signoff/mtp_sector.limits.toml"
 design = "designs/mtp_sector.json"
 
-# release 1.2 by default, release 1.1 with -D stage=eco
+# release 1.2 by default, release 1.1 with -D stage=eco, and the filled layout of release 1.3 with -D stage=fill
 [vars]
 stage = "spares"
 

@@ -30,7 +30,7 @@
  ],
  "metal": {
   "default": {
-   "signal_um": 0.6,
+   "signal_um": 0.5,
    "clock_um": 2.0,
    "clock_adjacent_um": 1.0,
    "block_um": 0.6,
@@ -44,25 +44,25 @@
     [
      2.0,
      2.0,
-     0.6,
+     0.5,
      2
     ],
     [
      3.0,
      1.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      1.0,
-     0.6,
+     0.45,
      2
     ]
    ]
   },
   "Metal2": {
-   "signal_um": 0.6,
+   "signal_um": 0.5,
    "clock_um": 2.0,
    "clock_adjacent_um": 1.0,
    "block_um": 0.6,
@@ -76,25 +76,25 @@
     [
      2.0,
      2.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      3.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      1.0,
-     0.6,
+     0.45,
      2
     ]
    ]
   },
   "Metal4": {
-   "signal_um": 0.6,
+   "signal_um": 0.5,
    "clock_um": 2.0,
    "clock_adjacent_um": 1.0,
    "block_um": 0.6,
@@ -108,25 +108,25 @@
     [
      2.0,
      2.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      3.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      1.0,
-     0.6,
+     0.45,
      2
     ]
    ]
   },
   "Metal3": {
-   "signal_um": 0.6,
+   "signal_um": 0.5,
    "clock_um": 2.0,
    "clock_adjacent_um": 1.0,
    "block_um": 0.6,
@@ -140,19 +140,19 @@
     [
      2.0,
      2.0,
-     0.6,
+     0.5,
      2
     ],
     [
      3.0,
      1.0,
-     0.6,
+     0.5,
      2
     ],
     [
      1.0,
      1.0,
-     0.6,
+     0.45,
      2
     ]
    ]
@@ -209,8 +209,8 @@
   },
   "passes": [
    [
-    3.0,
-    3.0,
+    3.4,
+    3.4,
     1.0,
     1
    ],
