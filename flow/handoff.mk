@@ -52,16 +52,19 @@ handoff_tests = python3 scripts/handoff_results.py tests $(1) --run $(BUILD)/sig
 	--scan-log $(BUILD)/checks/$(1)/scan_shift.log --scan-chains $(BUILD)/checks/$(1)/scan_chains.txt \
 	--scan-target "make $(2)" --scan-netlists $(3) --out $(HANDOFF)/$(1)/$(1)_tests.rpt
 handoff_notes = python3 scripts/handoff_results.py notes $(1) --run $(BUILD)/signoff/$(handoff_run.$(1)) --folder $(HANDOFF)/$(1) \
-	--final $(3) $(2)
+	--final $(3) --fill $(4) $(2)
 
 # The sector
 $(HANDOFF)/mtp_sector/mtp_sector.pins: $(SECTOR_SPARES_FINAL)/final.odb scripts/pin_order.tcl scripts/pin_order_of.tcl
 	mkdir -p $(dir $@)
 	$(call pin_order,$<,$@)
 
-$(HANDOFF)/mtp_sector/mtp_sector_%.spef: $(SECTOR_SIGNED)
+# Parasitics with the fill, at each corner
+fill_spef_of = $(1)/final$(if $(findstring typ_,$(2)),,_$(firstword $(subst _, ,$(2)))).spef
+
+$(HANDOFF)/mtp_sector/mtp_sector_%.spef: $(SECTOR_SIGNED) fill-rc-sector
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/$(SECTOR_RUN)/parasitics/$*.spef $@
+	cp $(call fill_spef_of,$(FILL_SECTOR_RC),$*) $@
 
 $(call handoff_resolved,mtp_sector): $(HANDOFF)/mtp_sector/mtp_sector_%.sdc: $(SECTOR_SIGNED) \
 		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) $(SECTOR_ECO_SDC) constraints/mtp_sector_shift.sdc \
@@ -78,17 +81,17 @@ $(HANDOFF)/mtp_sector/mtp_sector_em.rpt: $(CHECKS_PASSED) scripts/handoff_result
 handoff-signoff-sector: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mtp_sector/mtp_sector_$(corner).spef) \
 	$(call handoff_resolved,mtp_sector) $(HANDOFF)/mtp_sector/mtp_sector_ir.rpt $(HANDOFF)/mtp_sector/mtp_sector_em.rpt
 
-handoff-sector: views-spares-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
+handoff-sector: views-fill-sector fill-sector $(HANDOFF)/mtp_sector/mtp_sector.pins handoff-signoff-sector $(CHECKS_PASSED)
 	mkdir -p $(HANDOFF)/mtp_sector
-	cp $(SECTOR_SPARES_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
-	cp $(SECTOR_SPARES_VIEWS)/mtp_sector.lef $(SECTOR_SPARES_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
+	cp $(SECTOR_FILL_FINAL)/final.gds $(HANDOFF)/mtp_sector/mtp_sector.gds
+	cp $(FILL_SECTOR_VIEWS)/mtp_sector.lef $(FILL_SECTOR_VIEWS)/mtp_sector_*.lib $(HANDOFF)/mtp_sector/
 	cp $(SECTOR_SPARES_FINAL)/final.v $(HANDOFF)/mtp_sector/mtp_sector.v
 	rm -f $(HANDOFF)/mtp_sector/mtp_sector.spef
 	cp constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc constraints/mtp_sector_eco.sdc \
 		constraints/mtp_sector_shift_eco.sdc $(HANDOFF)/mtp_sector/
 	python3 scripts/check_spares.py list $(SECTOR_SPARES_FINAL)/final.def $(HANDOFF)/mtp_sector/mtp_sector_spares.txt
 	$(call handoff_tests,mtp_sector,check-scan-sector,$(SECTOR_CHECK_NETLIST))
-	$(call handoff_notes,mtp_sector,,$(SECTOR_SPARES_FINAL))
+	$(call handoff_notes,mtp_sector,,$(SECTOR_SPARES_FINAL),$(SECTOR_FILL_FINAL))
 
 .PHONY: handoff handoff-sector handoff-signoff-sector
 handoff: handoff-sector
@@ -99,9 +102,9 @@ $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins: $(TOP_SPARES_FINAL)/final.def scripts
 	mkdir -p $(dir $@)
 	PIN_EXTRA_LEFS=$(abspath $(SECTOR_SPARES_VIEWS))/mtp_sector.lef $(call pin_order,$(TOP_SPARES_FINAL)/final.odb,$@)
 
-$(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.spef: $(TOP_SIGNED)
+$(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.spef: $(TOP_SIGNED) fill-rc-top
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/$(TOP_RUN)/parasitics/$*.spef $@
+	cp $(call fill_spef_of,$(FILL_TOP_RC),$*) $@
 
 $(call handoff_resolved,halfbeak_mtp): $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_%.sdc: $(TOP_SIGNED) \
 		scripts/write_resolved_sdc.tcl $(FLOW_LIB_FILES) $(TOP_ECO_SDC) constraints/halfbeak_mtp_shift.sdc \
@@ -121,11 +124,11 @@ handoff-signoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/halfbeak_mtp
 
 # The BIST runs on both netlists are run again here, as they take under two minutes, so that their logs stand
 # beside the hand-off even where the own checks passed before the run joined them.
-handoff-top: $(TOP_SPARES_FINAL)/final.gds views-spares-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
+handoff-top: fill-top views-spares-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
 		$(CHECKS_PASSED)
 	$(MAKE) --no-print-directory check-bist-top
 	mkdir -p $(HANDOFF)/halfbeak_mtp
-	cp $(TOP_SPARES_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
+	cp $(TOP_FILL_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
 	cp $(TOP_SPARES_VIEWS)/halfbeak_mtp.lef $(TOP_SPARES_VIEWS)/halfbeak_mtp_*.lib $(HANDOFF)/halfbeak_mtp/
 	cp $(TOP_SPARES_FINAL)/final.v $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.v
 	rm -f $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.spef
@@ -134,7 +137,7 @@ handoff-top: $(TOP_SPARES_FINAL)/final.gds views-spares-top $(HANDOFF)/halfbeak_
 	python3 scripts/check_spares.py list $(TOP_SPARES_FINAL)/final.def $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_spares.txt
 	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector) \
 		--bist-target "make check-bist-top" --bist-logs $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
-	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_SPARES_FINAL))
+	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_SPARES_FINAL),$(TOP_FILL_FINAL))
 
 .PHONY: handoff-top handoff-signoff-top
 handoff: handoff-top

@@ -343,7 +343,7 @@ def describe(level, name, top):
     if match:
         return f"map of the static drop on {match.group(1)}"
     fixed = {
-        f"{level}.gds": "layout" + (", with the sector's own GDS merged in" if top else ""),
+        f"{level}.gds": "layout with its fill" + (", with the sector's own GDS merged in" if top else ""),
         f"{level}.lef": "abstract",
         f"{level}.v": "netlist of the final database, fillers left out",
         f"{level}.sdc": "source constraints, functional mode, as signed off",
@@ -388,13 +388,15 @@ def notes(args):
     out = [f"{level} hand-off", ""]
     out += commit_lines() + [""]
     out += paragraph(f"""
-        The layout, abstract, timing models, netlist and pin order come from the final database in
-        {args.final}/, which the spare-cell stage of release 1.2 wrote on the routed database of
-        release 1.1. Its spare and tie cells, named spare_*, are listed in {level}_spares.txt with
-        their places and clusters, for a later change in the metal layers alone. The parasitics, the resolved constraints, the IR drop and the BIST results
-        come from the sign-off run in {args.run} (sign-off {report.get('version')}, verdict
-        {report.get('verdict')}), which judged that database. The EM report and the scan shift results
-        come from the own checks on that run's currents and netlist.""")
+        The abstract, netlist and pin order come from the final database in {args.final}/, which the
+        spare-cell stage of release 1.2 wrote on the routed database of release 1.1. Its spare and
+        tie cells, named spare_*, are listed in {level}_spares.txt with their places and clusters, for
+        a later change in the metal layers alone. The layout is that database's GDS with the fill of
+        release 1.3, loose boxes on datatype 22 in the level's own top cell, from {args.fill}/. The
+        resolved constraints, the IR drop and the BIST results come from the sign-off run in {args.run}
+        (sign-off {report.get('version')}, verdict {report.get('verdict')}), which judged that database
+        and GDS. The EM report and the scan shift results come from the own checks on that run's
+        currents and netlist.""")
     if args.top:
         out += paragraph(f"""
             Note that sign-off simulates the sectors under the top's netlist as their RTL, so the top's
@@ -416,9 +418,15 @@ def notes(args):
         reason for each exception stands in the source files.""")
     out += ["Parasitics", ""]
     out += paragraph(f"""
-        The three SPEF files are sign-off's extraction of the routed database with {rules} and its via
-        resistances (ohm a cut: {ohms}). They differ only in their units, which scale that one
-        extraction, and sign-off times both modes at every corner on the file of that corner.""")
+        The three SPEF files are the extraction of the routed database with its fill read back from the
+        GDS and tied to VSS, with {rules} and its via resistances (ohm a cut: {ohms}), as sign-off
+        extracts the database alone. They differ only in their units, which scale that one extraction
+        as sign-off scales its own. Grounded fill is the worst case for setup, transitions and power;
+        for hold the smaller of this and sign-off's unfilled figure bounds the real, floating fill.""")
+    if not args.top:
+        out += paragraph(f"""
+            The timing models {level}_slow.lib, {level}_typ.lib and {level}_fast.lib were written from
+            the same extraction with fill, one corner a session.""")
     width = max(len(f"{level}_{corner}.spef") for corner in CORNERS)
     for corner, header in spef.items():
         out.append(f"  {level + '_' + corner + '.spef':<{width}}  {CORNERS[corner][2]} RC, *C_UNIT {header['C_UNIT']}, "
@@ -457,6 +465,7 @@ def main():
     command.add_argument("--run", required=True, help="the sign-off run's output folder")
     command.add_argument("--folder", required=True)
     command.add_argument("--final", required=True, help="the folder of the final database")
+    command.add_argument("--fill", required=True, help="the folder of the fill stage's GDS")
     command.add_argument("--top", action="store_true", help="the level holds hardened blocks")
 
     args = parser.parse_args()
