@@ -90,8 +90,8 @@ signoff_inputs = python3 scripts/signoff_inputs.py $(1) $(BUILD)/signoff/$(1)
 SECTOR_RUN ?= mtp_sector_fill
 TOP_RUN ?= halfbeak_mtp_fill
 
-$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE fill-sector views-fill-sector spares-sector views-spares-sector eco-sector \
-		views-eco-sector
+$(BUILD)/signoff/$(SECTOR_RUN).inputs: FORCE eco-sector views-eco-sector spares-sector views-spares-sector fill-sector \
+		views-fill-sector
 	@$(call signoff_inputs,$(SECTOR_RUN)) --stamp $@
 
 $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
@@ -99,7 +99,7 @@ $(SECTOR_SIGNED): $(BUILD)/signoff/$(SECTOR_RUN).inputs
 	$(call signoff_inputs,$(SECTOR_RUN)) --stamp $< --recorded
 	touch $@
 
-$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE fill-top spares-top eco-top $(SECTOR_SIGNED)
+$(BUILD)/signoff/$(TOP_RUN).inputs: FORCE eco-top spares-top fill-top $(SECTOR_SIGNED)
 	@$(call signoff_inputs,$(TOP_RUN)) --stamp $@
 
 $(TOP_SIGNED): $(BUILD)/signoff/$(TOP_RUN).inputs $(SECTOR_SIGNED)

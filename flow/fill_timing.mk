@@ -38,7 +38,7 @@ $(3)/boxes.txt: $(2) scripts/fill_boxes.py
 	cat $(3)/boxes.log
 
 # The databases are read as they stand and never rebuilt from here
-$(3)/database.md5: FORCE
+$(3)/database.md5: FORCE $(4) $(5)
 	@$$(call stamp,$$@,$(4) $(5))
 
 $(3)/final.spef: $(3)/boxes.txt $(3)/database.md5 flow/fill/fill_rc.tcl
@@ -68,7 +68,7 @@ fill_sector_views_env = $(sector_spares_env) BUILD_DIR=$(CURDIR)/$(FILL_SECTOR_R
 	VIEWS_DIR=$(CURDIR)/$(FILL_SECTOR_VIEWS)
 
 # The views script reads the database beside its parasitics, so release 1.2's is linked there
-$(FILL_SECTOR_RC)/final.odb:
+$(FILL_SECTOR_RC)/final.odb: | $(SECTOR_SPARES_FINAL)/final.odb
 	mkdir -p $(@D)
 	ln -sf $(abspath $(SECTOR_SPARES_FINAL))/final.odb $@
 
@@ -78,7 +78,8 @@ $(FILL_SECTOR_VIEWS)/mtp_sector_%.lib: $(FILL_SECTOR_RC)/final.spef $(FILL_SECTO
 	$(fill_sector_views_env) VIEW_CORNER=$* $(call layout,$(SECTOR_FLOW)/views.tcl,$(FILL_SECTOR_VIEWS)/views_$*.log) \
 		|| { tail -20 $(FILL_SECTOR_VIEWS)/views_$*.log; exit 1; }
 
-$(FILL_SECTOR_VIEWS)/mtp_sector.lef $(FILL_SECTOR_VIEWS)/mtp_sector.v: $(FILL_SECTOR_VIEWS)/%: $(FILL_SECTOR_RC)/database.md5
+$(FILL_SECTOR_VIEWS)/mtp_sector.lef $(FILL_SECTOR_VIEWS)/mtp_sector.v: $(FILL_SECTOR_VIEWS)/%: $(SECTOR_SPARES_VIEWS)/% \
+		$(FILL_SECTOR_RC)/database.md5
 	mkdir -p $(FILL_SECTOR_VIEWS)
 	cp $(SECTOR_SPARES_VIEWS)/$* $@
 
