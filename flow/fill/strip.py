@@ -1,5 +1,6 @@
 """Take a level's fill off the named layers of its GDS, so that a metal-only change can be routed on
-clear tracks and the fill drawn again with fill.py --layers."""
+clear tracks and those layers filled again with fill.py --layers. With --onto, the fill that stays
+is carried over onto the new stream of the changed database."""
 
 import argparse
 import sys
@@ -14,6 +15,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("out")
     parser.add_argument("layers", nargs="+", choices=sorted(GDS))
+    parser.add_argument("--onto", help="the changed database's GDS, which takes the fill of the other layers")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -25,9 +27,22 @@ def main():
         if index is not None:
             top.shapes(index).clear()
         print(f"{name}: {count} fill boxes taken off")
-    if any(layout.find_layer(GDS[name], FILL_DATATYPE) is not None and top.shapes(layout.find_layer(GDS[name], FILL_DATATYPE)).size()
-           for name in args.layers):
-        sys.exit("strip: fill left on a named layer")
+
+    if args.onto:
+        target = db.Layout()
+        target.read(args.onto)
+        if target.top_cell().name != top.name:
+            sys.exit(f"strip: {args.onto} has top cell {target.top_cell().name}, not {top.name}")
+        for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+            if info.datatype != FILL_DATATYPE:
+                continue
+            kept = top.shapes(index)
+            destination = target.top_cell().shapes(target.layer(info.layer, FILL_DATATYPE))
+            if destination.size():
+                sys.exit(f"strip: {args.onto} already holds fill on {info.layer}/{FILL_DATATYPE}")
+            destination.insert(kept)
+            print(f"{info.layer}/{FILL_DATATYPE}: {kept.size()} fill boxes carried over")
+        layout = target
 
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
