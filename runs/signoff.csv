@@ -33,6 +33,23 @@ halfbeak_mtp_eco,setup_slack_ns,1.55645
 halfbeak_mtp_eco,synth_cells,24471
 halfbeak_mtp_eco,timed_endpoints,24726
 halfbeak_mtp_eco,wire_length_um,3.59557e+06
+halfbeak_mtp_fill,bench_block_latency_cycles,32
+halfbeak_mtp_fill,bench_candidates_per_crossing,12
+halfbeak_mtp_fill,bench_workload_end_ns,40557
+halfbeak_mtp_fill,bench_workload_start_ns,15609
+halfbeak_mtp_fill,cell_area_um2,627410
+halfbeak_mtp_fill,core_area_um2,3.99471e+06
+halfbeak_mtp_fill,die_area_um2,7.77585e+06
+halfbeak_mtp_fill,excepted_endpoints,356
+halfbeak_mtp_fill,exceptions,18
+halfbeak_mtp_fill,hold_slack_ns,0.103086
+halfbeak_mtp_fill,max_delays_ns,36.632
+halfbeak_mtp_fill,period_ns,8.316
+halfbeak_mtp_fill,power_mw,228.407
+halfbeak_mtp_fill,setup_slack_ns,1.55138
+halfbeak_mtp_fill,synth_cells,24471
+halfbeak_mtp_fill,timed_endpoints,24726
+halfbeak_mtp_fill,wire_length_um,3.60091e+06
 halfbeak_mtp_spares,bench_block_latency_cycles,32
 halfbeak_mtp_spares,bench_candidates_per_crossing,12
 halfbeak_mtp_spares,bench_workload_end_ns,40557
@@ -84,6 +101,23 @@ mtp_sector_eco,setup_slack_ns,0.928513
 mtp_sector_eco,synth_cells,12381
 mtp_sector_eco,timed_endpoints,10074
 mtp_sector_eco,wire_length_um,842242
+mtp_sector_fill,bench_bist_cycles,5126
+mtp_sector_fill,bench_candidates_per_cycle,1
+mtp_sector_fill,bench_sector_latency_cycles,17
+mtp_sector_fill,bench_sustained_end_ns,127800
+mtp_sector_fill,bench_sustained_start_ns,102852
+mtp_sector_fill,cell_area_um2,271737
+mtp_sector_fill,core_area_um2,1.06678e+06
+mtp_sector_fill,die_area_um2,1.09851e+06
+mtp_sector_fill,excepted_endpoints,0
+mtp_sector_fill,exceptions,4
+mtp_sector_fill,hold_slack_ns,0.13256
+mtp_sector_fill,period_ns,8.316
+mtp_sector_fill,power_mw,46.0778
+mtp_sector_fill,setup_slack_ns,0.927788
+mtp_sector_fill,synth_cells,12381
+mtp_sector_fill,timed_endpoints,10074
+mtp_sector_fill,wire_length_um,844766
 mtp_sector_spares,bench_bist_cycles,5126
 mtp_sector_spares,bench_candidates_per_cycle,1
 mtp_sector_spares,bench_sector_latency_cycles,17
