@@ -6,12 +6,13 @@ FILL_SCRIPT := flow/fill/fill.py
 fill_gds = $(PYTHON_EXE) $(FILL_SCRIPT) $(1) $(2) $(3) --settings $(4) --tech-lef $(TECH_LEF) --report $(5) --protect $(6) \
 	> $(basename $(5)).log 2>&1 || { tail -20 $(basename $(5)).log; rm -f $(3); exit 1; }
 
-# Nets that keep the clock nets' distance from fill: those on paths within 1.2 ns of setup at slow, and those
-# over 0.55 ns of transition there, in release 1.2's own extraction (Implementation, Fill)
-FILL_PROTECT_SLACK_NS := 1.2
-FILL_PROTECT_SLEW_NS := 0.55
+# Nets that keep the clock nets' distance from fill: those on paths within a setup slack bound at slow,
+# and those over a transition bound there, in release 1.2's own extraction, with the bounds of each
+# level's settings (Implementation, Fill)
+fill_setting = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' $(1) $(2))
 # $(call fill_protect,LEVEL,FINAL_DIR,SDC,EXTRA_LIBS,OUT)
-fill_protect = PROTECT_SLACK_NS=$(FILL_PROTECT_SLACK_NS) PROTECT_SLEW_NS=$(FILL_PROTECT_SLEW_NS) PROTECT_LEVEL=$(1) \
+fill_protect = PROTECT_SLACK_NS=$(call fill_setting,flow/fill/$(1).json,protect_slack_ns) \
+	PROTECT_SLEW_NS=$(call fill_setting,flow/fill/$(1).json,protect_slew_ns) PROTECT_LEVEL=$(1) \
 	PROTECT_NETLIST=$(2)/final.v PROTECT_SPEF=$(2)/final_slow.spef PROTECT_SDC="$(3)" PROTECT_LIBS="$(4)" PROTECT_OUT=$(5) \
 	$(call layout,flow/fill/protect.tcl,$(5:.txt=.log)) || { tail -20 $(5:.txt=.log); rm -f $(5); exit 1; }
 
@@ -20,7 +21,8 @@ SECTOR_FILL := $(BUILD)/mtp_sector_fill
 SECTOR_FILL_FINAL := $(SECTOR_FILL)/final
 
 $(SECTOR_FILL_FINAL)/protect.md5: FORCE $(SECTOR_SPARES_FINAL)/final.def
-	@$(call stamp,$@,flow/fill/protect.tcl $(SECTOR_SPARES_FINAL)/final.v $(SECTOR_SPARES_FINAL)/final_slow.spef $(SECTOR_ECO_SDC))
+	@$(call stamp,$@,flow/fill/protect.tcl flow/fill/mtp_sector.json $(SECTOR_SPARES_FINAL)/final.v \
+		$(SECTOR_SPARES_FINAL)/final_slow.spef $(SECTOR_ECO_SDC))
 
 $(SECTOR_FILL_FINAL)/protect.txt: $(SECTOR_FILL_FINAL)/protect.md5
 	$(call fill_protect,mtp_sector,$(SECTOR_SPARES_FINAL),$(SECTOR_ECO_SDC),,$@)
@@ -52,8 +54,8 @@ $(TOP_FILL_FINAL)/merged.gds: $(TOP_FILL_FINAL)/stream.gds flow/lib/merge_blocks
 		|| { tail -20 $(TOP_FILL_FINAL)/merge.log; rm -f $@; exit 1; }
 
 $(TOP_FILL_FINAL)/protect.md5: FORCE $(TOP_SPARES_FINAL)/final.def
-	@$(call stamp,$@,flow/fill/protect.tcl $(TOP_SPARES_FINAL)/final.v $(TOP_SPARES_FINAL)/final_slow.spef $(TOP_ECO_SDC) \
-		$(SECTOR_SPARES_VIEWS)/mtp_sector_slow.lib)
+	@$(call stamp,$@,flow/fill/protect.tcl flow/fill/halfbeak_mtp.json $(TOP_SPARES_FINAL)/final.v \
+		$(TOP_SPARES_FINAL)/final_slow.spef $(TOP_ECO_SDC) $(SECTOR_SPARES_VIEWS)/mtp_sector_slow.lib)
 
 $(TOP_FILL_FINAL)/protect.txt: $(TOP_FILL_FINAL)/protect.md5
 	$(call fill_protect,halfbeak_mtp,$(TOP_SPARES_FINAL),$(TOP_ECO_SDC),$(SECTOR_SPARES_VIEWS)/mtp_sector_slow.lib,$@)

@@ -1,4 +1,6 @@
 {
+ "protect_slack_ns": 1.2,
+ "protect_slew_ns": 0.6,
  "blocks": [
   "mtp_sector"
  ],

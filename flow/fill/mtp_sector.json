@@ -1,4 +1,6 @@
 {
+ "protect_slack_ns": 1.2,
+ "protect_slew_ns": 0.55,
  "blocks": [
   "RM_IHPSG13_1P_512x32_c2_bm_bist"
  ],
