@@ -731,10 +731,130 @@ at the first, the top at the fourth, with seven cells moved.
 The final database is read from the spliced DEF, checked for antennas and the spares'
 supply pins, and written with its netlists and views as in release 1.1.
 
+Fill
+----
+
+Release 1.3 fills both levels inside their own outlines, so that the block reaches the chip
+with the density that the kit's rules ask for and its timing is judged with that fill in
+place. The fill is a stage of ``make`` on release 1.2's final layouts (``flow/fill.mk``,
+``flow/fill/fill.py`` with the settings of each level in ``flow/fill/LEVEL.json``, and
+``flow/fill/protect.tcl``). It draws in the GDS alone, as loose boxes on the kit's fill
+datatype (22) in each level's own top cell, and leaves the databases of release 1.2 as
+they are. Fill in the database would count as rerouted nets in sign-off's ``frozen``
+check, and the extractor drops it anyway. The sector's fill lies in the sector's GDS, and
+the top adds its own in its top cell, outside the four sector instances. The same inputs
+give the same GDS, byte for byte.
+
+Shapes
+~~~~~~
+
+Each layer is filled in passes, largest box first. A pass places its boxes on a grid
+whose origin is chosen for each piece of free space, so that narrow channels between
+wires still take a box, and each later pass fills what the earlier ones left. The box
+sizes and spaces keep to the kit's fill rules, read from its DRC and density decks.
+
+.. list-table:: Fill shapes
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Layer
+     - Boxes (um), space between them
+     - Kept from
+     - Kit's rules
+   * - Activ
+     - 3.0 x 3.0 in the sector and 3.4 x 3.4 at the top, then 1.5 x 1.5, 1.0 apart
+     - every cell's outline 1.1, Activ 0.6, GatPoly, Cont, NWell and nBuLay 1.1, the SRAMs and the monitor keep-out
+     - width 1 to 5, space 0.42, to Activ 0.42, to Cont and GatPoly 1.1, to NWell 1.0
+   * - GatPoly
+     - 3.0 x 1.5, 1.0 apart
+     - every cell's outline, Activ (its fill too), GatPoly, Cont, pSD and NWell 1.1
+     - width 0.7 to 5, space 0.8, to Activ, GatPoly, Cont and pSD 1.1, to NWell 1.1
+   * - Metal1 to Metal5
+     - 4.0 x 4.0 1.0 apart, then 2.0 x 2.0, 1.0 x 3.0 bars along the layer's direction and 1.0 x 1.0, 0.6 apart in the sector and 0.5 (0.45 for the smallest) at the top
+     - every drawn shape 0.6 in the sector and 0.5 at the top, clock and guarded nets 2.0 on the same layer and 1.0 on the layers next to it, signal pins 2.0, the SRAMs 1.0 on Metal1 to Metal4
+     - width 1 to 5, space 0.42, to Metal 0.42
+   * - TopMetal1
+     - 8.0 x 8.0, then 5.0 x 5.0, 3.0 apart
+     - every drawn shape 3.0, clock nets 4.0
+     - width 5 to 10, space 3, to TopMetal1 3
+   * - TopMetal2 (top only)
+     - as TopMetal1
+     - every drawn shape 5.0 (TM2.bR), clock nets 6.0
+     - width 5 to 10, space 3, to TopMetal2 3
+
+Activ and GatPoly go only where no cell stands, since a device layer over a cell would
+change its layout. The rows are closed with fill cells, so that leaves the rings round the
+SRAMs and the core's margin in the sector (4.0% of its outline), and the channels, the
+corridors and the margin at the top. Every box keeps 0.6 um inside the level's outline, so
+that fill on both sides of a sector's edge is 1.2 um apart.
+
+Keep-outs
+~~~~~~~~~
+
+- The monitor keep-out at the top takes no Activ, GatPoly or Metal1 to Metal4 fill,
+  since the monitor's own layout uses those layers. Metal5 fill may cross it, as the
+  top's Metal5 wires and a clock trunk already do, and keeps the clock nets' 2.0 um from
+  every wire inside it.
+- The SRAMs take no fill on Metal1 to Metal4, where their obstructions lie, and no Activ
+  or GatPoly. Metal5 and TopMetal1 fill may cross them, clear of the sector's straps.
+- Every signal pin keeps 2.0 um of clear metal round it on its own layer and the layers
+  next to it, so the top's wires reach the sector's pins as before, and the top keeps
+  its own fill 0.6 um outside each sector instance.
+- The clock trunks keep their double-width spacing, since every clock net keeps fill
+  2.0 um away on its own layer, against the trunk rule's 0.42 um.
+- Supply straps and rings take the kit's spacing on TopMetal1 (3 um) and TopMetal2
+  (5 um, TM2.bR), and the 0.6 um of any drawn shape below.
+
+Spacing from the timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill adds capacitance to the wires beside, above and below it. We judge it with the fill
+grounded, which is the worst case for setup, slew and power (Verification, Timing with
+fill). Release 1.2 had +0.928 ns of setup at slow in the sector and +1.551 ns at the top,
+a worst data transition of 0.654 and 0.709 ns against 0.80 ns, and a worst clock-path
+transition of 167.8 and 178.7 ps against 225 ps. Setup at slow must stay at +0.80 ns or
+more, so the sector had 128 ps to give.
+
+We first drew the sector's fill 0.6 um from every wire, with only the clock nets kept at
+2.0 um. The sector's net capacitance then rose by 11.6%, setup at slow fell to +0.791 ns
+and the worst data transition rose to 0.726 ns. The loss sits on the long nets of the
+worst paths: the twelve largest nets of the paths within 1.2 ns of setup gained 3 to 15%
+(net3547, 159.5 fF, the most). Guarding those nets like the clock nets, together with
+every net whose transition at slow is over 0.55 ns, gives 411 guarded nets in the sector.
+The same fill then adds 10.3% to the sector's net capacitance but 0.4 to 6.3% to those
+twelve nets, and setup at slow is +0.899 ns, with a worst data transition of 0.680 ns.
+The bounds leave room for the paths and nets next in line, whose own fill costs at most
+the 136 ps that the worst path lost unguarded. Metal2 loses most of its fill to the guard
+and stays 0.74 points over its global minimum. The bounds stand in each level's settings
+(``protect_slack_ns``, ``protect_slew_ns``).
+
+At the top, setup has more room (+1.551 ns) and the windows round the monitor keep-out need
+all the fill that fits, so the top's fill keeps 0.5 um from wires and 0.5 um between its
+smaller boxes. Without a guard the top's first fill took the net of ``reg_rdata[20]`` from
+155 to 214 fF and its transition to 0.849 ns at slow. No top path is within 1.2 ns of
+setup, so the top guards only slow nets. With a bound of 0.55 ns (661 nets) two windows
+round the keep-out fell 0.3 points under the minimum, and with 0.60 ns (245 nets) they are
+met. The top with its fill and the sector's then has +1.413 ns of setup, and its worst data
+transition is 0.718 ns at slow and 0.399 ns at fast, 1.4 ps under the limit. That net
+(``_21029_``) is under the bound at slow, so a later refill should also guard by the
+transition at fast, where the limit is relatively tighter.
+
+Density aimed at
+~~~~~~~~~~~~~~~~
+
+The boxes in open ground cover 64% on the metal layers, 59.7% (top) and 56% (sector) on
+Activ and 39% to 53% on TopMetal1 and TopMetal2, under the window maximums of 75%, 65% and
+70%, so fill alone never breaks a maximum. The passes then fill every channel that takes a
+box, since the minimums are the binding side. With the fill, the sector's windows lie
+between 32.0% and 48.1% on Metal1 to Metal5 and its global figures between 35.7% and 47.5%,
+and the top's windows reach 54.7% at most, on Metal5. The windows round the monitor
+keep-out stay the lowest, because the keep-out takes no fill on Activ and Metal1 to Metal4.
+The figures by rule and window are in ``runs/release_1_3.rst``.
+
 Hand-off views
 --------------
 
-``make handoff``, which ``make`` runs, writes both levels' views of release 1.2
+``make handoff``, which ``make`` runs, writes both levels' views of release 1.3
 into ``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
 lists its files and names the commit at which it was written, and whether the
 working tree was clean.
@@ -746,17 +866,17 @@ working tree was clean.
      - Contents
      - Written from
    * - ``LEVEL.gds``
-     - layout, at the top with the sector's GDS merged in
-     - the final database
+     - layout with its fill, at the top with the sector's GDS merged in
+     - the final database and the fill stage
    * - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - abstract and timing models
-     - the final database
+     - the final database, the sector's timing models with the extraction with fill
    * - ``LEVEL.v``, ``LEVEL.pins``
      - netlist and pin order
      - the final database
    * - ``LEVEL_CORNER.spef``
-     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-     - the sign-off run
+     - parasitics with the fill at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - the extraction with fill
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_eco.sdc``, ``LEVEL_shift_eco.sdc``
      - source constraints of each mode, each followed by its file of release 1.1,
        as signed off
@@ -807,9 +927,12 @@ worst setup and hold slack. These resolved files are the reference for
 integration. They carry no comments, so the reasons for the exceptions stay in
 the source files.
 
-Sign-off extracts the parasitics once, and its three SPEF files differ only in
-their capacitance unit, 1.12 pF at slow (maximum RC), 1 pF at typical and 0.88 pF
-at fast (minimum RC). The IR report takes the worst drop of each rail from the
+Sign-off extracts the parasitics once from the database, which holds no fill, and its
+three SPEF files differ only in their capacitance unit, 1.12 pF at slow (maximum RC),
+1 pF at typical and 0.88 pF at fast (minimum RC). The hand-off's SPEF files come from the
+same extraction of the same database with the fill read back from the GDS and tied to
+``VSS`` (``flow/fill/fill_rc.tcl``), scaled the same way, and the sector's timing models are
+written from it. The top's timing models leave its own fill out. The IR report takes the worst drop of each rail from the
 voltage at every supply pin, at the power of the workload run, and also gives it
 at 1.25 times that power, since a static drop scales with the load. The EM
 report adds the rail and the current to the own check's lines, found from the
@@ -824,9 +947,9 @@ all ones and from three random starts, as sign-off's netlist runs start, and the
 hand-off's test report gives its lines as well.
 
 Since the hand-off takes these files from the sign-off runs and the own checks,
-``make handoff`` depends on them. Each level's run of release 1.1 is a target of
-its own, the stamp ``build/signoff/RUN.signed`` (``mtp_sector_eco`` and
-``halfbeak_mtp_eco``), and the sector's comes first. A run takes
+``make handoff`` depends on them. Each level's run of release 1.3 is a target of
+its own, the stamp ``build/signoff/RUN.signed`` (``mtp_sector_fill`` and
+``halfbeak_mtp_fill``), and the sector's comes first. A run takes
 up to 45 minutes, so it is redone only when a file that it judges has changed.
 The stamp ``build/signoff/RUN.inputs`` holds the sums of the files that the
 run's ``report.json`` lists under ``inputs`` and of its configuration, and it is

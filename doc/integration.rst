@@ -10,10 +10,11 @@ block's outline. The block has two asynchronous clocks (``clk`` at 120.24 MHz an
 reset, test and sign off the block. The behaviour is in the specification, the ports
 and registers in Interface, and the derivation of sizes and budgets in Implementation.
 
-Each table names the run that its figures come from. Release 1.2 is signed off in
-``sector_spares_signoff_1`` and ``top_spares_signoff_1`` (SIGNOFF PASS at both levels) and
-in ``clean_release_1_2_1`` from a clean checkout, and its spares, density and fill are
-described in the next two sections. Release 1.1 has two layouts, which
+Each table names the run that its figures come from. Release 1.3 is signed off in
+``sector_fill_signoff_2`` and ``top_fill_signoff_2`` (SIGNOFF PASS at both levels), with
+``--release`` in ``sector_fill_release_1`` and ``top_fill_release_1``, and in
+``clean_release_1_3_1`` from a clean checkout. Its fill and density are described in the
+sections Release 1.3 and Density and fill, and the spares of release 1.2 in Release 1.2. Release 1.1 has two layouts, which
 its ECO made from the routed layouts of release 1.0 (runs ``top_signoff_8`` and
 ``sector_signoff_7``). The top's figures are those of ``clean_release_1_1_2``, the top's
 sign-off in ``make signoff`` from a clean checkout of 487408a. The runs
@@ -86,6 +87,25 @@ and of the top within 216 um, except 64 of the repeaters in the one row under th
 keep-out, which lie up to 334 um away. A change there needs a stronger spare, such as the
 buffer, between them. Nine of the top's clusters have their flip-flops 50 to 250 um from
 the rest of the cluster, where the spine had room for them.
+
+Release 1.3
+-----------
+
+Release 1.3 fills both levels inside their outlines (Implementation, Fill) and changes
+nothing else. The fill is in the GDS alone, as loose boxes on the kit's fill datatype (22)
+in each level's own top cell, so the databases, netlists, pins, abstracts and constraints
+are release 1.2's, byte for byte. The sector's GDS carries the sector's fill and the top's
+carries the top's, outside the four sector instances. The chip's fill therefore stays
+outside the block's outline (Density and fill).
+
+Fill adds capacitance to the wires beside it, which sign-off's extraction does not see,
+since it reads the database. Its timing, slew, power, drop and EM figures for release 1.3
+are those of the unfilled layout. We judged the filled layout with an extraction of our
+own that reads the fill back from the GDS and ties it to ``VSS``, the worst case for
+setup, transitions and power, and bounded hold by the smaller of that and the unfilled
+figure. The parasitics in the hand-off (``LEVEL_CORNER.spef``) and the sector's timing
+models come from that extraction. The top's own timing models are those of release 1.2,
+without its fill. The chip's timing of the block should read the hand-off's SPEF files.
 
 Placement
 ---------
@@ -376,28 +396,23 @@ needs an opening at the keep-out before the chip's tools can place the monitor t
 Density and fill
 ----------------
 
-The block is handed over without fill shapes. Its rows are closed with the kit's plain
-fill cells, but no active or metal fill is drawn, because the chip places fill over the
-whole die in one pass. The kit's density rules judge a filled layout, so the release
-configurations leave them out. To show the chip team what its fill has to add, and where
-it may put it, we ran the kit's density deck on the unfilled GDS of both levels of
-release 1.2. The runs use configurations of their own, ``signoff/mtp_sector_density.toml``
-and ``signoff/halfbeak_mtp_density.toml``, with ``--only drc``, so the kit's main rules ran
-with the density rules and the extra rules were left out as in a release. They judged the
-GDS files that release 1.2 was signed off on (runs ``sector_density_1`` and ``top_density_1``). The
-main rules found nothing, so every marker of these runs comes from the density deck.
+The block is handed over filled. Each level's GDS holds its own fill inside its outline, as
+loose boxes on the kit's fill datatype (22) in its own top cell: the sector's in the
+sector's GDS and the top's in the top cell, outside the sector instances (Implementation,
+Fill). The chip's fill therefore stays outside the block's outline. Every fill box keeps
+0.6 um inside the outline, so a chip fill box placed 0.42 um or more outside it keeps the
+kit's space to ours.
 
-The deck has two kinds of rule. A global rule bounds the density of a layer over the
-whole layout. A window rule bounds it in every 800 x 800 um square, stepped by 400 um
-from the lower-left corner, with one more row and column of squares flush with the top
-and right edges. That gives 42 windows at the top and 6 in the sector. On the chip the
-global rules count the whole die, so the block's own figure only tells how much the
-block lacks. The window rules apply as they are, because a window is smaller than the
-block.
+The kit's density deck judged the filled GDS of both levels in configurations of their own
+(``signoff/mtp_sector_density.toml`` and ``signoff/halfbeak_mtp_density.toml`` with
+``-D stage=fill``, run by ``make density`` with ``--only drc``), because a few rules stay
+below their minimums (below), which would leave the release runs open. The kit's main rules
+ran with them and found nothing in the fill. The release runs judge the same GDS files with
+the main rules, and with the extra rules in the runs with ``--record``.
 
-.. list-table:: Density rules on the unfilled GDS of release 1.2 (runs ``sector_density_1`` and ``top_density_1``)
+.. list-table:: Density rules on the filled GDS of release 1.3 (runs ``sector_density_fill_1`` and ``top_density_fill_1``)
    :header-rows: 1
-   :widths: 11 12 18 9 25 25
+   :widths: 12 12 16 8 26 26
 
    * - Rule
      - Layer
@@ -405,235 +420,116 @@ block.
      - Limit
      - ``mtp_sector``
      - ``halfbeak_mtp``
-   * - AFil.g
+   * - AFil.g, AFil.g1
      - Activ
-     - global minimum
-     - 35%
-     - 32.71%, **below**
-     - 24.75%, **below**
-   * - AFil.g1
+     - global
+     - 35 to 55%
+     - 33.82%, **below** (listed)
+     - 35.15%, met
+   * - AFil.g2, AFil.g3
      - Activ
-     - global maximum
-     - 55%
-     - met
-     - met
-   * - AFil.g2
-     - Activ
-     - window minimum
-     - 25%
-     - met, lowest window 33.14%
-     - **14 of 42 below**, lowest 14.45%
-   * - AFil.g3
-     - Activ
-     - window maximum
-     - 65%
-     - met, highest window 33.84%
-     - met, highest window 34.35%
+     - window
+     - 25 to 65%
+     - met, 33.9 to 34.3%
+     - **3 of 42 below** (listed), highest 39.2%
    * - GFil.g
      - GatPoly
-     - global minimum
+     - global
      - 15%
-     - met, 24.36%
-     - met, 18.48%
-   * - M1.j
-     - Metal1
-     - global minimum
-     - 35%
-     - 26.37%, **below**
-     - 19.43%, **below**
-   * - M2.j to M5.j
-     - Metal2 to Metal5
-     - global minimum
-     - 35%
-     - 14.69%, 17.89%, 17.09%, 12.05%, **all below**
-     - 9.64%, 12.74%, 11.71%, 10.27%, **all below**
-   * - M1.k to M5.k
+     - met, 24.37%
+     - met, 18.49%
+   * - M1.j to M5.j, M1.k to M5.k
      - Metal1 to Metal5
-     - global maximum
-     - 60%
-     - met
-     - met
-   * - M1Fil.h
-     - Metal1
-     - window minimum
-     - 25%
-     - met, lowest window 25.33%
-     - **32 of 42 below**, lowest 11.39%
-   * - M2Fil.h to M5Fil.h
-     - Metal2 to Metal5
-     - window minimum
-     - 25%
-     - **6 of 6 below** on each, lowest 11.49%, 14.55%, 12.64%, 9.81%
-     - **42, 41, 42 and 42 of 42 below**, lowest 2.35%, 6.23%, 3.79%, 3.59%
-   * - M1Fil.k to M5Fil.k
+     - global
+     - 35 to 60%
+     - met, 35.74% (Metal2) to 47.53% (Metal5)
+     - met, 39.73% (Metal3) to 47.04% (Metal5)
+   * - M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k
      - Metal1 to Metal5
-     - window maximum
-     - 75%
-     - met, highest window 29.77%
-     - met, highest window 30.34%
-   * - TM1.c
+     - window
+     - 25 to 75%
+     - met, 32.0 to 48.1%
+     - **1, 4, 4, 2 and 0 of 42 below** on Metal1 to Metal5 (listed), highest 54.7%
+   * - TM1.c, TM1.d
      - TopMetal1
-     - global minimum
-     - 25%
-     - 5.83%, **below**
-     - 22.94%, **below**
-   * - TM2.c
+     - global
+     - 25 to 70%
+     - met, 42.87%
+     - met, 51.45%
+   * - TM2.c, TM2.d
      - TopMetal2
-     - global minimum
-     - 25%
-     - 0%, **below** (the sector has no TopMetal2)
-     - met, 41.64%
-   * - TM1.d, TM2.d
-     - TopMetal1, TopMetal2
-     - global maximum
-     - 70%
-     - met
-     - met
-   * - LBE.i
-     - LBE
-     - global maximum
-     - 20%
-     - met, none drawn
-     - met, none drawn
-   * - Slt.i
-     - Metal1 to TopMetal2
-     - slits in plates over 35 x 35 um
-     - 6%
+     - global
+     - 25 to 70%
+     - 0%, **below**, the top's layer (listed)
+     - met, 46.20%
+   * - LBE.i, Slt.i
+     - LBE, Metal1 to TopMetal2
+     - global, slits
+     - 20%, 6%
      - met
      - met
 
-No maximum rule is broken at either level, so the block holds nothing that fill could not
-mend. The nearest to a maximum are Activ, with 32.7% over the sector against 55% and
-34.4% in the top's densest window against 65%, and the top's TopMetal2 at 41.6% against
-70%, which its supply straps give. The same configurations with ``-D stage=eco`` ran on
-release 1.1 (runs ``sector_density_eco_1`` and ``top_density_eco_1``). Every rule gave the same verdict there,
-every figure was within 0.2% of release 1.2's, and one more Metal1 window of the top was
-below 25% (33 of 42). The spare cells took the place of fill cells, which raised Activ and Metal1
-a little and lowered GatPoly a little, since the kit's fill cells carry more GatPoly than
-the small spares.
+A global rule bounds a layer's density over the whole layout and a window rule in every
+800 x 800 um square, stepped by 400 um from the lower-left corner, with one more row and
+column flush with the top and right edges (6 windows in the sector, 42 at the top). On the
+chip the global rules count the whole die, so the block's own figure shows what it brings.
 
-What the fill must add
-~~~~~~~~~~~~~~~~~~~~~~
+Every window that stays under its minimum lies round the monitor keep-out, which takes no
+Activ or Metal1 to Metal4 fill: at the top, 3 on Activ and 11 on Metal1 to Metal4, all in
+the windows with corners at (400 or 800, 800 or 1200) and (1200, 800). In eleven of them
+the room that the fill plan leaves cannot reach 25% however densely it is filled, and in
+three (Activ at (800, 1200), Metal2 at (400, 1200) and (800, 1200)) the densest fill of
+that room would just reach it, so they are listed as missed (``runs/release_1_3.rst``). On
+the chip the windows start from the die's corner, so the keep-out may fall whole into one
+window as it does here. The monitor's own layout must bring Activ and Metal1 to Metal4 into
+the keep-out, about 22% of it on Activ, or the window that holds it stays under 25%. The
+sector's global Activ (33.82%) cannot reach 35% either, since Activ fill may go only where
+no cell stands. These and the sector's TopMetal2, which is the top's layer, are global
+figures that only the die's count decides.
 
-Every minimum on Activ and Metal1 to Metal5 is missed over most of the block, so the
-chip's fill has to cover the whole of it, not a few places. The table gives what the top
-lacks against the global minimum, with the area counted over the whole block.
+The chip's fill adds nothing inside the block's outline. Around it, the block's own figures
+leave it nothing to make up: the block's global densities meet every minimum but Activ in
+the sector and TopMetal2 in the sector, which the top's figures cover, and no window of the
+block is over a maximum.
 
-.. list-table:: Shortfall of the top against the kit's minimums (``top_density_1``, block area 7.776 mm2)
-   :header-rows: 1
-   :widths: 14 12 10 22 42
+Timing with fill
+~~~~~~~~~~~~~~~~
 
-   * - Layer
-     - Density
-     - Minimum
-     - Area to add
-     - Windows under 25%
-   * - Activ
-     - 24.75%
-     - 35%
-     - 0.80 mm2
-     - 14 of 42, the lowest over the keep-out (14.45%)
-   * - GatPoly
-     - 18.48%
-     - 15%
-     - none
-     - no window rule
-   * - Metal1
-     - 19.43%
-     - 35%
-     - 1.21 mm2
-     - 32 of 42, the lowest over the keep-out (11.39%)
-   * - Metal2
-     - 9.64%
-     - 35%
-     - 1.97 mm2
-     - 42 of 42, the lowest east of the keep-out (2.35%)
-   * - Metal3
-     - 12.74%
-     - 35%
-     - 1.73 mm2
-     - 41 of 42, the lowest east of the keep-out (6.23%)
-   * - Metal4
-     - 11.71%
-     - 35%
-     - 1.81 mm2
-     - 42 of 42, the lowest east of the keep-out (3.79%)
-   * - Metal5
-     - 10.27%
-     - 35%
-     - 1.92 mm2
-     - 42 of 42, the lowest on the east edge (3.59%)
-   * - TopMetal1
-     - 22.94%
-     - 25%
-     - 0.16 mm2
-     - no window rule
-   * - TopMetal2
-     - 41.64%
-     - 25%
-     - none
-     - no window rule
+Sign-off extracts the database, which holds no fill, so its timing, slew, power, drop and
+EM figures for release 1.3 are those of the unfilled layout, the same as release 1.2's
+(``fill-extraction`` in ``signoff/pending``). Our own checks extract each level again with
+its fill tied to ``VSS`` and time both modes at slow, typical and fast, each level and flat
+(Verification). With the fill, setup at slow is +0.899 ns in the sector, +1.413 ns at the
+top and +0.899 ns flat, hold at fast +0.0990, +0.1015 and +0.020 ns, the worst data
+transition 0.680 and 0.718 ns at slow and 0.368 and 0.399 ns at fast, and the worst
+clock-path slew 165.9 and 179.2 ps at slow and 96.4 and 100.1 ps at fast. Power at peak
+rises by 0.85% and 0.98%, and so do the static drop (0.110% and 0.784%) and EM (38.6% and
+66.2% of the derated limit). The chip's timing of the block should read the hand-off's
+SPEF files, which come from that extraction, and our fill must not be extracted a second
+time.
 
-The windows along the spine are the thinnest on Metal1 to Metal4. The keep-out and the
-corridors beside it hold no rows, and the top's own logic in the spine routes far less
-than a sector does (2.8% of Metal2 in the window east of the keep-out, of which the
-sectors take a sixth). The routing layers are thin inside the sectors
-as well (15% to 18% on Metal2 to Metal4), so the fill must go over the rows too, between
-our wires.
+Strip and refill
+~~~~~~~~~~~~~~~~
 
-Active fill can only go where no cell is. The rows are full of cells and fill cells,
-which give them about a third Activ already. Outside the rows, the SRAMs and the keep-out the
-block has 1.87 mm2 (the ring, the centre channel, the corridors and the edges of the
-sectors). To reach 35% over the block from that area alone, the fill would have to cover
-43% of it, so the chip should expect to make up part of the global Activ minimum
-elsewhere on the die.
+A metal-only change with the spares of release 1.2 is routed on the database, which holds no
+fill, so its tracks are clear. Its GDS must then be filled again on the layers that the
+change's wires and vias use. ``flow/fill/strip.py`` takes the fill of those layers off the
+released GDS and carries the rest of the fill over onto the changed database's new stream
+(``--onto``), and ``flow/fill/fill.py --layers`` draws those layers again on it, with the
+level's settings and a guard list written again from the changed layout by
+``flow/fill/protect.tcl``. The other layers keep their fill. A changed sector is filled
+before the top is streamed, since the top's GDS takes the sector's cells whole. The density
+run and the checks with fill (``make density``, ``check-fill-timing-*`` and
+``check-fill-power-*``) then judge the result again. For a change in the sector on Metal2
+to Metal4 (with the Python that has KLayout's module, in ``flow/fill``)::
 
-Where the fill may go
-~~~~~~~~~~~~~~~~~~~~~
+    strip.py mtp_sector.gds stripped.gds Metal2 Metal3 Metal4 --onto changed_stream.gds
+    fill.py stripped.gds changed.def refilled.gds --settings mtp_sector.json \
+        --tech-lef sg13g2_tech.lef --protect protect.txt --report fill.json \
+        --layers Metal2 Metal3 Metal4
 
-*Monitor keep-out.* The square from (950.16, 972.32) to (1508.40, 1530.56) holds no cell
-and none of our Activ, GatPoly or Metal1 to Metal4, and the chip's fill must leave those
-layers to the monitor there (Monitor keep-out). Above them our layout already crosses the
-square with Metal5 signal wires (17.1% of the square), TopMetal1 straps and signal wires
-(34.8%) and TopMetal2 straps and signal wires (42.4%), and fill may go between them. The
-core clock trunk is among the Metal5 wires (Clock trunks below).
-
-The square makes the window that holds it the block's worst on Activ and Metal1. In the
-block's grid that is the window from (800, 800) to (1600, 1600), of which the square takes
-48.7%. If the square stays empty on Activ and Metal1 to Metal4, the rest of the window
-must reach about 49% on each of these layers to meet the window minimum of 25%. On Activ
-that cannot be done, because the window lacks 67,495 um2 of Activ and has only 76,852 um2
-outside rows and the square. The monitor's layout must therefore bring Activ and lower
-metal of its own, up to about 22% of the square on Activ, or leave room for fill in the
-part of the square that it does not use. The chip's windows start from the die's corner, not
-ours, so the square can fall whole into one window on the chip as it does here.
-
-*SRAMs.* The four SRAMs of each sector (16 in the block, 1.28 mm2) obstruct Metal1 to
-Metal4 in their abstract, and the fill must leave their outlines alone on Activ, GatPoly
-and Metal1 to Metal4. They need nothing there, since the kit's layout inside them has 35%
-Activ, 20% GatPoly and 37% to 48% on Metal1 to Metal4. They lift the sector's windows:
-the sector's west windows, which hold most of the SRAM block, have 19% to 20% on Metal2,
-against 11% to 12% in the east ones. Over the SRAMs the sector's Metal5 straps and wires
-cover 28%. Their abstract leaves Metal5 and above open, so fill may go there as anywhere
-else.
-
-*Clock trunks.* The core clock trunk climbs the centre channel on Metal4 from the ``clk``
-pin to the root buffer, runs along the spine on Metal5, where it crosses the keep-out at
-y 1306.74, and reaches the four sector clock pins on Metal4 and TopMetal1 at x 867 to 932
-and 2204 to 2237. In each sector it goes on for 144 um on Metal4 and Metal5 from the pin
-to the first buffer level. These 14 nets hold 5.5 mm of wire, and with the tree's upper
-branches, which take the same rule, the clock nets with the rule ``clock_trunk`` hold
-71 mm at the top and 26 mm in each sector. The rule doubles the kit's width and spacing
-(0.40 and 0.42 um on Metal2 to Metal5, 3.28 um on TopMetal1), and fill beside these nets
-must keep the rule's spacing, not the kit's minimum. Our extraction has no fill in it, and
-at the top the clock tree's worst slew at fast is 99.0 ps against a limit of 105 ps
-(Clocks). We ask for 2 um between fill and the trunk's wires on their own layer, a band of
-about 25,700 um2 at the top, too small to change a window's figure, and for the chip's
-timing after fill to extract the clock nets with the fill.
-
-*TopMetal2.* The top already has 41.6% TopMetal2, so it needs no fill there. Any
-TopMetal2 fill beside the wide straps and ring rails must keep the kit's 5 um from lines
-wider than 5 um where they run side by side for over 50 um (TM2.bR).
+Stripping Metal2 and Metal3 of release 1.3's sector and drawing them again this way gave
+the same fill boxes as the release.
 
 Clocks
 ------
@@ -1061,14 +957,15 @@ view includes it.
 What sign-off covered
 ---------------------
 
-The sign-off command judged each level of release 1.2 in full. On the top 31 checks passed
-in ``top_spares_signoff_1`` and 32 in ``top_spares_release_1``, the release goals, the
-``levels`` check on the sector's views and the comparison with the recorded figures among
-them, and on the sector 30 and 31 in ``sector_spares_signoff_1`` and
-``sector_spares_release_1``. The rest were not applicable. The project's own checks
+The sign-off command judged each level of release 1.3 in full. On the top 31 checks passed
+in ``top_fill_signoff_2`` and 32 in ``top_fill_release_1``, the release goals, the
+``levels`` check on the sector's views of release 1.3 and the comparison with the recorded
+figures among them, and on the sector 30 and 31 in ``sector_fill_signoff_2`` and
+``sector_fill_release_1``. The rest were not applicable. The project's own checks
 (Verification) passed on the same layouts, except the clock slew against release 1.0's
 figures (Clocks) and the top's spare distance in the repeater row under the keep-out
-(Release 1.2), which are open in ``signoff/pending``.
+(Release 1.2), which are open in ``signoff/pending``, as are two limits of the command
+that own checks stand in for (``fill-extraction`` and ``frozen-release-1-2``).
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -1081,12 +978,12 @@ figures (Clocks) and the top's spare distance in the repeater row under the keep
    * - timing
      - setup, hold, recovery and removal in both modes at slow, typical and fast with extracted parasitics and 5% OCV, port budgets and port register skew, clock slew, slew, capacitance and fanout, constraints and exceptions
    * - layout
-     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules, LVS, and ports, pins, pin order, outline, logic, clock tree and placement unchanged from release 1.1 apart from the spares
+     - placement, macros, supply grid, routing, the router's antenna check, power, static IR drop, DRC with the kit's main and extra rules on the filled GDS, LVS on the filled GDS, and ports, pins, pin order, outline, logic, clock tree and placement unchanged from release 1.1 apart from the spares
    * - own checks
-     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, the spare cells' mix, ties and count, BIST runs of the top bench on both final netlists
+     - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, the spare cells' mix, ties and count, BIST runs of the top bench on both final netlists, timing, slew and power with the fill at each level and flat, the database and GDS against release 1.2, and the kit's antenna deck in its stricter form on both final GDS files
 
-The DRC of both levels in ``sector_spares_signoff_1`` and ``top_spares_signoff_1`` ran the
-kit's main and extra rules (862 rules) and found no marker. A run with ``--release`` leaves
+The DRC of both levels in ``sector_fill_signoff_2`` and ``top_fill_signoff_2`` ran the
+kit's main and extra rules (862 rules) on the filled GDS and found no marker. A run with ``--release`` leaves
 the extra rules out, as the sign-off command does for a release of over 10,000 cells, so
 on these GDS files they were judged in those two runs. The top's LVS compared 101,593
 instances, 34,286 nets and 643 ports. The top's DRC and LVS take the sector as a black
@@ -1094,14 +991,18 @@ box, which its own run checked, and the sector's take the kit's SRAM as a black 
 
 Not covered:
 
-- Neither level has metal fill. The release configurations leave the kit's density rules
-  out, because they judge the block before the chip's fill, which only the chip can place
-  over the whole die. Configurations of their own ran them on the same GDS files (Density
-  and fill): no maximum rule is broken, and the minimums that fail are the fill's to make
-  up.
-- The kit's antenna deck in its stricter form, where a net counts as protected only by a
-  diode on that net, was run once on the GDS of ``top_signoff_4`` and found nothing. It
-  was not run on the layouts of releases 1.0 to 1.2.
+- Sign-off's timing, slew, power, drop and EM figures leave the fill out, since its
+  extractor reads the database. The own checks with the fill stand in (Density and fill).
+- The release configurations leave the kit's density rules out, since a few stay under
+  their minimums (Density and fill). Configurations of their own ran them on the same
+  GDS files, and no maximum rule is broken.
+- Activ and GatPoly fill are not in the extraction with fill, which models the routing
+  layers alone, and the sector's fill under the top's wires over the sector is left out
+  of the top's extraction, which sees the sector through its abstract.
+- The kit's antenna deck in its stricter form, where a driver or diode protects a net only
+  where it joins the net at or below the layer judged, ran on both final GDS files and
+  found nothing. It runs beside sign-off's own antenna check, not in its place, since it
+  does not judge the layers that a diode protects.
 - IR drop is static, with ideal sources at the six taps, so no package, pad ring or
   dynamic drop is included.
 - EM was checked on supply wires and vias only.

@@ -59,6 +59,22 @@ Own checks
      - ``check-bist-top``
      - the top's final netlist with the sector's under it, the top bench and the SRAM model
      - the runs ``bist_coeff``, ``bist_fault`` with a stuck bit and ``bist_fault`` with an address alias end with the bench's pass line, each from all ones and from three random two-state starts, as sign-off's netlist runs start
+   * - Timing with fill
+     - ``check-fill-timing-sector``, ``check-fill-timing-top``, ``check-fill-timing-flat``
+     - the level's final DEF with the fill of its GDS added as ``VSS`` wiring and extracted as sign-off extracts (``flow/fill/fill_rc.tcl``), the netlists, constraints and Liberty as for the clock slew check (the top with the sector's timing models of release 1.3), and the same sessions on sign-off's unfilled extraction
+     - with the fill, setup in func at slow at least +0.80 ns at each level and flat; hold at fast, the worse of unfilled and grounded at each endpoint, at least +0.0895 / +0.1015 / +0.0186 ns; no data pin over 0.80 / 0.54 / 0.40 ns; no clock-network pin over 225 / 150 / 105 ps; every driver with parasitics
+   * - Power with fill
+     - ``check-fill-power-sector``, ``check-fill-power-top``
+     - sign-off's activity, port and macro files of the level's run, both extractions at typical, the run's static drop and the EM check's figure
+     - the unfilled power equals sign-off's, and the static drop and EM scaled by the power with the fill stay within 0.6% / 1.0% and 100% / 80% of the derated limit
+   * - Database against release 1.2
+     - ``check-fill-database-sector``, ``check-fill-database-top``
+     - the final DEF, netlist and GDS of releases 1.2 and 1.3
+     - DEF and netlist are the same bytes, and every cell of the GDS has the same shapes and instances, fill on datatype 22 aside
+   * - Antenna, strict
+     - ``check-antenna-strict-sector``, ``check-antenna-strict-top``
+     - the level's final GDS and the kit's antenna deck, edited when it runs so that a driver or diode protects a net only where it joins at or below the layer judged
+     - the deck runs to its end with every rule category in its report and marks nothing
 
 A check that fails is reported as open, and does not fail ``make checks``, when
 ``signoff/pending`` has a row of its own for it (the target's name as the key); a
@@ -455,6 +471,18 @@ swaps it for the smallest drive of its kind.
      - the sector's resolved functional constraints at slow with the clock period cut from 8.316 to 7.316 ns after writing
      - the read-back session's worst setup slack differs from the source constraints'
      - -0.077 ns read back against +0.923 ns
+   * - Timing with fill
+     - the sector's figures against a hold bound of 0.5 ns; its extraction with fill at slow with the largest data net's capacitance made ten times; a figure that does not parse; a missing session report (``check-fill-timing-bad``)
+     - the fast hold items alone; the data slew item; the unparsed line named; the missing report named
+     - for example "FAIL mtp_sector func fast hold, ..., least 0.5000 ns" and a data transition of 5.6 ns
+   * - Database against release 1.2
+     - a copy of the sector's GDS of release 1.3 with one Metal1 shape of ``sg13g2_inv_1`` taken off
+     - the cell named, one shape fewer
+     - "FAULT cell sg13g2_inv_1: 0 shapes more, 1 fewer, 0 instances changed, fill aside"
+   * - Antenna, strict
+     - a drawn layout with two gates on a 60 um2 Metal2 wire, one with no diode and one whose driver joins on Metal3 alone; a kit deck in which one edit finds nothing; a missing, a cut-short and an unwritable report; a top cell that the GDS lacks; a time-out of 1 s (``check-antenna-strict-bad``)
+     - markers on both gates; each other fault named
+     - 12 markers, ``Ant.b_Metal2`` to ``Ant.b_TopMetal2`` on both gates
 
 Results
 -------
