@@ -803,7 +803,7 @@ Keep-outs
 - The clock trunks keep their double-width spacing, since every clock net keeps fill
   2.0 um away on its own layer, against the trunk rule's 0.42 um.
 - Supply straps and rings take the kit's spacing on TopMetal1 (3 um) and TopMetal2
-  (5 um, TM2.bR), and the 0.6 um of any drawn shape below.
+  (5 um, TM2.bR), and on the layers below the spacing of any drawn shape.
 
 Spacing from the timing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -487,14 +487,15 @@ swaps it for the smallest drive of its kind.
 Results
 -------
 
-The checks read the release 1.2 runs ``sector_spares_signoff_1`` and
-``top_spares_signoff_1``, both SIGNOFF PASS, and then the runs of ``make signoff`` from a
-clean checkout (``clean_release_1_2_1``), which built the same layouts. ``make checks``
-passed there with the three listed items open: the clock slew against release 1.0 at both
+The checks read the release 1.3 runs ``sector_fill_signoff_2`` and ``top_fill_signoff_2``,
+both SIGNOFF PASS, and then the runs of ``make signoff`` from a clean checkout
+(``clean_release_1_3_1``), which built the same layouts. ``make checks`` passed there with
+the three listed items of release 1.2 open: the clock slew against release 1.0 at both
 levels and the top's spare distance (``check-spares-top``, and ``check-spares-design``,
-which reads the top too). ``make checks-bad-inputs`` took 1.3 minutes in the working
-checkout and passed. The release 1.0 and 1.1 figures are in ``runs/release_1_0.rst`` and
-``runs/release_1_1.rst``.
+which reads the top too). The figures of the checks that release 1.3 does not change are
+those of release 1.2, since the database is the same. ``make checks-bad-inputs`` took
+2.1 minutes in the working checkout and passed. The release 1.0 to 1.2 figures are in
+``runs/release_1_0.rst`` to ``runs/release_1_2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +534,18 @@ checkout and passed. The release 1.0 and 1.1 figures are in ``runs/release_1_0.r
      - open (listed): 178.7 / 123.8 / 99.0 ps against 177.8 / 122.1 / 97.7 ps
    * - BIST on both netlists, top
      - passed: all 12 runs, ``bist_coeff`` in 14 to 18 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
+   * - Timing with fill, sector
+     - passed: setup +0.899 ns at slow in func (+0.927 without the fill), hold bound +0.0990 ns at fast, data transition 0.680 / 0.471 / 0.368 ns, clock-path slew 165.9 / 117.1 / 96.4 ps; net capacitance +10.3%
+   * - Timing with fill, top
+     - passed: setup +1.413 ns (+1.522 without), hold bound +0.1015 ns, data transition 0.718 / 0.513 / 0.399 ns, clock-path slew 179.2 / 125.3 / 100.1 ps; net capacitance +5.7%
+   * - Timing with fill, flat
+     - passed: setup +0.899 ns at slow and +2.861 ns at fast in func, hold bound +0.020 ns at fast; shift +3.244 / +0.020 ns
+   * - Power with fill, sector and top
+     - passed: 46.08 to 46.47 mW and 228.41 to 230.64 mW, static drop on ``VDD`` 0.110% and 0.784%, EM 38.6% and 66.2% of the derated limit
+   * - Database against release 1.2
+     - passed at both levels: the same DEF and netlist bytes; 249,156 fill boxes in the sector's cell and 797,602 in the top's, nothing else changed in 214 and 242 cells
+   * - Antenna, strict
+     - passed: no marker at either level, 324 s and 1,223 s
 
 In release 1.0 the first run on the rebuilt top (``top_signoff_7``) failed flat hold
 at the fast corner on six link capture endpoints by up to 0.004 ns, because the top's

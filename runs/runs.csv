@@ -60,3 +60,11 @@ top_spares_release_1,2026-12-27,halfbeak_mtp,sign-off with --release (PASS),1.55
 sector_density_1,2026-12-27,mtp_sector,density rules on the unfilled GDS of release 1.2 (--only drc; no maximum broken; minimums below as listed),,,,,,,88d2d29
 top_density_1,2026-12-27,halfbeak_mtp,density rules on the unfilled GDS of release 1.2 (--only drc; no maximum broken; minimums below as listed),,,,,,,88d2d29
 clean_release_1_2_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew against release 1.0 and the top spare spread open as listed; 1.0 and 1.1 layouts as released),1.551,0.000,0.103,0,0,627410,cba319b
+sector_fill_signoff_1,2026-12-27,mtp_sector,sign-off with --record on the filled GDS (FAIL: frozen refuses a start equal to the final layout; all else passed),0.928,0.000,0.133,0,0,271737,98b720f
+sector_fill_signoff_2,2026-12-27,mtp_sector,sign-off with --record on the filled GDS (PASS; frozen against release 1.1),0.928,0.000,0.133,0,0,271737,513b139
+sector_fill_release_1,2026-12-27,mtp_sector,sign-off with --release on the filled GDS (PASS),0.928,0.000,0.133,0,0,271737,513b139
+top_fill_signoff_1,2026-12-27,halfbeak_mtp,sign-off with --record on the top filled with its first guard of 661 nets (PASS; filled again after),1.551,0.000,0.103,0,0,627410,513b139
+top_fill_signoff_2,2026-12-27,halfbeak_mtp,sign-off with --record on the final filled GDS (PASS; levels on the sector's 1.3 views),1.551,0.000,0.103,0,0,627410,db702f8
+sector_density_fill_1,2026-12-27,mtp_sector,density rules on the filled GDS of release 1.3 (--only drc; main rules clean; global Activ and TopMetal2 below as listed),,,,,0,,d92dca7
+top_density_fill_1,2026-12-27,halfbeak_mtp,density rules on the filled GDS of release 1.3 (--only drc; main rules clean; 14 windows round the keep-out below as listed),,,,,0,,d92dca7
+top_fill_release_1,2026-12-27,halfbeak_mtp,sign-off with --release on the final filled GDS (PASS),1.551,0.000,0.103,0,0,627410,db702f8
