@@ -909,17 +909,17 @@ the whole block or flat timing.
    * - Files
      - Contents
    * - ``LEVEL.gds``
-     - the final layout, the top's with the sector's GDS in it exactly as the sector's sign-off judged it
+     - the final layout with its fill, the top's with the sector's GDS in it exactly as the sector's sign-off judged it
    * - ``LEVEL.lef``
      - the abstract, which for the top has its pins at the edges, its supply pins on the TopMetal2 ring rails and straps, and every layer obstructed over the die (the sector's leaves TopMetal1 open for the top's straps)
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written from its own corner alone and without the input driver (Implementation, Hand-off views)
+     - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written from its own corner alone and without the input driver (Implementation, Hand-off views), the sector's from its extraction with the fill and the top's without its fill
    * - ``LEVEL.v``
      - the netlist of the final database
    * - ``LEVEL.pins``
      - the pin order, every signal pin by edge, in order, with layer and position
    * - ``LEVEL_CORNER.spef``
-     - the sign-off run's parasitics at each extraction corner, ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal) and ``fast_1p32V_m40C`` (minimum RC), the top's for its own nets and the sector's to be read under each sector instance
+     - parasitics with the fill at each extraction corner, ``slow_1p08V_125C`` (maximum RC), ``typ_1p20V_25C`` (nominal) and ``fast_1p32V_m40C`` (minimum RC), from the final database with the GDS fill tied to ``VSS``, extracted as sign-off extracts; the top's for its own nets and the sector's to be read under each sector instance
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
      - the source constraints of the functional and shift modes, unchanged from release 1.0
    * - ``LEVEL_eco.sdc``, ``LEVEL_shift_eco.sdc``
