@@ -68,3 +68,4 @@ top_fill_signoff_2,2026-12-27,halfbeak_mtp,sign-off with --record on the final f
 sector_density_fill_1,2026-12-27,mtp_sector,density rules on the filled GDS of release 1.3 (--only drc; main rules clean; global Activ and TopMetal2 below as listed),,,,,0,,d92dca7
 top_density_fill_1,2026-12-27,halfbeak_mtp,density rules on the filled GDS of release 1.3 (--only drc; main rules clean; 14 windows round the keep-out below as listed),,,,,0,,d92dca7
 top_fill_release_1,2026-12-27,halfbeak_mtp,sign-off with --release on the final filled GDS (PASS),1.551,0.000,0.103,0,0,627410,db702f8
+clean_release_1_3_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew against release 1.0 and the top spare spread open as listed; 1.0 to 1.2 layouts as released; 113 + 2 min),1.551,0.000,0.103,0,0,627410,db702f8

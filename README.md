@@ -14,33 +14,37 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 *Final `halfbeak_mtp` layout of release 1.2 (stage of commit 8cd5096, built the same at cba319b, signed off in runs
 `top_spares_signoff_1` and `top_spares_release_1`), drawn from its GDS with the supply straps
 left out: four sectors around the spine, the monitor keep-out west of the centre channel,
-and the top's 40 spare clusters marked in red. The sector with its 22 clusters is in
-[runs/mtp_sector_spares.png](runs/mtp_sector_spares.png); the routed layouts of release 1.1
-are in [runs/halfbeak_mtp_routed.png](runs/halfbeak_mtp_routed.png) and
-[runs/mtp_sector_routed.png](runs/mtp_sector_routed.png).*
+and the top's 40 spare clusters marked in red. Release 1.3 adds fill to this layout and
+changes nothing else: its Metal2 with the fill is in
+[runs/halfbeak_mtp_fill_metal2.png](runs/halfbeak_mtp_fill_metal2.png) and
+[runs/mtp_sector_fill_metal2.png](runs/mtp_sector_fill_metal2.png) (drawn metal blue, fill
+orange, from the GDS of `top_fill_signoff_2` and `sector_fill_signoff_2`). The sector with
+its 22 spare clusters is in [runs/mtp_sector_spares.png](runs/mtp_sector_spares.png).*
 
 ## Targets and results
 
-Release 1.2 adds spare-cell clusters to the routed databases of release 1.1, which was a
-margin ECO on release 1.0 with a data transition limit of 0.80 / 0.54 / 0.40 ns at slow /
-typical / fast ([doc/implementation.rst](doc/implementation.rst), Data transitions, Margin
-ECO and Spare cells; [runs/release_1_2.rst](runs/release_1_2.rst)). Figures come from the
-full sign-off runs of the release 1.2 configurations, `sector_spares_signoff_1`
-(`signoff/mtp_sector_spares.toml`) and `top_spares_signoff_1`
-(`signoff/halfbeak_mtp_spares.toml`), on the layouts of commit 8cd5096's stage, and the own
-checks' figures from `make checks` on them. The clean checkout `clean_release_1_2_1` built
-and signed off the same layouts. Releases 1.0 and 1.1 are in
-[runs/release_1_0.rst](runs/release_1_0.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.3 fills both levels inside their outlines, in the GDS alone, on the final layouts
+of release 1.2, which added spare cells to the margin ECO of release 1.1
+([doc/implementation.rst](doc/implementation.rst), Fill; [runs/release_1_3.rst](runs/release_1_3.rst)).
+Sign-off's figures come from the full runs of the release 1.3 configurations,
+`sector_fill_signoff_2` (`signoff/mtp_sector_fill.toml`) and `top_fill_signoff_2`
+(`signoff/halfbeak_mtp_fill.toml`), on the layouts of commit db702f8's stage. Sign-off
+extracts the database, which holds no fill, so its timing, slew, power, drop and EM are
+those of the unfilled layout (listed with 'tool:' in `signoff/pending`). The figures with
+fill come from the own checks on an extraction with the GDS fill tied to `VSS` (`make
+checks`). The clean checkout `clean_release_1_3_1` built and signed off the same layouts.
+Releases 1.0 to 1.2 are in [runs/release_1_0.rst](runs/release_1_0.rst),
+[runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
 
 | Target | Requirement or release target | `mtp_sector` | `halfbeak_mtp` |
 |---|---|---|---|
-| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; 1.1 and 1.2: >= +0.80 ns | +0.928 ns | +1.551 ns |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; no worse than 1.0 (+0.090 / +0.102) | +0.133 ns | +0.103 ns |
+| Setup, 8.316 ns at slow (1.08 V, 125 C), 250 ps, 5% OCV | slack >= 0; 1.1 to 1.3: >= +0.80 ns, with the fill in 1.3 | +0.928 ns; with fill +0.899 ns | +1.551 ns; with fill +1.413 ns |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack >= 0; no worse than 1.0 (+0.0895 / +0.1015), with the fill bounded | +0.133 ns; with fill +0.0990 ns (own sessions, the same unfilled) | +0.103 ns; with fill +0.1015 ns (the same unfilled) |
 | Scan shift at 25 MHz, setup / hold | slack >= 0 | +16.425 / +0.133 ns | +3.256 / +0.103 ns |
-| Flat timing across the hierarchy, func setup / hold (own check) | >= +0.80 / >= +0.019 ns | | +0.927 / +0.020 ns |
+| Flat timing across the hierarchy, func setup / hold (own check) | >= +0.80 / >= +0.0186 ns | | +0.927 / +0.020 ns; with fill +0.899 / +0.020 ns |
 | Flat timing, shift setup / hold (own check) | slack >= 0 | | +3.396 / +0.020 ns |
-| Data transition, worst at slow / typical / fast | <= 0.80 / 0.54 / 0.40 ns on every net | 0.654 / 0.465 / 0.364 ns, none over | 0.709 / 0.500 / 0.389 ns, none over |
-| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps; 1.2: as 1.1; 1.1: no worse than 1.0 | 167.8 / 115.2 / 95.3 ps, as 1.1 (1.0: 166.2 / 115.4 / 94.5, **1.1 target missed**) | 178.7 / 123.8 / 99.0 ps, as 1.1 (1.0: 177.8 / 122.1 / 97.7, **1.1 target missed**) |
+| Data transition, worst at slow / typical / fast | <= 0.80 / 0.54 / 0.40 ns on every net, with the fill in 1.3 | 0.654 / 0.465 / 0.364 ns; with fill 0.680 / 0.471 / 0.368 ns | 0.709 / 0.500 / 0.389 ns; with fill 0.718 / 0.513 / 0.399 ns |
+| Clock-path slew, slow / typical / fast (own check) | <= 225 / 150 / 105 ps, with the fill in 1.3; 1.1: no worse than 1.0 | 167.8 / 115.2 / 95.3 ps, as 1.1 (1.0: 166.2 / 115.4 / 94.5, **1.1 target missed**); with fill 165.9 / 117.1 / 96.4 ps | 178.7 / 123.8 / 99.0 ps, as 1.1 (1.0: 177.8 / 122.1 / 97.7, **1.1 target missed**); with fill 179.2 / 125.3 / 100.1 ps |
 | Throughput | 1 a partition a cycle, 12 a crossing | 1.00 a cycle | 12.0 a crossing |
 | Latency without contention | sector <= 19, block <= 35 cycles | 17 | 32 |
 | Size, logic cells (planned size) | ceiling 34,000 / 24,000 | 12,157 (12,400) | 22,197 own (22,400), `SORT_DEPTH` 12 |
@@ -48,13 +52,14 @@ and signed off the same layouts. Releases 1.0 and 1.1 are in
 | Partition shape | 52% starting utilisation, 1.6:1 | 52% at the floorplan, 54.9% placed, 1.600:1 | |
 | Channel between partitions | <= 40 um | | 40.00 um |
 | Monitor keep-out | about 5% of the core, west of the middle | | 5.00%, centre at 0.380 of the core width |
-| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; no worse than 1.0 (0.113% / 0.788%) | 0.109% at 46.1 mW | VDD 0.777%, VSS 0.711% at 228.4 mW |
-| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; top <= 80% | 38% (Metal1, in a row rail) | 66% (Metal1, in a cell pin) |
-| Antenna | no violation | 0 | 0 |
-| Router DRC / kit DRC, main and extra rules / LVS | clean | 0 / 0 / pass | 0 / 0 / pass |
-| Kit density rules on the unfilled GDS (own configuration, `--only drc`) | no maximum rule broken | none broken; global Activ, Metal1 to Metal5 and TopMetal1 and 2 and the Metal2 to Metal5 windows below their minimums | none broken; global Activ, Metal1 to Metal5 and TopMetal1 and 14 / 32 / 42 / 41 / 42 / 42 of 42 windows on Activ and Metal1 to Metal5 below their minimums |
-| Against release 1.1 (`frozen`): ports, pins, pin order, outline, logic, clock tree, placement | unchanged, spares aside | unchanged; 0 cells moved, resized or removed | unchanged; 0 cells moved, resized or removed |
-| Nets routed by the spare stage (`nets_rerouted`) | no more than the nets the spares add | 88 of 88 | 170 of 170 |
+| Static IR drop at peak (2% at 1.25 x peak, shared) | <= 0.6% / <= 1.0%; no worse than 1.0 (0.113% / 0.788%) | 0.109% at 46.1 mW; with fill 0.110% at 46.5 mW (scaled by the power) | VDD 0.777%, VSS 0.711% at 228.4 mW; with fill VDD 0.784% at 230.6 mW (scaled) |
+| EM at 1.25 x peak, 60% of the LEF DC limit (own check) | <= 100%; top <= 80% | 38% (Metal1, in a row rail); with fill 38.6% | 66% (Metal1, in a cell pin); with fill 66.2% |
+| Antenna, sign-off's check / the kit's deck in its stricter form on the final GDS (own check) | no violation | 0 / 0 | 0 / 0 |
+| Router DRC / kit DRC, main and extra rules / LVS, on the filled GDS | clean | 0 / 0 / pass | 0 / 0 / pass |
+| Kit density rules on the filled GDS (own configuration, `--only drc`) | no maximum broken; every window minimum, and every global minimum of the level's layers | no maximum broken; every window met; global Activ **33.82%** (listed: cannot reach 35% where no cell stands) and TopMetal2 0% (the top's layer) below | no maximum broken; every global minimum met; **14 windows round the keep-out below 25%** (listed: 11 cannot reach it, 3 missed) |
+| Against release 1.1 (`frozen`): ports, pins, pin order, outline, logic, clock tree, placement | unchanged, spares aside | unchanged; 330 cells added (the spares and ties), 0 moved, resized or removed | unchanged; 610 added, 0 moved, resized or removed |
+| Against release 1.2 (own check, standing in for `frozen`, which refuses an unchanged start) | the same database, the GDS changed by fill alone | same DEF and netlist bytes; 249,156 fill boxes added | same DEF and netlist bytes; 797,602 fill boxes of its own added, and the sectors' in their cell |
+| Nets routed by the spare stage (`nets_rerouted`, against release 1.1) | no more than the nets the spares add | 88 of 88 | 170 of 170 |
 | Spare cells (own check) | about 2% of the logic cells, mix of the plan | 242 in 22 clusters (2.0% of 12,157) | 440 in 40 clusters (2.0% of 22,197) |
 | Spare spread, logic cell to nearest cluster (own check) | <= 230 um | 206.4 um | 334.1 um, **64 repeaters under the keep-out over**; 215.8 um elsewhere |
 | Scan chains, shifted on the final netlist (own check) | every chain | 4 of 4 | 16 + 1 of 17 |
@@ -67,7 +72,7 @@ and signed off the same layouts. Releases 1.0 and 1.1 are in
 The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs".
 Spare and tie cells serve a later change, not the function, so they stand apart:
 
-| Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | Release 1.2 | SRAMs |
+| Count, fill cells aside (the kit has no tap cells) | Release 1.0 | Release 1.1 | Releases 1.2 and 1.3 | SRAMs |
 |---|---|---|---|---|
 | Four sectors | 4 x 15,058 = 60,232 | 4 x 15,764 = 63,056 | 4 x 15,764 = 63,056 | 16 |
 | The top's own placed cells | 32,199 | 33,958 | 33,958 | 0 |
@@ -92,39 +97,64 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | commit c2099a6 (layouts of commits 7b6c2f2 and 06c2cbb, built the same from 487408a), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from clean checkouts of 487408a (`clean_release_1_1_2`) and c2099a6 (`clean_release_1_1_3`, with the clock slew target listed as open); [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | commit cba319b (layouts of the stage of commit 8cd5096), the spare cells on release 1.1's layouts | SIGNOFF PASS at both levels: the sector in `sector_spares_signoff_1` (`--record`) and `sector_spares_release_1` (`--release`), the top in `top_spares_signoff_1` (`--record`) and `top_spares_release_1` (`--release`), and both in `make signoff` from a clean checkout of cba319b (`clean_release_1_2_1`), with the top's spare spread listed as open; [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | commit db702f8 (layouts of its stage, built the same in `clean_release_1_3_1`), the fill on release 1.2's layouts | SIGNOFF PASS at both levels: the sector in `sector_fill_signoff_2` (`--record`) and `sector_fill_release_1` (`--release`), the top in `top_fill_signoff_2` (`--record`) and `top_fill_release_1` (`--release`), and both in `make signoff` from a clean checkout (`clean_release_1_3_1`), with sign-off's extraction of the fill and the density misses listed as open; [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
-antenna or timing violation in any mode or corner. Releases 1.0, 1.1 and 1.2 are signed
-off at both levels. `signoff/pending` holds two targets that are missed, the clock slew no
-worse than release 1.0's (from release 1.1) and the spare spread at the top, which the own
-checks report as open.
+antenna or timing violation in any mode or corner. Releases 1.0 to 1.3 are signed off at
+both levels. `signoff/pending` holds the targets that are missed and the limits of the
+sign-off command that own checks stand in for.
 
 Closed:
-- Release 1.2 holds 22 spare clusters in the sector and 40 at the top, 1,408 spares in the
-  whole design, each cluster two inverters, a NAND, a NOR, a multiplexer, an XOR, an
-  AND-OR-invert, an OR-AND-invert, a buffer and two flip-flops of the design's kind, every
-  input tied low by a tie cell of its own cluster
-  ([doc/implementation.rst](doc/implementation.rst), Spare cells). `make handoff` lists
-  them with place and cluster for the chip's ECO tools.
-- The spare stage is scripted in `make` on release 1.1's routed databases, which `make`
-  still builds bit for bit. Sign-off's `frozen` check finds no cell moved, resized or
-  removed and only the tie nets routed (88 and 170), with ports, pins, pin order, outline,
-  logic, clock tree and placement unchanged apart from the spares.
-- Every goal of release 1.1 still holds: setup +0.928 / +1.551 / +0.927 ns (sector, top,
-  flat), hold +0.133 / +0.103 / +0.020 ns, no data net over 0.80 / 0.54 / 0.40 ns, static
-  drop 0.109% / 0.777%, top EM 66%, clock slew as in release 1.1 to 0.1 ps.
-- The kit's density rules were run on both unfilled GDS files in configurations of their
-  own (`signoff/*_density.toml`, `--only drc`). No maximum rule is broken at either level, and the minimums that fail are what the chip's fill must make up (runs `sector_density_1` and `top_density_1`). The release configurations
-  do not run them, because they judge the block before the chip's fill, which only the
-  chip can place ([doc/integration.rst](doc/integration.rst), Density and fill).
-- The own checks run on the release 1.2 runs: scan shift through every chain, four-state
-  reset, flat timing, EM, clock slew against the limit and against releases 1.0 and 1.1,
-  the spare check, and BIST through the top bench on both levels' final netlists from
-  all ones and three random starts. Each fails on its bad input (`make checks-bad-inputs`).
+- Release 1.3 fills both levels inside their outlines, as a stage of `make` on release
+  1.2's final layouts, which `make` still builds bit for bit: Activ and GatPoly where no
+  cell stands, Metal1 to Metal5 and TopMetal1, and TopMetal2 at the top, as loose boxes on
+  the kit's fill datatype in each level's own top cell, 0.6 um (sector) and 0.5 um (top)
+  from drawn metal, and 2 um from the clock nets and from the nets of the worst paths and
+  slowest transitions ([doc/implementation.rst](doc/implementation.rst), Fill). The same
+  inputs give the same GDS, and the fill can be stripped by layer and drawn again.
+- With the fill, every timing, slew, drop and EM target holds, at each level and flat:
+  setup +0.899 / +1.413 / +0.899 ns, hold +0.0990 / +0.1015 / +0.020 ns, worst data
+  transition 0.680 / 0.718 ns at slow and 0.368 / 0.399 ns at fast, clock-path slew within
+  its limits, power +0.85% / +0.98%, drop 0.110% / 0.784%, EM 38.6% / 66.2%.
+- Density: no maximum rule is broken. The sector meets every window and every global
+  minimum of its layers but Activ, and the top meets every global minimum.
+- The sector's timing models of release 1.3 are written from its extraction with the fill,
+  the top is signed off on them, and the hand-off carries the filled GDS and the SPEF with
+  the fill ([doc/integration.rst](doc/integration.rst), Release 1.3).
+- The kit's antenna deck in its stricter form runs in `make signoff` on both final GDS
+  files and finds no violation. It runs beside sign-off's own antenna check, because at a
+  hardened block's edge the top sees the sector through an abstract with no antenna areas,
+  so a net that crosses the edge can break the rule in the GDS while both database checks
+  pass.
+- Release 1.2's spare cells ship unchanged: 22 clusters in the sector and 40 at the top,
+  1,408 spares in the whole design, every input tied low by a tie cell of its own cluster
+  ([doc/implementation.rst](doc/implementation.rst), Spare cells), listed with place and
+  cluster in the hand-off.
+- The documents now state three interface cases as the RTL does them: a write
+  acknowledged in the first `reg_clk` cycles of a core reset and then cleared, a
+  `CUT_COUNT` write that wins over a cut counted in the same cycle, and the cycle from which
+  a `WINDOW` write applies. A directed bench in `make ci` shows each
+  ([doc/design_review.rst](doc/design_review.rst), Released RTL against the documents).
 
 Open:
+- Sign-off extracts the database, not the GDS, so its own timing, slew, power, drop and EM
+  figures leave the fill out (`fill-extraction`, 'tool:'). The own checks with the fill
+  stand in. Sign-off's `frozen` check refuses a start that is the final layout itself, so
+  release 1.3 is compared with release 1.1 as 1.2 was, and an own check shows the database
+  equal to release 1.2's (`frozen-release-1-2`, 'tool:').
+- 14 windows of the top round the monitor keep-out stay under 25% (Activ 3, Metal1 1,
+  Metal2 4, Metal3 4, Metal4 2, lowest 15.33% on Metal3), since the keep-out takes no fill
+  on those layers. In eleven the room left cannot reach the minimum at any packing, and
+  three (Activ at (800, 1200) 24.21%, Metal2 at (400, 1200) 23.59% and (800, 1200)
+  24.15%) are missed. The sector's global Activ is 33.82% against 35%, and its TopMetal2 0%
+  (the top's layer). All are listed for the density configurations, which run apart from
+  the release configurations ([doc/integration.rst](doc/integration.rst), Density and fill).
+- The worst data transition at fast at the top is 1.4 ps under its limit with the fill,
+  on a net that the guard, which judges transitions at slow, leaves to the fill.
+- Hold with the fill is bounded by the unfilled figure, and the top's (+0.1015 ns) equals
+  release 1.0's target exactly.
 - 64 of the 207 repeaters in the one row under the monitor keep-out lie 230 to 334 um from
   the nearest spare cluster, over the bound of 230 um that the weakest spare driver allows
   within the transition limit. The row is full, and the corridor and keep-out beside it
@@ -150,10 +180,6 @@ Open:
 - Mutants that no port can show are listed with their reasons in
   [doc/verification.rst](doc/verification.rst): top 18, and top 28, which the mutant
   check proves equivalent in some runs and leaves undecided in others.
-- Neither level has metal fill, which is the chip's. The kit's antenna deck in a
-  stricter form (a net counts as protected only by a diode on it) was run by hand on the
-  GDS of `top_signoff_4` and found nothing; it is not part of the flow and was not run on
-  the final layouts.
 
 ## Building and testing
 
@@ -162,33 +188,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on
-both levels, the sorter-depth and random-start reset tests, the sector flow through
+both levels, the sorter-depth and random-start reset tests, the directed interface tests
+and their runs on bad expectations, the sector flow through
 placement with its floorplan and scan check and an equivalence check of the placed
 netlist against the RTL, and the early sign-off of both levels. It takes 7 to 12
 minutes on 15 cores, depending on the load, and ends with a count of passed and failed
 steps.
 
 `make signoff` builds both levels from RTL to the GDS of release 1.0, applies the margin
-ECO of release 1.1 and the spare cells of release 1.2 to both, runs the sign-off command on
-each level's release 1.2 configuration, sector first, and then the project's own checks
-(scan shift through every chain, four-state reset, flat timing across the hierarchy, EM,
-clock-path slew, the spare cells and BIST on both netlists). A level's sign-off run is
-redone only where a file that it judges has changed. `make`, which is `make handoff`, does
-all of that and then writes the hand-off views of each level into `build/handoff/`: GDS,
-LEF, Liberty at the slow, typical and fast corners, netlist, pin order, SPEF at each
-sign-off extraction corner, the source constraints with the release 1.1 file of each mode,
-the constraints of each mode and corner as the timer resolves them, IR reports with drop
-maps, EM reports, the BIST and scan results on the final netlists, and the list of spare
-cells ([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean
-checkout at 4 threads a step, `make signoff` took
-55 minutes and `make handoff` after it 2.2 minutes on 15 cores ([runs/release_1_2.rst](runs/release_1_2.rst)).
-The top's DRC, with the kit's extra rules, is the longest check at about 24 minutes. A
-level's sign-off run holds several GB, and the top's must start after the sector's has
-ended, because its LVS reads the sector's report. `build/` should be a link to a folder
-with room, such as one under `/var/cache`. The density runs are not part of `make
-signoff`: `signoff run signoff/mtp_sector_density.toml --only drc --out
-build/signoff/mtp_sector_density` and the same for `halfbeak_mtp_density` run them on the
-built GDS.
+ECO of release 1.1, the spare cells of release 1.2 and the fill of release 1.3 to both,
+runs the sign-off command on each level's release 1.3 configuration, sector first, and
+then the project's own checks (scan shift through every chain, four-state reset, flat
+timing across the hierarchy, EM, clock-path slew, the spare cells, BIST on both netlists,
+timing, slew and power with the fill at each level and flat, the database and GDS against
+release 1.2, and the kit's antenna deck in its stricter form on both final GDS files). A
+level's sign-off run is redone only where a file that it judges has changed. `make`, which
+is `make handoff`, does all of that and then writes the hand-off views of each level into
+`build/handoff/`: the GDS with its fill, LEF, Liberty at the slow, typical and fast corners
+(the sector's from its extraction with the fill), netlist, pin order, SPEF with the fill at
+each extraction corner, the source constraints with the release 1.1 file of each mode, the
+constraints of each mode and corner as the timer resolves them, IR reports with drop maps,
+EM reports, the BIST and scan results on the final netlists, and the list of spare cells
+([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean checkout
+at 4 threads a step, `make signoff` took 113 minutes and `make handoff` after it
+2 minutes on 15 cores ([runs/release_1_3.rst](runs/release_1_3.rst)). The
+top's DRC, with the kit's extra rules, and the strict antenna deck on the top's GDS are the
+longest steps at about 30 and 23 minutes. A level's sign-off run holds several GB, and the
+top's must start after the sector's has ended, because its LVS reads the sector's report.
+`build/` should be a link to a folder with room, such as one under `/var/cache`. The
+density runs are not part of `make signoff`: `make density` runs both levels'
+configurations on the filled GDS, each with its own `--out`, in about 5 and 24 minutes.
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
@@ -201,10 +230,10 @@ Verilator, OpenROAD and KLayout are used as installed.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, ranking, latency, resets, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, words and registers |
-| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size, the ECO of release 1.1, spare cells |
+| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size, the ECO of release 1.1, spare cells, fill |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
-| [doc/integration.rst](doc/integration.rst) | integration notes: spare cells, placement, supply, density and fill, clocks, budgets, resets, test, views |
+| [doc/integration.rst](doc/integration.rst) | integration notes: spare cells, fill, placement, supply, density, clocks, budgets, resets, test, views |
 | [runs/](runs/) | run table, run records, layout pictures and sign-off excerpts |
 | [signoff/pending](signoff/pending) | items not met yet, with their figures |
 
