@@ -39,6 +39,10 @@ include flow/mtp_sector.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
+-include flow/xtalk.mk
+-include scripts/glitch.mk
+-include scripts/signal_em.mk
+-include scripts/immunity.mk
 include flow/handoff.mk
 
 # Both levels to GDS and their hand-off views
