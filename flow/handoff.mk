@@ -45,6 +45,12 @@ handoff_resolved = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 handoff_em = python3 scripts/handoff_results.py em $(1) --report $(BUILD)/checks/$(1)/em.rpt --target "make $(2)" \
 	--tech-lef $(TECH_LEF) --out $(HANDOFF)/$(1)/$(1)_em.rpt
 
+# Crosstalk, glitch and signal EM from the own checks of release 1.4, which make checks has run
+# $(call handoff_si,LEVEL,CROSSTALK_LEVEL,TOP)
+handoff_si = python3 scripts/handoff_results.py si $(1) --bound $(XTALK)/$(2)/bound.txt --windows $(XTALK)/$(2)/windows.txt \
+	--glitch $(CHECKS)/glitch/$(1)/glitch.rpt --em $(CHECKS)/signal_em/$(1)/signal_em.rpt $(3) \
+	--out $(HANDOFF)/$(1)/$(1)_si.rpt
+
 # BIST and scan results with the commit, and the notes. Both are written on every call, because
 # they record the checkout.
 # $(call handoff_tests,LEVEL,SCAN_TARGET,SCAN_NETLISTS[,BLOCK])
@@ -90,6 +96,7 @@ handoff-sector: views-fill-sector fill-sector $(HANDOFF)/mtp_sector/mtp_sector.p
 	cp constraints/mtp_sector.sdc constraints/mtp_sector_shift.sdc constraints/mtp_sector_eco.sdc \
 		constraints/mtp_sector_shift_eco.sdc $(HANDOFF)/mtp_sector/
 	python3 scripts/check_spares.py list $(SECTOR_SPARES_FINAL)/final.def $(HANDOFF)/mtp_sector/mtp_sector_spares.txt
+	$(call handoff_si,mtp_sector,mtp_sector,)
 	$(call handoff_tests,mtp_sector,check-scan-sector,$(SECTOR_CHECK_NETLIST))
 	$(call handoff_notes,mtp_sector,,$(SECTOR_SPARES_FINAL),$(SECTOR_FILL_FINAL))
 
@@ -125,7 +132,7 @@ handoff-signoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/halfbeak_mtp
 # The BIST runs on both netlists are run again here, as they take under two minutes, so that their logs stand
 # beside the hand-off even where the own checks passed before the run joined them.
 handoff-top: fill-top views-spares-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins handoff-signoff-top \
-		$(CHECKS_PASSED)
+		$(CHECKS_PASSED) $(SI_KEEPOUT)
 	$(MAKE) --no-print-directory check-bist-top
 	mkdir -p $(HANDOFF)/halfbeak_mtp
 	cp $(TOP_FILL_FINAL)/final.gds $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.gds
@@ -135,6 +142,8 @@ handoff-top: fill-top views-spares-top $(HANDOFF)/halfbeak_mtp/halfbeak_mtp.pins
 	cp constraints/halfbeak_mtp.sdc constraints/halfbeak_mtp_shift.sdc constraints/halfbeak_mtp_eco.sdc \
 		constraints/halfbeak_mtp_shift_eco.sdc $(HANDOFF)/halfbeak_mtp/
 	python3 scripts/check_spares.py list $(TOP_SPARES_FINAL)/final.def $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_spares.txt
+	$(call handoff_si,halfbeak_mtp,flat,--top)
+	cp $(SI_KEEPOUT) $(HANDOFF)/halfbeak_mtp/halfbeak_mtp_keepout.txt
 	$(call handoff_tests,halfbeak_mtp,check-scan-top,$(TOP_CHECK_NETLIST) $(SECTOR_CHECK_NETLIST),mtp_sector) \
 		--bist-target "make check-bist-top" --bist-logs $(foreach run,$(BIST_TOP_RUNS),$(call bist_top_log,$(run)))
 	$(call handoff_notes,halfbeak_mtp,--top,$(TOP_SPARES_FINAL),$(TOP_FILL_FINAL))

@@ -303,6 +303,12 @@ CHECK_TARGETS += check-fill-database-sector check-fill-database-top
 CHECK_TARGETS += check-fill-timing-sector check-fill-timing-top check-fill-timing-flat check-fill-power-sector \
 	check-fill-power-top
 
+# Release 1.4: crosstalk delay of the sector and of the flat top, with the bound and the narrower
+# analysis by switching windows (flow/xtalk.mk), glitch noise, the receivers' immunity, and the
+# signal and clock wires' EM
+CHECK_TARGETS += check-xtalk-bound-sector check-xtalk-bound-flat check-xtalk-windows-sector check-xtalk-windows-flat \
+	check-glitch-sector check-glitch-top check-immunity check-signal-em-sector check-signal-em-top
+
 # A check that fails and has a row of its own in signoff/pending is open, not failed, as sign-off
 # treats its own listed items; a listed check that passes fails, since its row must go.
 PENDING := signoff/pending
@@ -466,6 +472,15 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 
 	# the strict antenna deck on a drawn layout with two unprotected gates, and on a kit deck it cannot edit
 	$(CHECKS_MAKE) check-antenna-strict-bad
+
+	# the crosstalk check with every coupling grounded, where it passes, on a figure that does not parse and on
+	# a missing path report; the glitch check on a coupling made a hundred times larger, a missing immunity row and
+	# broken inputs; the immunity table against a changed figure, a missing row, a failing deck and an unparsed
+	# sweep; the signal EM check on a clock at a hundred times its rate and a cut-short dump
+	$(CHECKS_MAKE) check-xtalk-bad
+	$(CHECKS_MAKE) check-glitch-bad
+	$(CHECKS_MAKE) check-immunity-bad
+	$(CHECKS_MAKE) check-signal-em-bad
 	@echo "every check failed on its bad input"
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)

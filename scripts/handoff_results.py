@@ -356,6 +356,8 @@ def describe(level, name, top):
         f"{level}_em.rpt": "supply EM: worst use of the derated limit on each layer, with rail, place and current",
         f"{level}_tests.rpt": "BIST and scan shift results on the final netlist, with the commit and sign-off's inputs",
         f"{level}_spares.txt": "spare and tie cells: instance, cell, placement and cluster",
+        f"{level}_si.rpt": "crosstalk, glitch noise and signal EM: the own checks' figures against their targets",
+        f"{level}_keepout.txt": "nets over the monitor keep-out, with layers, lengths and transitions",
         "logs": "logs of the sessions that resolved the constraints and read them back",
         "README.txt": "this file",
     }
@@ -397,6 +399,10 @@ def notes(args):
         (sign-off {report.get('version')}, verdict {report.get('verdict')}), which judged that database
         and GDS. The EM report and the scan shift results come from the own checks on that run's
         currents and netlist.""")
+    out += paragraph(f"""
+        Release 1.4 ships these files of release 1.3 unchanged, with the crosstalk, glitch noise and
+        signal EM analyses in {level}_si.rpt{' and the nets over the monitor keep-out in ' + level + '_keepout.txt' if args.top else ''}.
+        Those analyses miss their targets on many nets, which the file lists with the figures.""")
     if args.top:
         out += paragraph(f"""
             Note that sign-off simulates the sectors under the top's netlist as their RTL, so the top's
@@ -437,6 +443,46 @@ def notes(args):
     write_file(os.path.join(args.folder, "README.txt"), out)
 
 
+# Signal integrity
+
+def si(args):
+    out = [f"Crosstalk, glitch noise and signal EM of {args.level}", ""]
+    out += commit_lines() + [""]
+    out += paragraph(f"""
+        Figures of the project's own checks on the layout of this hand-off (Implementation, Signal
+        integrity and signal EM). Crosstalk is bounded with switch factors of 3 and -1 for a faster
+        aggressor and 2 and 0 otherwise, with the fill taken as one more coupling, on the
+        {'top with its four sectors, flat' if args.top else 'sector alone'}; the narrower analysis sets
+        aside aggressors whose switching windows never meet the victim's. The lines give each check's
+        worst slack with the early bound, the endpoints below zero, and the pins over each transition
+        limit, mode by mode and corner by corner.""")
+    for title, path in (("Crosstalk bound", args.bound), ("Crosstalk with switching windows", args.windows)):
+        out += [title, ""]
+        for line in read_lines(path):
+            if line.startswith(("FAIL ", "PASS ")):
+                out.append(line)
+            elif re.search(r" (setup|hold): |transition ", line):
+                out.append(re.sub(r" \(worst [^)]*\)", "", line))
+        out.append("")
+    out += ["Glitch noise", ""]
+    glitch = read_lines(args.glitch)
+    kept = [line for line in glitch if line.startswith(("class ", "receivers over", "PASS ", "FAIL ", "limit:",
+                                                        "glitch =", "output ports"))]
+    if not any(line.startswith(("PASS ", "FAIL ")) for line in kept):
+        raise InputError(f"{args.glitch} has no verdict")
+    out += kept + [""]
+    out += ["Signal and clock wire EM", ""]
+    em_lines = read_lines(args.em)
+    kept = [line for line in em_lines if line.startswith(("worst ", f"{args.level} PASS", f"{args.level} FAIL"))]
+    if not any(" PASS" in line or " FAIL" in line for line in kept):
+        raise InputError(f"{args.em} has no verdict")
+    out += kept + [""]
+    out += paragraph("""
+        The kit gives direct-current limits alone, so the average current is held to 60% of them. Its
+        models hold no ageing, so no derate for fifteen years of transistor wear is applied.""")
+    write_file(args.out, out)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -460,6 +506,15 @@ def main():
     command.add_argument("--bist-target", default="", help="the make target of the own BIST runs")
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("si", help="crosstalk, glitch and signal EM summary")
+    command.add_argument("level")
+    command.add_argument("--bound", required=True)
+    command.add_argument("--windows", required=True)
+    command.add_argument("--glitch", required=True)
+    command.add_argument("--em", required=True)
+    command.add_argument("--top", action="store_true")
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("notes", help="README.txt of a level's hand-off folder")
     command.add_argument("level")
     command.add_argument("--run", required=True, help="the sign-off run's output folder")
@@ -470,7 +525,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"em": em, "tests": tests, "notes": notes}[args.command](args)
+        {"em": em, "tests": tests, "notes": notes, "si": si}[args.command](args)
     except InputError as error:
         sys.exit(f"handoff_results {args.command}: {error}")
 
