@@ -131,3 +131,56 @@ bench, ``make test-interface`` (Verification, Interface tests).
      - minor
      - No RTL change. The specification gives the cycle, and that from the ports the change lands between the request and the acknowledge.
      - ``window_cycle``, eight window writes under a link word in every cycle.
+
+Release 1.4 before the work
+---------------------------
+
+A reading of the order for release 1.4, before any analysis ran, found seven points where
+the analyses as first framed would pass a layout that they should not, or change one
+that must stay. Each has its fix and the check or run that covers it. The runs are those
+of ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Switch factors of 2 and 0 do not bound crosstalk where the aggressor's edge is faster than the victim's, as beside the top's slow nets, so a pass at 2 and 0 proves neither setup, transition nor flat hold.
+     - serious
+     - Factors of 3 and -1 for each coupling whose aggressor is faster, 2 and 0 otherwise, taken by the two nets' transitions pass by pass until no coupling turns faster; the -1 that the timer reads as zero is bounded path by path through the driver's slope and the wire's resistance.
+     - ``check-xtalk-bound-sector`` and ``check-xtalk-bound-flat`` at each corner in both modes, with the closure of the last pass
+   * - X2
+     - The common clock path's credit gives crosstalk back to setup, whose launch and capture edges are a cycle apart and see different neighbours switch on the shared path.
+     - serious
+     - Setup is timed without the credit, hold with it.
+     - the setup figures of the crosstalk checks, which also drop the derates' credit (12 ps in the sector at typical)
+   * - X3
+     - A narrower analysis could pass by setting aside nets that switch: register writes, table loads and BIST run in ``func``, a ``reg_clk`` net would look clear of every ``clk`` window, and a set-aside coupling taken to zero makes the victim faster than grounded.
+     - serious
+     - Windows come from the bound's own run, a ``reg_clk`` net and a net without arrivals meet every window, and a set-aside coupling counts once, grounded, early and late.
+     - ``check-xtalk-windows-sector`` and ``check-xtalk-windows-flat``, and their counts of couplings set aside
+   * - X4
+     - A glitch metric on the driver's holding resistance alone misses the wire's, which on the long trunks and the nets round the keep-out is as large or larger.
+     - serious
+     - The metric sums each coupling through the resistance that the path from the driver's holding resistance shares with the path to the receiver, on the extracted network, and caps it at charge sharing.
+     - ``check-glitch-sector`` and ``check-glitch-top``
+   * - X5
+     - The extraction sees bare ground under the block's Metal5, TopMetal1 and clock trunk over the monitor keep-out, where the monitor will draw its own Metal1 to Metal4.
+     - minor
+     - The top's late extraction has a grounded Metal4 plane over the keep-out, and the integration notes list the 532 nets there with their layers and transitions as aggressors for the monitor.
+     - ``check-xtalk-bound-flat``; ``make keepout-aggressors`` and the top's hand-off
+   * - X6
+     - A refill guarded by the fast transition would change release 1.3, whose fill script and settings are stamped inputs of its fill stage, and stripping only the layers that an ECO uses would leave 1.3's fill beside ``_21029_``.
+     - minor
+     - A refill would read its fast guard in the 1.4 stage alone and strip wherever a newly guarded net has fill beside it. No layout change shipped in release 1.4, so no refill ran, and release 1.3's fill stage is as released.
+     - the clean build's sums of release 1.3's GDS (``clean_release_1_4_1``); the top's fast data transition stays 0.399 ns with the fill grounded, and is listed with crosstalk
+   * - X7
+     - Metal-only has a sign-off form: ``frozen`` keeps ``base_layers``, and a level whose database does not change cannot take its 1.3 DEF as start.
+     - minor
+     - Release 1.4 changes no database, so release 1.3's configurations, comparisons and runs stand for it, and the ECO trials were judged apart from sign-off.
+     - the sign-off runs of release 1.3 in ``clean_release_1_4_1``

@@ -851,11 +851,185 @@ and the top's windows reach 54.7% at most, on Metal5. The windows round the moni
 keep-out stay the lowest, because the keep-out takes no fill on Activ and Metal1 to Metal4.
 The figures by rule and window are in ``runs/release_1_3.rst``.
 
+Signal integrity and signal EM
+------------------------------
+
+Release 1.4 asks three questions of release 1.3's final layouts that sign-off does not ask:
+how much a switching neighbour changes a path's delay and a net's transition (crosstalk),
+how far it can pull a net that its driver holds (glitch noise), and whether the signal and
+clock wires carry their current for fifteen years at 125 C (signal EM). All three are the
+project's own checks (Verification, Signal integrity), run by ``make checks`` on the
+extractions described here. Their results and what they led to are in
+``runs/release_1_4.rst``.
+
+Extraction and coupling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every analysis reads the extractor that sign-off uses, with the kit's rules file and the
+scripts' default settings, so each coupling that it finds between two segments is kept as
+a coupling capacitance, listed under both nets. In the sector 30,183 net pairs couple, with
+a median of 0.18 fF a pair, and a further 48,175 pairs are written at zero. Coupling is 26%
+of the sector's net capacitance (34.5 of 134.0 pF with the fill) and 35% of the top's
+(221.3 of 628.5 pF), and it is half or more of the capacitance of one net in ten at either
+level. Sign-off's timer and our earlier checks grounded all of it.
+
+The corners scale the typical extraction as sign-off does, capacitance by 1.12 at slow and
+0.88 at fast.
+
+Crosstalk and glitch noise take no activity: every aggressor may switch at any time, in
+the worst direction, unless its switching window shows otherwise. Signal EM takes each
+net's toggle rate from the activity of sign-off's power check, the sustained window of the
+workload run with every slot valid and every SRAM read each cycle, which is the peak
+workload. Clock nets count two transitions a period at least, also where a clock gate
+holds them off in that window.
+
+Fill in each analysis
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's fill floats. Tied to ground in the extraction, it shields some couplings
+between signal nets and turns them into capacitance to ground, which understates the
+coupling. Floating, a box can also join two nets. On one layer a box keeps 0.6 um (0.5 um
+at the top) from every wire and is at least 1 um wide, so it can lie between two wires of a
+layer only where they are 2.2 um (2.0 um) apart or more, and their own coupling there is
+small. The common case is a box on one layer with a wire of another net crossing above it
+and one below. Through the box the two nets couple by the box's capacitance to each in
+series, which is less than either of them. We therefore bound what floating fill adds by
+taking each net's fill capacitance, its capacitance with the fill grounded less that
+without fill, as one more coupling to a faster neighbour. The fill adds 12.5 pF to the
+sector's nets and 33.9 pF to the top's.
+
+.. list-table:: Fill and extraction by analysis
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Analysis
+     - Extraction
+     - Fill
+   * - Crosstalk, late side
+     - with the fill grounded, each net's couplings at the larger of the two extractions' sums
+     - its fill capacitance as a coupling at 3 times, so 2 times more than grounded
+   * - Crosstalk, early side
+     - without fill, which has the least capacitance to ground
+     - its fill capacitance as a coupling at -1 times
+   * - Glitch noise
+     - without fill, which has the most coupling
+     - its fill capacitance as a coupling at each receiver to the net's fastest neighbour
+   * - Signal EM
+     - with the fill grounded, at slow, the most capacitance
+     - couplings counted twice, for a neighbour switching against the net
+
+The top's extraction for the late side also has a grounded Metal4 plane over the monitor
+keep-out. The block draws nothing below Metal5 there, but the monitor will draw its own
+Metal1 to Metal4, so the 532 nets that cross the keep-out on Metal5, TopMetal1 and
+TopMetal2, two clock nets among them, see the plane under them for delay and transition.
+
+Crosstalk delay
+~~~~~~~~~~~~~~~
+
+Each coupling goes to ground at its victim's node times a switch factor. An aggressor
+whose transition is faster than its victim's can slow the victim by three times the
+coupling, or speed it as if the coupling were taken off once more (-1). One that is no
+faster gives 2 and 0. We compare the aggressor's fastest transition at its driver with the
+victim's slowest transition at any of its pins, and count an aggressor up to 5% slower as
+faster, which settles the rare coupling that the choice would otherwise turn over from one
+pass to the next. Crosstalk slows a victim and so turns more of its aggressors faster.
+The factors therefore come from the transitions of the grounded extraction and of every
+pass before, and the bound is the sixth pass, once its own transitions turn no further
+coupling faster (``make`` checks that, level by level and corner by corner). Each corner
+and mode is timed in a session of its own, the sector alone and the top flat with the four
+sectors' own parasitics, late parasitics on the max side and early on the min side of each
+check.
+
+The timer reads a negative capacitance as zero, so the early side writes a faster
+aggressor's coupling as zero and we bound the rest of its effect ourselves, path by path.
+Taking off a capacitance ``C`` at a node speeds the net by at most ``C`` times the
+driver's slope of delay against load, plus ``C`` times the wire resistance from the
+driver to that node. The slope is the largest in the Liberty tables for input transitions
+up to the one on the path, and no stage can gain more than its own delay. For hold, the
+bound is taken off the launch clock after the common path and the data path. For setup it
+is taken off the capture clock.
+
+Setup is timed without the common clock path's credit, because the launch and capture
+edges are a cycle apart and see different neighbours switch on the shared path. That
+also drops the credit for the constraints' early and late derates, 12 ps in the sector at
+typical. Hold keeps the full credit, since launch and capture are one edge.
+
+Where the bound fails, a narrower analysis stands in: an aggressor is set aside where its
+switching window never meets the victim's in either mode's run of the bound, and the
+coupling then counts once, grounded, early and late. A window runs from a net's earliest
+arrival to its latest, each edge apart, widened by its slowest transition on both sides,
+and repeats every ``clk`` period. A net of ``reg_clk`` meets every window, and so does a
+net without arrivals, since no net that switches in ``func`` is taken as static.
+
+Glitch noise
+~~~~~~~~~~~~
+
+For each net held by its driver, the glitch at each receiver is the sum over its
+couplings of the coupling times the supply over the aggressor's transition time, times the
+resistance that the path from the driver's holding resistance to the coupling shares with
+the path to the receiver, and at most the charge-sharing share of the supply. The supply
+is the fast corner's 1.32 V and the aggressor's transition its fastest at fast. The
+holding resistance is the slope of the driver's output transition against load over the
+slew thresholds' logarithm at slow, the highest, so 4.47 kohm for ``sg13g2_inv_1`` and
+281 ohm for ``sg13g2_buf_16``. A level's input is held by ``sg13g2_buf_4``, as sign-off's
+boundary. Nets that no mode lets switch are quiet.
+
+The receivers' immunity comes from DC sweeps of the kit's cells in ngspice with the kit's
+models at slow (``mos_ss``, 1.08 V, 125 C) and fast (``mos_ff``, 1.32 V, -40 C), written
+by ``scripts/immunity.py`` to ``flow/si/immunity.csv``. A combinational pin is swept with
+its side inputs at every value that lets it through, a register's or clock gate's pin at
+the node that its own transistors drive, and an SRAM pin at the first stage that it
+reaches in the macro's netlist. The immunity is the input, from the held rail, at which
+the swept node reaches unity gain or leaves its rail by a tenth of the supply, whichever
+comes first. Unity gain set every figure.
+
+.. list-table:: Lowest immunity by receiver (V from the rail, held low / held high)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Receivers
+     - Slow
+     - Fast
+   * - Clock pins
+     - 0.462 / 0.469
+     - 0.557 / 0.567
+   * - Asynchronous reset and set
+     - 0.478 / 0.455
+     - 0.565 / 0.535
+   * - Clock-gate enables
+     - 0.472 / 0.474
+     - 0.560 / 0.584
+   * - SRAM pins
+     - 0.466 / 0.452
+     - 0.559 / 0.544
+   * - Data inputs
+     - 0.452 / 0.453
+     - 0.528 / 0.525
+
+A clock, reset, clock-gate enable or SRAM pin is allowed half of its immunity at the
+worse corner, 0.23 V at the least, and every other receiver its full immunity.
+
+Signal EM
+~~~~~~~~~
+
+Every routed signal and clock net is taken as a tree from its driver. Each wire piece and
+via carries the charge of the capacitance downstream of it at each transition, from the
+slow extraction with the fill and the receivers' largest pin capacitance. Its current is
+the average of the absolute current at the peak workload's activity (sign-off's power
+window, clock nets at two transitions a period), times 1.25 as for the supply, at 1.32 V.
+The kit gives direct-current limits alone, so that figure is held to 60% of the
+technology LEF's limit of the layer for the piece's width, or of the cut times the cuts,
+as the supply metal is. That is conservative, since a signal wire's current reverses with
+each transition. RMS and peak currents are reported beside it from a triangular pulse
+whose base is the driver's transition at fast, and the kit gives no limit for them.
+
 Hand-off views
 --------------
 
-``make handoff``, which ``make`` runs, writes both levels' views of release 1.3
-into ``build/handoff/``, one folder a level. Each folder holds a ``README.txt`` that
+``make handoff``, which ``make`` runs, writes both levels' views into ``build/handoff/``,
+one folder a level. Release 1.4 ships release 1.3's views and adds each level's
+crosstalk, glitch and signal EM summary and the top's list of nets over the monitor
+keep-out. Each folder holds a ``README.txt`` that
 lists its files and names the commit at which it was written, and whether the
 working tree was clean.
 
@@ -899,6 +1073,14 @@ working tree was clean.
    * - ``LEVEL_spares.txt``
      - every spare and tie cell with its cell, placement and cluster
      - the final database
+   * - ``LEVEL_si.rpt``
+     - crosstalk (bound and switching windows), glitch noise and signal EM against
+       their targets, by mode and corner
+     - the own checks of release 1.4
+   * - ``halfbeak_mtp_keepout.txt``
+     - the top's nets over the monitor keep-out with their layers, length inside and
+       transitions
+     - the final DEF and the flat timing with the fill grounded
 
 - Each timing model is written in a session that loads only its own corner,
   because with several corners loaded every model takes the slow corner's clock

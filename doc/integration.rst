@@ -107,6 +107,75 @@ figure. The parasitics in the hand-off (``LEVEL_CORNER.spef``) and the sector's 
 models come from that extraction. The top's own timing models are those of release 1.2,
 without its fill. The chip's timing of the block should read the hand-off's SPEF files.
 
+Release 1.4
+-----------
+
+Release 1.4 ships release 1.3's layouts, databases and views unchanged, with three
+analyses that sign-off does not make: crosstalk delay, glitch noise and the EM of the
+signal and clock wires (Implementation, Signal integrity and signal EM). Signal EM is met
+with room at both levels. Crosstalk and glitch noise miss their targets on many nets, at
+both levels and flat, and a metal-only change did not close them (``runs/release_1_4.rst``).
+The misses are listed in ``signoff/pending`` with their figures, and each level's hand-off
+holds them in ``LEVEL_si.rpt``.
+
+The cause is the same at both levels. Coupling is 26% of the sector's net capacitance and
+35% of the top's, and half or more of it on one net in ten, many of them long nets driven
+by ``x1`` and ``x2`` cells. Under the switch-factor bound such a net's load grows by up to
+twice its coupling, and held by such a driver it takes a glitch close to its share of
+coupled charge. Rerouting the worst victims at twice the spacing in the sector cut their
+late load by half where the router found room, but left every target missed, and the
+spare cells are too few and too weak to take over the drivers. Closing crosstalk and
+noise needs drivers, repeaters and spacing chosen at placement and routing, in a release
+that may change cells.
+
+Crosstalk and noise at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes its supply and some signals on TopMetal2, the kit's top layer, so no wire
+of the chip runs over the block. The block's analyses therefore assume:
+
+- Each input is held and driven as sign-off's port budgets give it (``sg13g2_buf_4``), and
+  the chip's wire to it adds no glitch of its own. The block's receivers allow half their
+  immunity, 0.23 V at the least, on ``clk``, ``reg_clk``, ``rst_n`` and ``reg_rst_n``, and
+  0.45 V on every other input. The chip's own coupling onto a port must stay within that,
+  less what the block's inner wire already adds, since the block's check counts only its
+  own wires.
+- The top's 180 outputs carry a glitch of up to 0.75 V (``reg_rdata[10]``) at the port
+  from the block's own coupling, which the chip's receivers must tolerate or filter. No
+  receiver outside the block was judged.
+- The port budgets of the block's paths hold with crosstalk only as far as the block's
+  own paths do, which the listed misses do not.
+
+Monitor keep-out as an aggressor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 532 nets of the block over the monitor keep-out are aggressors for the monitor's own
+wiring on Metal1 to Metal4 below them, and the monitor's wiring is one for them. They run
+on Metal5 (532 nets), TopMetal1 (325) and TopMetal2 (25), most of them across the whole
+square. Two are clock nets of ``clk`` on Metal5: the root net ``clknet_0_clk_root33029``,
+with transitions of 27 to 84 ps at fast and 97 to 145 ps at slow, and the leaf net
+``clknet_leaf_14_clk_root33029``, 27 to 53 ps at fast. The data nets switch in 17 ps at
+the fastest and up to 1.0 ns at slow. ``halfbeak_mtp_keepout.txt`` in the top's hand-off
+lists every net with its layers, length in the square and transitions (``make
+keepout-aggressors``).
+
+The block's timing over the square was judged with a grounded Metal4 plane under it. The
+monitor's layout should shield its sensitive nodes from the block's Metal5 with a
+grounded Metal4 plane or mesh of its own, which the block's timing already allows for, and
+keep its own switching wires off Metal4 under the two clock nets.
+
+Signal EM basis
+~~~~~~~~~~~~~~~
+
+The signal and clock wires were judged at the peak workload's activity, 1.25 times, at
+1.32 V and the slow extraction, against 60% of the kit's direct-current limits, as the
+supply metal is. The worst use is 19.6% on a signal wire and 42.4% on a clock via in the
+sector, and 25.2% and 43.8% at the top, all on single-cut vias and single-width wires at
+branches of the clock trees. The kit gives no RMS or peak limits, so those currents are
+reported without a target. The kit's models hold no transistor ageing, so no derate for
+fifteen years at 125 C is applied to timing or drive, and the chip's ageing margin must
+come from elsewhere.
+
 Placement
 ---------
 
@@ -965,7 +1034,10 @@ figures among them, and on the sector 30 and 31 in ``sector_fill_signoff_2`` and
 (Verification) passed on the same layouts, except the clock slew against release 1.0's
 figures (Clocks) and the top's spare distance in the repeater row under the keep-out
 (Release 1.2), which are open in ``signoff/pending``, as are two limits of the command
-that own checks stand in for (``fill-extraction`` and ``frozen-release-1-2``).
+that own checks stand in for (``fill-extraction`` and ``frozen-release-1-2``). Release 1.4
+ships the same layouts, so these runs stand for it too. Its own checks of signal EM and of
+the receivers' immunity pass, and those of crosstalk and glitch noise are open
+(Release 1.4).
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -1005,7 +1077,10 @@ Not covered:
   does not judge the layers that a diode protects.
 - IR drop is static, with ideal sources at the six taps, so no package, pad ring or
   dynamic drop is included.
-- EM was checked on supply wires and vias only.
+- EM of the signal and clock wires is one of the project's own checks since release 1.4,
+  against the kit's direct-current limits, for want of others.
+- Crosstalk delay and glitch noise were judged by the project's own checks, which bound
+  them statically, and miss on many nets (Release 1.4). No dynamic noise simulation was run.
 - The top was timed with the sector's Liberty views. Flat timing of both netlists with
   both levels' parasitics is one of the project's own checks. On the final layouts it
   gives +0.927 ns of setup at slow and +0.020 ns of hold at fast in the functional mode,

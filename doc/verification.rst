@@ -75,6 +75,26 @@ Own checks
      - ``check-antenna-strict-sector``, ``check-antenna-strict-top``
      - the level's final GDS and the kit's antenna deck, edited when it runs so that a driver or diode protects a net only where it joins at or below the layer judged
      - the deck runs to its end with every rule category in its report and marks nothing
+   * - Crosstalk bound
+     - ``check-xtalk-bound-sector``, ``check-xtalk-bound-flat``
+     - the sector alone, and both netlists flat with each level's parasitics; late parasitics from the extraction with fill grounded (the top's with a grounded Metal4 plane over the monitor keep-out) and early from sign-off's unfilled extraction, each coupling grounded at its victim times its switch factor and the fill capacitance as one more coupling, rewritten by ``scripts/xtalk_spef.py`` (``flow/xtalk.mk``); Liberty of each corner for the drivers' slopes
+     - at slow, typical and fast in both modes: setup (without the common path's credit) and hold (with it), each less the early bound of its paths, at least zero; no data pin over 0.80 / 0.54 / 0.40 ns and no clock-network pin over 225 / 150 / 105 ps; every driver with parasitics; the pass's own transitions turn no coupling faster than it took; every path report parses and the early bound stays under half the slack within which paths were reported
+   * - Crosstalk with switching windows
+     - ``check-xtalk-windows-sector``, ``check-xtalk-windows-flat``
+     - as the bound, with the couplings whose nets' windows in the bound's run never meet counted once, grounded
+     - as the bound
+   * - Glitch noise
+     - ``check-glitch-sector``, ``check-glitch-top``
+     - sign-off's unfilled extraction at slow, the extraction with fill for each net's fill capacitance, the kit's Liberty at slow, the bound's transitions at fast, the immunity table (``scripts/glitch.py``)
+     - no glitch over half the immunity on a clock, reset, clock-gate enable or SRAM pin, and over the immunity elsewhere; every receiver kind in the table; every net with a driver and transitions
+   * - Receiver immunity
+     - ``check-immunity``
+     - the kit's cell and SRAM netlists and models, ngspice (``scripts/immunity.py``)
+     - every deck runs, and each figure is within 1 mV of ``flow/si/immunity.csv``, with no row missing or added
+   * - Signal EM
+     - ``check-signal-em-sector``, ``check-signal-em-top``
+     - the level's routed database, the extraction with fill at slow, sign-off's activity, the Liberty pin capacitances and the technology LEF (``scripts/signal_em_dump.tcl``, ``scripts/signal_em.py``)
+     - every signal and clock wire and via at most 100% of 60% of its DC limit at 1.25 times the average current at 1.32 V; every net a tree from one driver, with activity
 
 A check that fails is reported as open, and does not fail ``make checks``, when
 ``signoff/pending`` has a row of its own for it (the target's name as the key); a
@@ -483,6 +503,22 @@ swaps it for the smallest drive of its kind.
      - a drawn layout with two gates on a 60 um2 Metal2 wire, one with no diode and one whose driver joins on Metal3 alone; a kit deck in which one edit finds nothing; a missing, a cut-short and an unwritable report; a top cell that the GDS lacks; a time-out of 1 s (``check-antenna-strict-bad``)
      - markers on both gates; each other fault named
      - 12 markers, ``Ant.b_Metal2`` to ``Ant.b_TopMetal2`` on both gates
+   * - Crosstalk
+     - the sector with every coupling once and grounded and no fill allowance, where it must pass; a hold figure that does not parse; a missing path report (``check-xtalk-bad``)
+     - a pass; the unparsed figure named; the missing report named
+     - "PASS mtp_sector crosstalk bound: 0 misses", with hold +0.0903 ns at fast
+   * - Glitch noise
+     - the largest coupling of a net that meets its limit made a hundred times larger in both nets' lists; an immunity table without the flip-flop's ``RESET_B``; a transition file without ``clk`` and a resistor value that does not parse (``check-glitch-bad``)
+     - that net a miss with that aggressor; the missing kind named; the missing net and the unparsed line named, and no boundary file written
+     - net3115 against net3379
+   * - Receiver immunity
+     - a committed figure 2 mV off, a missing row, a figure ``n/a``, a model section that the kit lacks, a time-out of 0.01 s, a sweep cut after the run, a missing netlist (``check-immunity-bad``)
+     - each fault named
+     - "DIFFERS" and "MISSING" lines, ngspice's "section definition mos_missing not found"
+   * - Signal EM
+     - the sector's clock port at a hundred times its activity; a dump cut short; the first wire of ``clk`` taken out (``check-signal-em-bad``)
+     - OVER lines on ``clk`` alone; the cut-short dump named; the open pin named
+     - ``clk`` at up to 591% of the derated limit
 
 Results
 -------
@@ -495,7 +531,9 @@ levels and the top's spare distance (``check-spares-top``, and ``check-spares-de
 which reads the top too). The figures of the checks that release 1.3 does not change are
 those of release 1.2, since the database is the same. ``make checks-bad-inputs`` took
 2.1 minutes in the working checkout and passed. The release 1.0 to 1.2 figures are in
-``runs/release_1_0.rst`` to ``runs/release_1_2.rst``.
+``runs/release_1_0.rst`` to ``runs/release_1_2.rst``. Release 1.4's checks ran in the clean
+checkout ``clean_release_1_4_1`` on the same layouts, with the figures below, and
+``make checks`` passed there with its six crosstalk and glitch checks open as listed.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +584,18 @@ those of release 1.2, since the database is the same. ``make checks-bad-inputs``
      - passed at both levels: the same DEF and netlist bytes; 249,156 fill boxes in the sector's cell and 797,602 in the top's, nothing else changed in 214 and 242 cells
    * - Antenna, strict
      - passed: no marker at either level, 324 s and 1,223 s
+   * - Crosstalk bound, sector
+     - open (listed): setup -0.460 ns at slow (17 endpoints), hold -0.382 / -0.266 / -0.201 ns (60 / 84 / 98 endpoints), 732 / 437 / 201 data pins over their limit, one clock-network pin at fast (110.4 ps)
+   * - Crosstalk bound, flat
+     - open (listed): setup -1.778 ns at slow (376 endpoints), hold -0.383 / -0.266 / -0.201 ns (319 / 474 / 539 endpoints), 9,671 / 5,752 / 1,733 data pins over their limit, four clock-network pins at fast
+   * - Crosstalk with switching windows, sector and flat
+     - open (listed): 12 to 15% of the couplings set aside; setup -0.419 and -1.724 ns at slow, hold at fast -0.197 and -0.199 ns, 697 and 9,314 data pins over the limit at slow
+   * - Glitch noise, sector and top
+     - open (listed): 8,637 of 39,912 and 36,257 of 89,421 receivers over their limit, the worst 3.9 and 4.2 times it, on reset and clock-gate enable nets
+   * - Receiver immunity
+     - passed: 294 rows (147 pin kinds at slow and fast) within 1 mV, lowest 0.452 V at slow
+   * - Signal EM, sector and top
+     - passed: worst 42.4% and 43.8% of the derated limit, on single-cut clock vias (Via3); signal wires at most 19.6% and 25.2%
 
 In release 1.0 the first run on the rebuilt top (``top_signoff_7``) failed flat hold
 at the fast corner on six link capture endpoints by up to 0.004 ns, because the top's
