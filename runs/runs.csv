@@ -69,3 +69,5 @@ sector_density_fill_1,2026-12-27,mtp_sector,density rules on the filled GDS of r
 top_density_fill_1,2026-12-27,halfbeak_mtp,density rules on the filled GDS of release 1.3 (--only drc; main rules clean; 14 windows round the keep-out below as listed),,,,,0,,d92dca7
 top_fill_release_1,2026-12-27,halfbeak_mtp,sign-off with --release on the final filled GDS (PASS),1.551,0.000,0.103,0,0,627410,db702f8
 clean_release_1_3_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with the clock slew against release 1.0 and the top spare spread open as listed; 1.0 to 1.2 layouts as released; 113 + 2 min),1.551,0.000,0.103,0,0,627410,db702f8
+si_trials_1,2026-12-27,mtp_sector,ECO trials for crosstalk (make si-trials; 608 victims at twice the spacing worse on every figure; 124 kept met setup and halved the hold misses; every hold and transition target still missed; not shipped),0.135,,-0.148,,0,,6554a39
+clean_release_1_4_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with ten checks open as listed; crosstalk and glitch open; 1.0 to 1.3 layouts as released; 139 + 2 min),1.551,0.000,0.103,0,0,627410,44714ed

@@ -15,13 +15,21 @@ crossing east. It runs at 120.24 MHz in IHP SG13G2, as the top level
 `top_spares_signoff_1` and `top_spares_release_1`), drawn from its GDS with the supply straps
 left out: four sectors around the spine, the monitor keep-out west of the centre channel,
 and the top's 40 spare clusters marked in red. Release 1.3 adds fill to this layout and
-changes nothing else: its Metal2 with the fill is in
+changes nothing else, and release 1.4 ships it unchanged: its Metal2 with the fill is in
 [runs/halfbeak_mtp_fill_metal2.png](runs/halfbeak_mtp_fill_metal2.png) and
 [runs/mtp_sector_fill_metal2.png](runs/mtp_sector_fill_metal2.png) (drawn metal blue, fill
 orange, from the GDS of `top_fill_signoff_2` and `sector_fill_signoff_2`). The sector with
 its 22 spare clusters is in [runs/mtp_sector_spares.png](runs/mtp_sector_spares.png).*
 
 ## Targets and results
+
+Release 1.4 ships release 1.3's layouts unchanged and adds the project's own analyses of
+crosstalk delay, glitch noise and the EM of the signal and clock wires
+([doc/implementation.rst](doc/implementation.rst), Signal integrity and signal EM;
+[runs/release_1_4.rst](runs/release_1_4.rst)). Their figures, in the last rows of the table,
+come from `make checks` in the clean checkout `clean_release_1_4_1` (at 44714ed), which
+built and signed off the same layouts as release 1.3. Signal EM is met. Crosstalk and
+glitch noise miss on many nets and are listed in `signoff/pending`.
 
 Release 1.3 fills both levels inside their outlines, in the GDS alone, on the final layouts
 of release 1.2, which added spare cells to the margin ECO of release 1.1
@@ -68,6 +76,13 @@ Releases 1.0 to 1.2 are in [runs/release_1_0.rst](runs/release_1_0.rst),
 | Mutants caught, all / control | >= 85% / >= 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | proved |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| 1.4, crosstalk bound (own check): setup at slow, hold at slow / typical / fast, with the early bound | slack >= 0 (1.3 with fill: +0.899 / +0.0990 sector, +0.899 / +0.020 flat) | **-0.460 ns; -0.382 / -0.266 / -0.201 ns** (17; 60 / 84 / 98 endpoints) | flat **-1.778 ns; -0.383 / -0.266 / -0.201 ns** (376; 319 / 474 / 539) |
+| 1.4, data transition with crosstalk, pins over the limit at slow / typical / fast | 0 over 0.80 / 0.54 / 0.40 ns | **732 / 437 / 201** (worst 1.337 ns at slow) | flat **9,671 / 5,752 / 1,733** (1.579 ns) |
+| 1.4, clock-path slew with crosstalk, slow / typical / fast | <= 225 / 150 / 105 ps | 172.0 / 133.7 / **110.4** ps | flat 180.6 / 133.7 / **110.4** ps (the sectors' pin) |
+| 1.4, crosstalk with switching windows (narrower analysis) | as the bound | **setup -0.419 ns, hold -0.197 ns at fast, 697 pins at slow** | flat **-1.724 ns, -0.199 ns, 9,314 pins** |
+| 1.4, glitch noise at each receiver (own check) | <= half the immunity on clock, reset, clock-gate enable and SRAM pins, <= the immunity elsewhere | **8,637 of 39,912 receivers over** (worst 3.9 times, reset nets) | **36,257 of 89,421 over** (4.2 times, clock-gate enables) |
+| 1.4, receiver immunity from the kit's cells (ngspice) | measured, no figure from elsewhere | lowest 0.452 V at slow, 147 pin kinds | |
+| 1.4, signal and clock wire EM at 1.25 x peak activity, 60% of the LEF DC limit (own check) | <= 100% | 42.4% (clock via), signal 19.6% | 43.8% (clock via), signal 25.2% |
 
 The whole design as placed, against the requirements' "about 80,000 cells and 16 SRAMs".
 Spare and tie cells serve a later change, not the function, so they stand apart:
@@ -97,16 +112,24 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | commit c2099a6 (layouts of commits 7b6c2f2 and 06c2cbb, built the same from 487408a), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from clean checkouts of 487408a (`clean_release_1_1_2`) and c2099a6 (`clean_release_1_1_3`, with the clock slew target listed as open); [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | commit cba319b (layouts of the stage of commit 8cd5096), the spare cells on release 1.1's layouts | SIGNOFF PASS at both levels: the sector in `sector_spares_signoff_1` (`--record`) and `sector_spares_release_1` (`--release`), the top in `top_spares_signoff_1` (`--record`) and `top_spares_release_1` (`--release`), and both in `make signoff` from a clean checkout of cba319b (`clean_release_1_2_1`), with the top's spare spread listed as open; [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.4 | checks of commit 44714ed run in `clean_release_1_4_1`, release 1.3's layouts unchanged with the crosstalk, glitch noise and signal EM analyses | release 1.3's runs stand for it (no layout changed); `make signoff` from a clean checkout (`clean_release_1_4_1`) built releases 1.0 to 1.3 as released, signed both levels off again and ran the new checks, with crosstalk and glitch noise listed as open; [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.3 | commit db702f8 (layouts of its stage, built the same in `clean_release_1_3_1`), the fill on release 1.2's layouts | SIGNOFF PASS at both levels: the sector in `sector_fill_signoff_2` (`--record`) and `sector_fill_release_1` (`--release`), the top in `top_fill_signoff_2` (`--record`) and `top_fill_release_1` (`--release`), and both in `make signoff` from a clean checkout (`clean_release_1_3_1`), with sign-off's extraction of the fill and the density misses listed as open; [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 ## Status
 
 The RTL is frozen (commit 482b4ae). Both levels are routed to GDS with no router,
 antenna or timing violation in any mode or corner. Releases 1.0 to 1.3 are signed off at
-both levels. `signoff/pending` holds the targets that are missed and the limits of the
-sign-off command that own checks stand in for.
+both levels, and release 1.4 ships release 1.3's layouts with the analyses of crosstalk,
+glitch noise and signal EM. `signoff/pending` holds the targets that are missed and the
+limits of the sign-off command that own checks stand in for.
 
 Closed:
+- Release 1.4: the EM of every signal and clock wire and via, at the peak workload's
+  activity, 1.25 times, against 60% of the kit's DC limits, is at most 42.4% in the sector
+  and 43.8% at the top. The receivers' immunity is measured in ngspice on the kit's cells
+  and SRAM stages, and the crosstalk, glitch and signal EM checks run in `make checks`,
+  each seen to fail on a bad input, and the crosstalk check seen to pass with every
+  coupling grounded.
 - Release 1.3 fills both levels inside their outlines, as a stage of `make` on release
   1.2's final layouts, which `make` still builds bit for bit: Activ and GatPoly where no
   cell stands, Metal1 to Metal5 and TopMetal1, and TopMetal2 at the top, as loose boxes on
@@ -139,6 +162,17 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst), Released RTL against the documents).
 
 Open:
+- Release 1.4: crosstalk delay, bounded by switch factors of 3 and -1 against faster
+  aggressors with the fill as one more coupling, misses at every corner in the sector and
+  flat: setup -0.460 / -1.778 ns at slow, hold down to -0.38 ns, hundreds to thousands of
+  data pins over their transition limits, and one clock-path pin in each sector at fast
+  (110.4 ps against 105). The narrower analysis by switching windows misses as well. Glitch
+  noise misses on 8,637 of the sector's receivers and 36,257 of the top's, most of them on
+  reset and long data nets held by `x1` cells with half their capacitance in coupling. Two
+  reroutes at twice the spacing in the sector left every target missed (the better cut the
+  hold misses by half) and the spare cells are too few and weak to take over the drivers,
+  so no layout change shipped ([runs/release_1_4.rst](runs/release_1_4.rst)). Closing them
+  needs drivers, repeaters and spacing chosen at placement and routing.
 - Sign-off extracts the database, not the GDS, so its own timing, slew, power, drop and EM
   figures leave the fill out (`fill-extraction`, 'tool:'). The own checks with the fill
   stand in. Sign-off's `frozen` check refuses a start that is the final layout itself, so
@@ -152,7 +186,8 @@ Open:
   (the top's layer). All are listed for the density configurations, which run apart from
   the release configurations ([doc/integration.rst](doc/integration.rst), Density and fill).
 - The worst data transition at fast at the top is 1.4 ps under its limit with the fill,
-  on a net that the guard, which judges transitions at slow, leaves to the fill.
+  on a net that the guard, which judges transitions at slow, leaves to the fill. No
+  refill ran in release 1.4, since no layout changed.
 - Hold with the fill is bounded by the unfilled figure, and the top's (+0.1015 ns) equals
   release 1.0's target exactly.
 - 64 of the 207 repeaters in the one row under the monitor keep-out lie 230 to 334 um from
@@ -201,7 +236,8 @@ runs the sign-off command on each level's release 1.3 configuration, sector firs
 then the project's own checks (scan shift through every chain, four-state reset, flat
 timing across the hierarchy, EM, clock-path slew, the spare cells, BIST on both netlists,
 timing, slew and power with the fill at each level and flat, the database and GDS against
-release 1.2, and the kit's antenna deck in its stricter form on both final GDS files). A
+release 1.2, the kit's antenna deck in its stricter form on both final GDS files, and
+release 1.4's crosstalk, glitch noise, receiver immunity and signal EM checks). A
 level's sign-off run is redone only where a file that it judges has changed. `make`, which
 is `make handoff`, does all of that and then writes the hand-off views of each level into
 `build/handoff/`: the GDS with its fill, LEF, Liberty at the slow, typical and fast corners
@@ -210,19 +246,26 @@ each extraction corner, the source constraints with the release 1.1 file of each
 constraints of each mode and corner as the timer resolves them, IR reports with drop maps,
 EM reports, the BIST and scan results on the final netlists, and the list of spare cells
 ([doc/implementation.rst](doc/implementation.rst), Hand-off views). From a clean checkout
-at 4 threads a step, `make signoff` took 113 minutes and `make handoff` after it
-2 minutes on 15 cores ([runs/release_1_3.rst](runs/release_1_3.rst)). The
+at 4 threads a step, `make signoff` took 139 minutes and `make handoff` after it
+2 minutes on 15 cores ([runs/release_1_4.rst](runs/release_1_4.rst)), of which release 1.4's
+checks took about 55 minutes, most of it the flat crosstalk passes, which run one session
+at a time. The
 top's DRC, with the kit's extra rules, and the strict antenna deck on the top's GDS are the
 longest steps at about 30 and 23 minutes. A level's sign-off run holds several GB, and the
 top's must start after the sector's has ended, because its LVS reads the sector's report.
 `build/` should be a link to a folder with room, such as one under `/var/cache`. The
 density runs are not part of `make signoff`: `make density` runs both levels'
 configurations on the filled GDS, each with its own `--out`, in about 5 and 24 minutes.
+Nor are release 1.4's ECO trials: `make si-trials` reroutes the sector's crosstalk victims
+and judges the trials against the unchanged layout, in about 20 minutes, apart from the
+release. The hand-off adds each level's crosstalk, glitch and signal EM summary
+(`LEVEL_si.rpt`) and the top's nets over the monitor keep-out (`make keepout-aggressors`).
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
-Verilator, OpenROAD and KLayout are used as installed.
+Verilator, OpenROAD, KLayout and ngspice (for the receivers' immunity) are used as
+installed.
 
 ## Documents
 
@@ -230,10 +273,10 @@ Verilator, OpenROAD and KLayout are used as installed.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, ranking, latency, resets, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, words and registers |
-| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size, the ECO of release 1.1, spare cells, fill |
+| [doc/implementation.rst](doc/implementation.rst) | floorplans, clocks, power grid, budgets, size, the ECO of release 1.1, spare cells, fill, signal integrity and signal EM |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
-| [doc/integration.rst](doc/integration.rst) | integration notes: spare cells, fill, placement, supply, density, clocks, budgets, resets, test, views |
+| [doc/integration.rst](doc/integration.rst) | integration notes: spare cells, fill, crosstalk and noise at the ports, the keep-out's aggressors, placement, supply, density, clocks, budgets, resets, test, views |
 | [runs/](runs/) | run table, run records, layout pictures and sign-off excerpts |
 | [signoff/pending](signoff/pending) | items not met yet, with their figures |
 
