@@ -534,6 +534,8 @@ those of release 1.2, since the database is the same. ``make checks-bad-inputs``
 ``runs/release_1_0.rst`` to ``runs/release_1_2.rst``. Release 1.4's checks ran in the clean
 checkout ``clean_release_1_4_1`` on the same layouts, with the figures below, and
 ``make checks`` passed there with its six crosstalk and glitch checks open as listed.
+``make checks-bad-inputs`` with release 1.4's bad inputs took 5.4 minutes in the working
+checkout and passed.
 
 .. list-table::
    :header-rows: 1
