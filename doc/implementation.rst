@@ -331,7 +331,7 @@ Timing budgets
      - every sector port is registered on both sides, so the period is split about evenly; the top's side carries the spine wire
    * - ``clk`` to ``reg_clk`` and back
      - at most one core period, as a bounded delay without hold
-     - the four-phase handshake holds every crossing bus stable for at least three cycles of the receiving clock
+     - the four-phase handshake holds every crossing bus stable for more than two cycles of the receiving clock
 
 Setup is timed at the slow corner (1.08 V, 125 C) with 250 ps of uncertainty and
 5% on-chip variation, hold at the fast corner with 50 ps. Every top port is

@@ -816,7 +816,7 @@ either clock. The clock of the domain must run for the whole minimum length.
    * - ``rst_n``
      - 24 ``clk`` cycles, with ``clk`` running
      - every core register, the pipelines, the sorter, the window table and the counters, but not the SRAM contents
-     - Links are ignored until the next ``link_bcr`` and the candidate outputs are low. An open register request is carried out once after the reset, unless the core had made the access already. Its ``reg_ack`` can then still come in the first four ``reg_clk`` cycles of the reset, for a write that the reset clears (Interface, Register port).
+     - Links are ignored until the next ``link_bcr`` and the candidate outputs are low. An open register request is carried out once after the reset, unless the core had made the access already. Its ``reg_ack`` can then still come early in the reset (Interface, Register port).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - the register side of the port crossing
@@ -836,11 +836,9 @@ Register port and BIST
 The register port is a request and acknowledge handshake on ``reg_clk`` (Interface,
 Register port). The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` until it samples ``reg_ack`` high, which lasts one cycle with
-``reg_rdata``, then keeps ``reg_req`` low for at least one cycle. An access takes 6 to 9
-``reg_clk`` cycles, plus 5 core cycles when it goes to a sector. The register side gives
-no acknowledge while it is in reset. A core reset can still let through, in its first four
-``reg_clk`` cycles, the acknowledge of an access that the core had made, and a write so
-acknowledged is cleared by the reset, so software writes its windows and registers again
+``reg_rdata``, then keeps ``reg_req`` low for at least one cycle. The register side gives
+no acknowledge while it is in reset. A core reset can still let through the acknowledge
+of an access that the core had made, so software writes its windows and registers again
 after every core reset (Interface, Register port).
 
 Table words have no reset and the SRAM contents are unknown at power-up, so the tables

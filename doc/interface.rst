@@ -2,7 +2,8 @@ Interface
 =========
 
 Halfbeak-MTP has one core clock (``clk``, 120.24 MHz, 8.316 ns) and one register
-clock (``reg_clk``, 20 MHz), which are asynchronous to each other. Every port
+clock (``reg_clk``, 20 MHz), which are asynchronous to each other. ``reg_clk`` may
+stop while no request is open and neither reset is applied. Every port
 except the register port is on the core clock. A port is sampled on the rising
 edge of its clock. Cycle numbers in this document count core clock cycles, and
 "cycle c" is the cycle that ends with edge c+1.
@@ -224,8 +225,9 @@ holds all four until it samples ``reg_ack`` high. The block raises ``reg_ack`` f
 exactly one cycle, with ``reg_rdata`` valid in that cycle (zero for a write). The
 master drops ``reg_req`` on the edge at which it samples ``reg_ack``, and keeps it
 low for at least one cycle before the next request. Only one request is open at a
-time, so requests are carried out in order. An access typically takes 6 to 9
-``reg_clk`` cycles, plus 5 core cycles for a sector access.
+time, so requests are carried out in order. The master samples ``reg_ack`` high 4
+``reg_clk`` cycles after the edge that first samples ``reg_req`` high, or 5 for a
+sector access, and one more where a synchroniser resolves late.
 
 A request that meets a core reset is acknowledged once. If the core has not yet
 made the access when its registers are reset, the request is withdrawn inside the
@@ -234,7 +236,8 @@ twice, which leaves the same word. If the core has already made the access, its
 acknowledge is on its way through the register side's synchroniser, and ``reg_ack``
 still comes after ``rst_n`` falls. The master then samples ``reg_ack`` high at one of
 the first four ``reg_clk`` edges after the fall (five where a synchroniser resolves
-late), and a write acknowledged this way has been cleared by the reset. For example,
+late), and a ``WINDOW`` or register write acknowledged this way has been cleared by
+the reset, and a table write has been made. For example,
 a ``WINDOW[5]`` write acknowledged at the third edge after the fall leaves
 ``WINDOW[5]`` at 0x7F807F80. A read acknowledged this way returns the value from
 before the reset. After that edge no ``reg_ack`` is given until the core reset ends.
@@ -250,7 +253,8 @@ tables are loaded again.
 
 The register side gives no ``reg_ack`` while it is in reset. A register reset ends
 the open request without an acknowledge, and an access that the core has already
-started completes.
+started completes. A request that the master still holds when the register reset
+ends is carried out after it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -282,15 +286,19 @@ started completes.
      - access to sector s (0 to 3) at its address ``a``
 
 Reads of unused addresses return zero, and writes to them or to read-only
-registers are ignored. Both are acknowledged.
+registers are ignored. Both are acknowledged. Bits outside a register's fields read as
+zero, and writes to them are ignored.
 
 ``CUT_COUNT`` and ``STATUS`` change at core clock edges, so an access can meet a
-change. The core makes a top register access in one core cycle, called cycle a
-below (Specification, Register crossing). In RTL simulation it is the third core
-cycle after the one in progress at the ``reg_clk`` edge that first samples
-``reg_req`` high. A ``link_bcr`` in cycle b that cuts a crossing is counted at the
-edge that ends cycle b+23, where the phase-0 slot of cycle b reaches the ranking
-list.
+change. The core takes each access in one core cycle, called cycle a below
+(Specification, Register crossing). A top register access is made in cycle a, and a
+sector access has its ``cfg_req`` in cycle a+1. In RTL simulation cycle a is the
+third core cycle after the one in progress at the ``reg_clk`` edge that first
+samples ``reg_req`` high. This holds for a request first sampled at least four
+``reg_clk`` cycles after ``rst_n`` rises and six after ``reg_rst_n`` rises. An
+earlier request is made within six ``reg_clk`` cycles of the rise. A ``link_bcr`` in
+cycle b that cuts a crossing is counted at the edge that ends cycle b+23, where the
+phase-0 slot of cycle b reaches the ranking list.
 
 .. list-table:: Access against a counter change
    :header-rows: 1
@@ -352,7 +360,7 @@ Sector address space
      - ``BIST_CTRL``
      - wo
      - 0
-     - write bit 0 = 1 starts BIST (ignored while BIST runs); reads return 0
+     - write bit 0 = 1 starts BIST (ignored when ``busy`` is high in cycle c+1, for a ``cfg_req`` in cycle c); reads return 0
    * - 0x802
      - ``BIST_STATUS``
      - ro

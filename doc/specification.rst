@@ -156,10 +156,11 @@ counted in ``DROPS``. The access is made in the bank and word that the grid rule
 above give for ``a[10:5]`` and ``a[4:0]``. Register accesses (``a[11] = 1``)
 take no slot. A register write takes effect at the edge that ends cycle c+1, so a
 ``CHORD`` write applies to the triplets presented from cycle c+1 on, and a
-``DROPS`` write wins over a drop counted at the same edge. A ``DROPS`` read
-returns the count of the triplets presented up to cycle c-1. ``cfg_rdata`` is zero
-for a write. A slot carries a triplet only when both ``trip_slot`` and
-``trip_valid`` are high.
+``DROPS`` write wins over the drop of the triplet of cycle c, so the count is then
+the written value plus the drops of the triplets presented from cycle c+1 on. A
+register read returns the register's value in cycle c+1, which for ``DROPS`` is the
+count of the triplets presented up to cycle c-1. ``cfg_rdata`` is zero for a write.
+A slot carries a triplet only when both ``trip_slot`` and ``trip_valid`` are high.
 
 BIST
 ~~~~
@@ -297,11 +298,10 @@ and 4 register cycles are more than the core needs to see a register reset.
 While the core is in reset, no link word is taken and the candidate outputs are
 low. A request that is open when the core reset comes is withdrawn and carried out
 once after the core reset ends, unless the core has already made the access. Its
-acknowledge then still reaches the register side early in the core reset, and a
-write acknowledged this way has been cleared by the reset (Interface, Register
-port). Later in the core reset no ``reg_ack`` is given. After a register reset the
-register side waits until it sees the core's acknowledge low before it takes a new
-request.
+acknowledge then still reaches the register side early in the core reset (Interface,
+Register port, for what such an access leaves). Later in the core reset no
+``reg_ack`` is given. After a register reset the register side waits until it sees
+the core's acknowledge low before it takes a new request.
 
 Reset cycles. Each level samples its reset pin with a chain of flip-flops and
 resets its registers from the second one. If ``rst_n`` is low in cycle r, the
