@@ -44,6 +44,7 @@ include flow/mtp_sector.mk
 -include scripts/signal_em.mk
 -include scripts/immunity.mk
 include flow/handoff.mk
+-include flow/probes.mk
 
 # Both levels to GDS and their hand-off views
 all: handoff
@@ -52,6 +53,7 @@ help:
 	@echo "make ci        what CI runs: benches, mutants, the sector through global placement, equivalence, early sign-off"
 	@echo "make signoff   both levels from a clean checkout to GDS, the ECO of release 1.1, the spare cells of release 1.2 and the fill of release 1.3, the sign-off command on each, then the own checks"
 	@echo "make density   the kit's density rules on both levels' filled GDS, apart from the release runs"
+	@echo "make tool-probes  sign-off on copies of the release 1.3 configurations, probing its two tool: items"
 	@echo "stages: synth-sector place-sector cts-sector route-sector final-sector views-sector synth-top place-top"
 
 # CI
