@@ -1,7 +1,7 @@
 # Probes of the two items of signoff/pending whose reason starts with 'tool:', apart from the release.
 # Each writes a copy of a release 1.3 configuration under $(BUILD)/probes, runs the sign-off command
-# on it with its own --out, and keeps the command's output. A probe passes when the command gave a
-# verdict, whatever the verdict; runs/tool_probes.rst gives the outcomes.
+# on it with its own --out, and keeps the command's output. A probe passes when the command judged
+# the copy, whatever its verdict; runs/tool_probes.rst gives the outcomes.
 PROBES := $(BUILD)/probes
 
 # The configuration of LEVEL's release 1.3 run with the path of one key replaced
@@ -12,9 +12,14 @@ probe_config = mkdir -p $(PROBES) && \
 	test "$$(grep -c '^$(3) = ' $(PROBES)/$(2).toml.new)" = 1 && grep -qx '$(3) = "$(4)"' $(PROBES)/$(2).toml.new && \
 	mv $(PROBES)/$(2).toml.new $(PROBES)/$(2).toml
 
+# A probe passes when the command read the copy and judged every check asked for
 # $(call probe_run,NAME,CHECKS)
 probe_run = signoff run $(PROBES)/$(1).toml --only $(2) --out $(BUILD)/signoff/probe_$(1) > $(PROBES)/$(1).log 2>&1; \
-	tail -n 1 $(PROBES)/$(1).log | grep -q '^SIGNOFF ' || { tail -20 $(PROBES)/$(1).log; exit 1; }; \
+	tail -n 1 $(PROBES)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL) $(1) ' \
+		|| { tail -20 $(PROBES)/$(1).log; echo "probe $(1): no verdict on the configuration"; exit 1; }; \
+	for check in $(subst $(comma), ,$(2)); do \
+		grep -Eq "^(PASS|FAIL|ERROR) +$$check " $(PROBES)/$(1).log || { echo "probe $(1): no line for $$check"; exit 1; }; \
+	done; \
 	grep -v '^signoff ' $(PROBES)/$(1).log
 
 # Fill written into a copy of the database as special wiring: does sign-off extract it? On VSS
