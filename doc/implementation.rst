@@ -741,7 +741,9 @@ place. The fill is a stage of ``make`` on release 1.2's final layouts (``flow/fi
 ``flow/fill/protect.tcl``). It draws in the GDS alone, as loose boxes on the kit's fill
 datatype (22) in each level's own top cell, and leaves the databases of release 1.2 as
 they are. Fill in the database would count as rerouted nets in sign-off's ``frozen``
-check, and the extractor drops it anyway. The sector's fill lies in the sector's GDS, and
+check, and sign-off's extraction drops it on a floating net of its own. On ``VSS`` it is
+extracted, but sign-off's grid check then gives no verdict on ``VSS``
+(``runs/tool_probes.rst``). The sector's fill lies in the sector's GDS, and
 the top adds its own in its top cell, outside the four sector instances. The same inputs
 give the same GDS, byte for byte.
 

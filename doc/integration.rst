@@ -566,7 +566,10 @@ Timing with fill
 
 Sign-off extracts the database, which holds no fill, so its timing, slew, power, drop and
 EM figures for release 1.3 are those of the unfilled layout, the same as release 1.2's
-(``fill-extraction`` in ``signoff/pending``). Our own checks extract each level again with
+(``fill-extraction`` in ``signoff/pending``). Written into a copy of the database on
+``VSS``, the fill reaches sign-off's extraction, which then gives setup +0.900 ns in the
+sector and +1.505 ns at the top (``runs/tool_probes.rst``), but that copy is not the
+layout and fails sign-off's grid check. Our own checks extract each level again with
 its fill tied to ``VSS`` and time both modes at slow, typical and fast, each level and flat
 (Verification). With the fill, setup at slow is +0.899 ns in the sector, +1.413 ns at the
 top and +0.899 ns flat, hold at fast +0.0990, +0.1015 and +0.020 ns, the worst data

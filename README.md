@@ -112,8 +112,8 @@ diodes to the logic (about 21,600 in release 1.0, and 26,200 after the ECO of re
 | 1.0 | commit beee6df (layouts of commits c244b57 and fe1e093) | SIGNOFF PASS at both levels in `sector_release_1_0` and `top_release_1_0` (`signoff run --release`), and in `make signoff` from a clean checkout (`clean_release_1_0`); [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | commit c2099a6 (layouts of commits 7b6c2f2 and 06c2cbb, built the same from 487408a), the margin ECO on release 1.0's layouts | SIGNOFF PASS at both levels: the sector in `sector_eco_signoff_3` (`--record`) and `sector_eco_release_1` (`--release`), the top in `top_eco_signoff_5` (`--record`) and `top_eco_release_3` (`--release`), and both in `make signoff` from clean checkouts of 487408a (`clean_release_1_1_2`) and c2099a6 (`clean_release_1_1_3`, with the clock slew target listed as open); [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | commit cba319b (layouts of the stage of commit 8cd5096), the spare cells on release 1.1's layouts | SIGNOFF PASS at both levels: the sector in `sector_spares_signoff_1` (`--record`) and `sector_spares_release_1` (`--release`), the top in `top_spares_signoff_1` (`--record`) and `top_spares_release_1` (`--release`), and both in `make signoff` from a clean checkout of cba319b (`clean_release_1_2_1`), with the top's spare spread listed as open; [runs/release_1_2.rst](runs/release_1_2.rst) |
-| 1.4 | checks of commit 44714ed run in `clean_release_1_4_1`, release 1.3's layouts unchanged with the crosstalk, glitch noise and signal EM analyses | release 1.3's runs stand for it (no layout changed); `make signoff` from a clean checkout (`clean_release_1_4_1`) built releases 1.0 to 1.3 as released, signed both levels off again and ran the new checks, with crosstalk and glitch noise listed as open; [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.3 | commit db702f8 (layouts of its stage, built the same in `clean_release_1_3_1`), the fill on release 1.2's layouts | SIGNOFF PASS at both levels: the sector in `sector_fill_signoff_2` (`--record`) and `sector_fill_release_1` (`--release`), the top in `top_fill_signoff_2` (`--record`) and `top_fill_release_1` (`--release`), and both in `make signoff` from a clean checkout (`clean_release_1_3_1`), with sign-off's extraction of the fill and the density misses listed as open; [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | checks of commit 44714ed run in `clean_release_1_4_1`, release 1.3's layouts unchanged with the crosstalk, glitch noise and signal EM analyses | release 1.3's runs stand for it (no layout changed); `make signoff` from a clean checkout (`clean_release_1_4_1`) built releases 1.0 to 1.3 as released, signed both levels off again and ran the new checks, with crosstalk and glitch noise listed as open; [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 ## Status
 
@@ -155,10 +155,16 @@ Closed:
   1,408 spares in the whole design, every input tied low by a tie cell of its own cluster
   ([doc/implementation.rst](doc/implementation.rst), Spare cells), listed with place and
   cluster in the hand-off.
-- The documents now state three interface cases as the RTL does them: a write
-  acknowledged in the first `reg_clk` cycles of a core reset and then cleared, a
-  `CUT_COUNT` write that wins over a cut counted in the same cycle, and the cycle from which
-  a `WINDOW` write applies. A directed bench in `make ci` shows each
+- The documents state the register port's timing as the RTL does it
+  ([doc/interface.rst](doc/interface.rst), Register port and Access against a counter
+  change): the access time from the edge that first samples `reg_req` to the one that
+  samples `reg_ack`, cycle a after either reset and the `cfg_req` cycle of a sector access,
+  the sector registers' read and write cycles and `BIST_CTRL` at the end of `busy`, bits
+  outside a field, a request held through a register reset, a stopped `reg_clk`, and what
+  an access acknowledged early in a core reset leaves. A directed bench in `make ci` shows
+  three of these cases: a `WINDOW` write acknowledged in the first `reg_clk` cycles of a
+  core reset and then cleared, a `CUT_COUNT` write that wins over a cut counted in the same
+  cycle, and the cycle from which a `WINDOW` write applies
   ([doc/design_review.rst](doc/design_review.rst), Released RTL against the documents).
 
 Open:
@@ -177,7 +183,11 @@ Open:
   figures leave the fill out (`fill-extraction`, 'tool:'). The own checks with the fill
   stand in. Sign-off's `frozen` check refuses a start that is the final layout itself, so
   release 1.3 is compared with release 1.1 as 1.2 was, and an own check shows the database
-  equal to release 1.2's (`frozen-release-1-2`, 'tool:').
+  equal to release 1.2's (`frozen-release-1-2`, 'tool:'). Both were probed again in
+  `tool_probes_1` (`make tool-probes`, [runs/tool_probes.rst](runs/tool_probes.rst)): the
+  frozen check still refuses, and the fill is extracted only when a copy of the database
+  carries it on `VSS` (sector setup +0.900 ns, as the own check's +0.899), where the grid
+  check then gives no verdict, and not on a floating net of its own.
 - 14 windows of the top round the monitor keep-out stay under 25% (Activ 3, Metal1 1,
   Metal2 4, Metal3 4, Metal4 2, lowest 15.33% on Metal3), since the keep-out takes no fill
   on those layers. In eleven the room left cannot reach the minimum at any packing, and
@@ -249,7 +259,12 @@ EM reports, the BIST and scan results on the final netlists, and the list of spa
 at 4 threads a step, `make signoff` took 139 minutes and `make handoff` after it
 2 minutes on 15 cores ([runs/release_1_4.rst](runs/release_1_4.rst)), of which release 1.4's
 checks took about 55 minutes, most of it the flat crosstalk passes, which run one session
-at a time. The
+at a time. On a newly set up machine (Debian 13), `make -k -j4 handoff` into an empty
+`build/` took 137 minutes in `rebuild_1_4_2` (at aabe807, whose files differ from the
+release 1.4 commit in the documents alone), built releases 1.0 to 1.3 with the released
+MD5 sums, signed both levels off again, and gave every figure of release 1.4's check
+excerpts as before, run times aside (the ECO trials were not run)
+([runs/tool_probes.rst](runs/tool_probes.rst)). The
 top's DRC, with the kit's extra rules, and the strict antenna deck on the top's GDS are the
 longest steps at about 30 and 23 minutes. A level's sign-off run holds several GB, and the
 top's must start after the sector's has ended, because its LVS reads the sector's report.
@@ -259,7 +274,10 @@ configurations on the filled GDS, each with its own `--out`, in about 5 and 24 m
 Nor are release 1.4's ECO trials: `make si-trials` reroutes the sector's crosstalk victims
 and judges the trials against the unchanged layout, in about 20 minutes, apart from the
 release. The hand-off adds each level's crosstalk, glitch and signal EM summary
-(`LEVEL_si.rpt`) and the top's nets over the monitor keep-out (`make keepout-aggressors`).
+(`LEVEL_si.rpt`) and the top's nets over the monitor keep-out (`make keepout-aggressors`). `make tool-probes`, also
+apart from the release, runs the sign-off command on copies of the release 1.3
+configurations to probe its two 'tool:' items, in about 10 minutes after `make signoff`
+([runs/tool_probes.rst](runs/tool_probes.rst)).
 
 The project needs the `signoff` command, which is the sign-off of record, and the
 synthesis, layout, simulation and equivalence tools listed in
