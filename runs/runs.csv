@@ -72,4 +72,4 @@ clean_release_1_3_1,2026-12-27,both,make signoff and make handoff from a clean c
 si_trials_1,2026-12-27,mtp_sector,ECO trials for crosstalk (make si-trials; 608 victims at twice the spacing worse on every figure; 124 kept met setup and halved the hold misses; every hold and transition target still missed; not shipped),0.135,,-0.148,,0,,6554a39
 clean_release_1_4_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with ten checks open as listed; crosstalk and glitch open; 1.0 to 1.3 layouts as released; 139 + 2 min),1.551,0.000,0.103,0,0,627410,44714ed
 rebuild_1_4_2,2026-12-28,both,"make -k -j4 handoff into an empty build on a newly set up machine (PASS at both levels, 31 and 32 checks with lock; own checks passed with ten checks open as listed; 1.0 to 1.3 layouts as released; 137 min)",1.551,0.000,0.103,0,0,627410,aabe807
-tool_probes_1,2026-12-28,both,"make tool-probes on the build of rebuild_1_4_2 (frozen refuses release 1.2's DEF at both levels; fill on VSS in a copy of the database extracted, grid no verdict; fill on a floating net not extracted)",,,,,,,uncommitted (on aabe807; committed as 8469673)
+tool_probes_1,2026-12-28,both,"make tool-probes on the build of rebuild_1_4_2 (frozen refuses release 1.2's DEF at both levels; fill on VSS in a copy of the database extracted, grid no verdict; fill on a floating net not extracted; make tool-probes at 7776b12 ran both levels' sign-off again first, PASS, and gave the same; 57 min)",,,,,,,7776b12

@@ -27,7 +27,7 @@ Runs
      - ``make handoff`` at 4 threads into an empty ``build/`` on a newly set up machine (Debian 13), from commit aabe807, whose files differ from 74a6dc5 in the documents alone; releases 1.0 to 1.3 came out with the released MD5 sums (sector DEF 150273cc, 7d54c76c, 40862137; top DEF e83f8395, e7747374, dee0dab7; filled GDS 3194fe9f and 93e2d585); ``mtp_sector_fill`` passed 31 checks and ``halfbeak_mtp_fill`` 32, ``lock`` among them, with ``rebuilt``, ``faults`` and the sector's ``levels`` not applicable; ``make checks`` passed with the same ten checks open as listed, and every line of ``runs/excerpts/release_1_4_checks.txt`` but those of the ECO trials (not run) came out the same, run times aside; 136.8 minutes
    * - ``tool_probes_1``
      - probes (verdicts below)
-     - ``make probe-frozen-LEVEL probe-fill_db-LEVEL probe-fill_float-LEVEL`` for each level on the build of ``rebuild_1_4_2``, sign-off 1.6d, the sector first
+     - the probes one by one (``make probe-frozen-LEVEL probe-fill_db-LEVEL probe-fill_float-LEVEL``, the sector first) on the build of ``rebuild_1_4_2``, sign-off 1.6d; then ``make tool-probes`` at 7776b12, which first ran both levels' release 1.3 sign-off again, since the text of ``signoff/pending`` had changed (SIGNOFF PASS, 31 and 32 checks), and gave every probe figure below again, 57 minutes in all
 
 Results
 -------

@@ -276,7 +276,7 @@ and judges the trials against the unchanged layout, in about 20 minutes, apart f
 release. The hand-off adds each level's crosstalk, glitch and signal EM summary
 (`LEVEL_si.rpt`) and the top's nets over the monitor keep-out (`make keepout-aggressors`). `make tool-probes`, also
 apart from the release, runs the sign-off command on copies of the release 1.3
-configurations to probe its two 'tool:' items, in about 10 minutes after `make signoff`
+configurations to probe its two 'tool:' items, in about 12 minutes after `make signoff`
 ([runs/tool_probes.rst](runs/tool_probes.rst)).
 
 The project needs the `signoff` command, which is the sign-off of record, and the
