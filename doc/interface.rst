@@ -296,7 +296,7 @@ sector access has its ``cfg_req`` in cycle a+1. In RTL simulation cycle a is the
 third core cycle after the one in progress at the ``reg_clk`` edge that first
 samples ``reg_req`` high. This holds for a request first sampled at least four
 ``reg_clk`` cycles after ``rst_n`` rises and six after ``reg_rst_n`` rises. An
-earlier request is made within six ``reg_clk`` cycles of the rise. A ``link_bcr`` in
+earlier request is made within seven ``reg_clk`` cycles of the rise. A ``link_bcr`` in
 cycle b that cuts a crossing is counted at the edge that ends cycle b+23, where the
 phase-0 slot of cycle b reaches the ranking list.
 
