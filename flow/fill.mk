@@ -2,8 +2,8 @@
 
 FILL_SCRIPT := flow/fill/fill.py
 
-# $(call fill_gds,IN_GDS,DEF,OUT_GDS,SETTINGS,REPORT,PROTECTED_NETS)
-fill_gds = $(PYTHON_EXE) $(FILL_SCRIPT) $(1) $(2) $(3) --settings $(4) --tech-lef $(TECH_LEF) --report $(5) --protect $(6) \
+# $(call fill_gds,IN_GDS,DEF,OUT_GDS,SETTINGS,REPORT,PROTECTED_NETS[,PARENT_ARGUMENTS])
+fill_gds = $(PYTHON_EXE) $(FILL_SCRIPT) $(1) $(2) $(3) --settings $(4) --tech-lef $(TECH_LEF) --report $(5) --protect $(6) $(7) \
 	> $(basename $(5)).log 2>&1 || { tail -20 $(basename $(5)).log; rm -f $(3); exit 1; }
 
 # Nets that keep the clock nets' distance from fill: those on paths within a setup slack bound at slow,
@@ -16,6 +16,9 @@ fill_protect = PROTECT_SLACK_NS=$(call fill_setting,flow/fill/$(1).json,protect_
 	PROTECT_NETLIST=$(2)/final.v PROTECT_SPEF=$(2)/final_slow.spef PROTECT_SDC="$(3)" PROTECT_LIBS="$(4)" PROTECT_OUT=$(5) \
 	$(call layout,flow/fill/protect.tcl,$(5:.txt=.log)) || { tail -20 $(5:.txt=.log); rm -f $(5); exit 1; }
 
+TOP_FILL := $(BUILD)/halfbeak_mtp_fill
+TOP_FILL_FINAL := $(TOP_FILL)/final
+
 # Sector
 SECTOR_FILL := $(BUILD)/mtp_sector_fill
 SECTOR_FILL_FINAL := $(SECTOR_FILL)/final
@@ -27,12 +30,20 @@ $(SECTOR_FILL_FINAL)/protect.md5: FORCE $(SECTOR_SPARES_FINAL)/final.def
 $(SECTOR_FILL_FINAL)/protect.txt: $(SECTOR_FILL_FINAL)/protect.md5
 	$(call fill_protect,mtp_sector,$(SECTOR_SPARES_FINAL),$(SECTOR_ECO_SDC),,$@)
 
-$(SECTOR_FILL_FINAL)/fill.md5: FORCE $(SECTOR_SPARES_FINAL)/final.gds $(SECTOR_FILL_FINAL)/protect.txt
+# The sector's abstract leaves TopMetal1 open, and the top routes over the sectors there, so the
+# sector's fill keeps its spacing from the top's own shapes over and near each of the four copies, on
+# every metal layer: those of the top's final GDS before fill, classed by the top's database and its
+# guarded nets. The top's layout reads only the sector's abstract, so this order makes no loop.
+SECTOR_FILL_PARENT = --parent-gds $(TOP_SPARES_FINAL)/final.gds --parent-def $(TOP_SPARES_FINAL)/final.def \
+	--parent-protect $(TOP_FILL_FINAL)/protect.txt
+
+$(SECTOR_FILL_FINAL)/fill.md5: FORCE $(SECTOR_SPARES_FINAL)/final.gds $(SECTOR_FILL_FINAL)/protect.txt \
+		$(TOP_SPARES_FINAL)/final.gds $(TOP_FILL_FINAL)/protect.txt
 	@$(call stamp,$@,$(FILL_SCRIPT) flow/fill/mtp_sector.json $(SECTOR_SPARES_FINAL)/final.gds $(SECTOR_SPARES_FINAL)/final.def \
-		$(SECTOR_FILL_FINAL)/protect.txt)
+		$(SECTOR_FILL_FINAL)/protect.txt $(TOP_SPARES_FINAL)/final.gds $(TOP_SPARES_FINAL)/final.def $(TOP_FILL_FINAL)/protect.txt)
 
 $(SECTOR_FILL_FINAL)/final.gds: $(SECTOR_FILL_FINAL)/fill.md5
-	$(call fill_gds,$(SECTOR_SPARES_FINAL)/final.gds,$(SECTOR_SPARES_FINAL)/final.def,$@,flow/fill/mtp_sector.json,$(SECTOR_FILL_FINAL)/fill.json,$(SECTOR_FILL_FINAL)/protect.txt)
+	$(call fill_gds,$(SECTOR_SPARES_FINAL)/final.gds,$(SECTOR_SPARES_FINAL)/final.def,$@,flow/fill/mtp_sector.json,$(SECTOR_FILL_FINAL)/fill.json,$(SECTOR_FILL_FINAL)/protect.txt,$(SECTOR_FILL_PARENT))
 
 # the database of release 1.2, unchanged
 $(SECTOR_FILL_FINAL)/final.%: $(SECTOR_SPARES_FINAL)/final.def
@@ -40,8 +51,6 @@ $(SECTOR_FILL_FINAL)/final.%: $(SECTOR_SPARES_FINAL)/final.def
 	cp $(SECTOR_SPARES_FINAL)/final.$* $@
 
 # Top: the sector's filled GDS put in whole, then the top's fill outside the sector instances
-TOP_FILL := $(BUILD)/halfbeak_mtp_fill
-TOP_FILL_FINAL := $(TOP_FILL)/final
 
 # The stream must carry the filled sector, since the merge takes only exact copies of a block's cells
 $(TOP_FILL_FINAL)/stream.gds: $(TOP_SPARES_FINAL)/final.def $(SECTOR_FILL_FINAL)/final.gds $(TOOLS_DIR)/gds.tcl

@@ -131,6 +131,37 @@ def read_def_classes(def_file, tech_lef, protected_nets):
     return clock, supply, blockages, len(clock_nets)
 
 
+def parent_shapes(path, level, def_file, tech_lef, protected, reach):
+    """The parent's own shapes by metal layer, and those of its clock and guarded nets, over and near each
+    copy of the level, in the level's coordinates: the parent routes over the level where the level's
+    abstract leaves a layer open, so the level's fill keeps its spacing from them."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    cell = layout.cell(level)
+    if cell is None:
+        sys.exit(f"fill: {path} holds no cell {level}")
+    places = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    if not places:
+        sys.exit(f"fill: {path} places no copy of {level}")
+    if any(instance.is_complex() or instance.is_regular_array() for instance in places):
+        sys.exit(f"fill: a copy of {level} in {path} is scaled, turned off the grid or arrayed")
+    clock, _, _, _ = read_def_classes(def_file, tech_lef, protected)
+    drawn, guarded = {}, {}
+    for layer in METALS:
+        shapes = region_of(layout, top, GDS[layer], skip_cells=[cell.cell_index()])
+        nets = clock.get(layer, db.Region()).merged()
+        drawn[layer], guarded[layer] = db.Region(), db.Region()
+        for instance in places:
+            zone = db.Region(instance.bbox().enlarged(reach, reach))
+            back = instance.trans.inverted()
+            drawn[layer] += (shapes & zone).transformed(back)
+            guarded[layer] += (nets & zone).transformed(back)
+        drawn[layer].merge()
+        guarded[layer].merge()
+    return drawn, guarded, len(places)
+
+
 def fill_passes(layout, top, space, passes):
     """Boxes placed pass by pass, largest first. Each pass fills what the earlier ones left, with
     the grid's origin chosen for each piece of free space, so that narrow channels take boxes."""
@@ -184,6 +215,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--protect", help="nets kept at the clock nets' spacing, one a line")
     parser.add_argument("--layers", nargs="*", help="draw only these layers, leaving the others' fill as it is")
+    parser.add_argument("--parent-gds", help="the parent's GDS, whose own shapes over the level's copies the fill keeps clear of")
+    parser.add_argument("--parent-def", help="the parent's database, which classes its nets")
+    parser.add_argument("--parent-protect", help="the parent's nets kept at the clock nets' spacing, one a line")
     args = parser.parse_args()
     started = time.time()
 
@@ -225,6 +259,20 @@ def main():
         with open(args.protect) as stream:
             protected = {line.split()[0].replace("\\", "") for line in stream if line.strip() and not line.startswith("#")}
     clock, supply, blockages, clock_count = read_def_classes(args.def_file, args.tech_lef, protected)
+    parent_drawn, parent_guarded, parent_copies = {}, {}, 0
+    if bool(args.parent_gds) != bool(args.parent_def):
+        sys.exit("fill: --parent-gds and --parent-def go together")
+    if args.parent_gds:
+        parent_protected = set()
+        if args.parent_protect:
+            with open(args.parent_protect) as stream:
+                parent_protected = {line.split()[0].replace("\\", "") for line in stream
+                                    if line.strip() and not line.startswith("#")}
+        parent_drawn, parent_guarded, parent_copies = parent_shapes(
+            args.parent_gds, top.name, args.parent_def, args.tech_lef, parent_protected, um(settings["parent_reach_um"]))
+        for layer in METALS:
+            print(f"{layer}: {parent_drawn[layer].count()} shapes of the parent over or near its {parent_copies} copies, "
+                  f"{parent_guarded[layer].count()} of them on clock and guarded nets", flush=True)
     keepout = db.Region()
     for box in blockages.get("Metal1", db.Region()).each():
         keepout.insert(box)
@@ -237,6 +285,9 @@ def main():
         pins[layer] = db.Region(top.shapes(index)).merged() if index is not None else db.Region()
 
     report = {"level": top.name, "clock_nets": clock_count, "protected_nets": len(protected), "layers": {}}
+    if args.parent_gds:
+        report["parent_copies"] = parent_copies
+        report["parent_shapes"] = {layer: parent_drawn[layer].count() for layer in METALS}
     outline_area = outline.area()
     fills = {}
 
@@ -260,6 +311,12 @@ def main():
         else:
             blocked += region_of(layout, top, GDS[layer]).sized(um(rule["signal_um"])) if block_cells else db.Region()
         blocked += pins[layer].sized(um(settings["pin_um"]))
+        if args.parent_gds:
+            blocked += parent_drawn[layer].sized(um(rule["signal_um"]))
+            blocked += parent_guarded[layer].sized(um(rule["clock_um"]))
+            for neighbour in METALS[max(0, position - 1):position + 2]:
+                if neighbour != layer:
+                    blocked += parent_guarded[neighbour].sized(um(rule["clock_adjacent_um"]))
         for neighbour in METALS[max(0, position - 1):position + 2]:
             if neighbour != layer and not neighbour.startswith("Top"):
                 blocked += pins[neighbour].sized(um(settings["pin_um"]))

@@ -12,6 +12,7 @@
  ],
  "edge_um": 0.6,
  "pin_um": 2.0,
+ "parent_reach_um": 10.0,
  "metal_layers": [
   "Metal1",
   "Metal2",
@@ -157,16 +158,40 @@
    "block_um": 3.0,
    "passes": [
     [
-     8.0,
-     8.0,
+     10.0,
+     10.0,
      3.0,
-     1
+     2
+    ],
+    [
+     10.0,
+     7.0,
+     3.0,
+     2
+    ],
+    [
+     7.0,
+     10.0,
+     3.0,
+     2
+    ],
+    [
+     10.0,
+     5.0,
+     3.0,
+     3
+    ],
+    [
+     5.0,
+     10.0,
+     3.0,
+     3
     ],
     [
      5.0,
      5.0,
      3.0,
-     2
+     4
     ]
    ]
   }
