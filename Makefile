@@ -39,6 +39,7 @@ include flow/mtp_sector.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
+-include scripts/drc_flat.mk
 -include flow/xtalk.mk
 -include scripts/glitch.mk
 -include scripts/signal_em.mk

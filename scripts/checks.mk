@@ -473,6 +473,10 @@ checks-bad-inputs: $(SECTOR_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TOP_ECO_FINAL)
 	# the strict antenna deck on a drawn layout with two unprotected gates, and on a kit deck it cannot edit
 	$(CHECKS_MAKE) check-antenna-strict-bad
 
+	# the kit's decks read flat on a block whose fill a parent's wire passes and covers, and on a missing, a
+	# cut-short and a foreign report, a missing top cell and a time-out of 1 s
+	$(CHECKS_MAKE) check-drc-flat-bad
+
 	# the crosstalk check with every coupling grounded, where it passes, on a figure that does not parse and on
 	# a missing path report; the glitch check on a coupling made a hundred times larger, a missing immunity row and
 	# broken inputs; the immunity table against a changed figure, a missing row, a failing deck and an unparsed
