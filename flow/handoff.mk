@@ -6,7 +6,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
 # Stamps of each level's sign-off run and of the own checks, which the Makefile's signoff rules write.
-# The views are those of release 1.3, the fill on the layouts of release 1.2.
+# The views are those of release 1.5, the fill on the layouts of release 1.2.
 SECTOR_SIGNED := $(BUILD)/signoff/mtp_sector_fill.signed
 TOP_SIGNED := $(BUILD)/signoff/halfbeak_mtp_fill.signed
 CHECKS_PASSED := $(BUILD)/checks/passed

@@ -394,14 +394,14 @@ def notes(args):
         spare-cell stage of release 1.2 wrote on the routed database of release 1.1. Its spare and
         tie cells, named spare_*, are listed in {level}_spares.txt with their places and clusters, for
         a later change in the metal layers alone. The layout is that database's GDS with the fill of
-        release 1.3, loose boxes on datatype 22 in the level's own top cell, from {args.fill}/. The
+        release 1.5, loose boxes on datatype 22 in the level's own top cell, from {args.fill}/; the
+        sector's fill keeps clear of the top's own metal over and near each copy. The
         resolved constraints, the IR drop and the BIST results come from the sign-off run in {args.run}
         (sign-off {report.get('version')}, verdict {report.get('verdict')}), which judged that database
         and GDS. The EM report and the scan shift results come from the own checks on that run's
         currents and netlist.""")
     out += paragraph(f"""
-        Release 1.4 ships these files of release 1.3 unchanged, with the crosstalk, glitch noise and
-        signal EM analyses in {level}_si.rpt{' and the nets over the monitor keep-out in ' + level + '_keepout.txt' if args.top else ''}.
+        The crosstalk, glitch noise and signal EM analyses of these files are in {level}_si.rpt{' and the nets over the monitor keep-out in ' + level + '_keepout.txt' if args.top else ''}.
         Those analyses miss their targets on many nets, which the file lists with the figures.""")
     if args.top:
         out += paragraph(f"""

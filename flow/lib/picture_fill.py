@@ -1,4 +1,5 @@
-"""Picture of one metal layer of a level's GDS: drawn shapes in blue, fill in orange."""
+"""Picture of one metal layer of a level's GDS: drawn shapes in blue, fill in orange, of the whole level
+or of a window given as LEFT,BOTTOM,RIGHT,TOP in um."""
 
 import sys
 
@@ -25,6 +26,8 @@ for datatype in (22, 0):
     view.insert_layer(view.end_layers(), node)
 
 box = view.cellview(0).layout().top_cell().dbbox()
+if len(sys.argv) > 5:
+    box = db.DBox(*(float(value) for value in sys.argv[5].split(",")))
 view.zoom_box(box)
 height = round(size * box.height() / box.width())
 view.save_image(out, size, height)
