@@ -744,8 +744,9 @@ they are. Fill in the database would count as rerouted nets in sign-off's ``froz
 check, and sign-off's extraction drops it on a floating net of its own. On ``VSS`` it is
 extracted, but sign-off's grid check then gives no verdict on ``VSS``
 (``runs/tool_probes.rst``). The sector's fill lies in the sector's GDS, and
-the top adds its own in its top cell, outside the four sector instances. The same inputs
-give the same GDS, byte for byte.
+the top adds its own in its top cell, outside the four sector instances. The sector's fill
+also keeps clear of the top's own metal over and near each of the four copies (Keep-outs),
+as release 1.5 draws it. The same inputs give the same GDS, byte for byte.
 
 Shapes
 ~~~~~~
@@ -776,11 +777,11 @@ sizes and spaces keep to the kit's fill rules, read from its DRC and density dec
      - every drawn shape 0.6 in the sector and 0.5 at the top, clock and guarded nets 2.0 on the same layer and 1.0 on the layers next to it, signal pins 2.0, the SRAMs 1.0 on Metal1 to Metal4
      - width 1 to 5, space 0.42, to Metal 0.42
    * - TopMetal1
-     - 8.0 x 8.0, then 5.0 x 5.0, 3.0 apart
+     - in the sector 10.0 x 10.0, 10.0 x 7.0, 7.0 x 10.0, 10.0 x 5.0, 5.0 x 10.0 and 5.0 x 5.0; at the top 8.0 x 8.0, then 5.0 x 5.0; 3.0 apart
      - every drawn shape 3.0, clock nets 4.0
      - width 5 to 10, space 3, to TopMetal1 3
    * - TopMetal2 (top only)
-     - as TopMetal1
+     - 8.0 x 8.0, then 5.0 x 5.0, 3.0 apart
      - every drawn shape 5.0 (TM2.bR), clock nets 6.0
      - width 5 to 10, space 3, to TopMetal2 3
 
@@ -806,6 +807,19 @@ Keep-outs
   2.0 um away on its own layer, against the trunk rule's 0.42 um.
 - Supply straps and rings take the kit's spacing on TopMetal1 (3 um) and TopMetal2
   (5 um, TM2.bR), and on the layers below the spacing of any drawn shape.
+- The sector's fill keeps its spacing from the top's own shapes. The sector's abstract
+  leaves TopMetal1 open, and the top runs TopMetal1 wires of 73 nets over ``u_sector0``
+  (55) and ``u_sector1`` (18), most of them from the south-edge ports to the spine, and
+  ends straps a few um from the sectors' edges. The fill step reads the top's final GDS
+  before fill and its database, takes the top's own shapes on every metal layer within
+  10 um of each copy (``parent_reach_um``), maps them into the sector's coordinates, and
+  keeps each layer's spacing for drawn shapes from them, and the clock nets' spacing from
+  the top's clock and guarded nets. The four copies share one GDS, so the sector's fill
+  stays clear of the union: on TopMetal1 that is 12.3% of the sector's outline. The
+  sector's TopMetal1 fill therefore takes the kit's largest boxes, up to 10 um, so that
+  the global TopMetal1 density stays over its minimum (Density aimed at). The top's own
+  fill keeps 0.6 um outside each sector instance and, like any fill of its, the drawn
+  shapes' spacing from the sector's metal near the edge.
 
 Spacing from the timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -825,6 +839,8 @@ worst paths: the twelve largest nets of the paths within 1.2 ns of setup gained 
 every net whose transition at slow is over 0.55 ns, gives 411 guarded nets in the sector.
 The same fill then adds 10.3% to the sector's net capacitance but 0.4 to 6.3% to those
 twelve nets, and setup at slow is +0.899 ns, with a worst data transition of 0.680 ns.
+Release 1.5's sector fill, with less TopMetal1 (Keep-outs), adds 9.6% to the sector's net
+capacitance and leaves +0.901 ns of setup at slow and a worst data transition of 0.670 ns.
 The bounds leave room for the paths and nets next in line, whose own fill costs at most
 the 136 ps that the worst path lost unguarded. Metal2 loses most of its fill to the guard
 and stays 0.74 points over its global minimum. The bounds stand in each level's settings
@@ -836,7 +852,8 @@ smaller boxes. Without a guard the top's first fill took the net of ``reg_rdata[
 155 to 214 fF and its transition to 0.849 ns at slow. No top path is within 1.2 ns of
 setup, so the top guards only slow nets. With a bound of 0.55 ns (661 nets) two windows
 round the keep-out fell 0.3 points under the minimum, and with 0.60 ns (245 nets) they are
-met. The top with its fill and the sector's then has +1.413 ns of setup, and its worst data
+met. The top with its fill and the sector's then has +1.413 ns of setup (+1.433 ns with
+release 1.5's sector fill), and its worst data
 transition is 0.718 ns at slow and 0.399 ns at fast, 1.4 ps under the limit. That net
 (``_21029_``) is under the bound at slow, so a later refill should also guard by the
 transition at fast, where the limit is relatively tighter.
@@ -845,7 +862,7 @@ Density aimed at
 ~~~~~~~~~~~~~~~~
 
 The boxes in open ground cover 64% on the metal layers, 59.7% (top) and 56% (sector) on
-Activ and 39% to 53% on TopMetal1 and TopMetal2, under the window maximums of 75%, 65% and
+Activ and 39% to 59% on TopMetal1 and TopMetal2, under the window maximums of 75%, 65% and
 70%, so fill alone never breaks a maximum. The passes then fill every channel that takes a
 box, since the minimums are the binding side. With the fill, the sector's windows lie
 between 32.0% and 48.1% on Metal1 to Metal5 and its global figures between 35.7% and 47.5%,
@@ -871,7 +888,7 @@ Every analysis reads the extractor that sign-off uses, with the kit's rules file
 scripts' default settings, so each coupling that it finds between two segments is kept as
 a coupling capacitance, listed under both nets. In the sector 30,183 net pairs couple, with
 a median of 0.18 fF a pair, and a further 48,175 pairs are written at zero. Coupling is 26%
-of the sector's net capacitance (34.5 of 134.0 pF with the fill) and 35% of the top's
+of the sector's net capacitance (34.4 of 133.2 pF with the fill) and 35% of the top's
 (221.3 of 628.5 pF), and it is half or more of the capacitance of one net in ten at either
 level. Sign-off's timer and our earlier checks grounded all of it.
 
@@ -890,15 +907,15 @@ Fill in each analysis
 
 Release 1.3's fill floats. Tied to ground in the extraction, it shields some couplings
 between signal nets and turns them into capacitance to ground, which understates the
-coupling. Floating, a box can also join two nets. On one layer a box keeps 0.6 um (0.5 um
+coupling. Floating, a box also couples the nets round it to each other. On one layer a box keeps 0.6 um (0.5 um
 at the top) from every wire and is at least 1 um wide, so it can lie between two wires of a
 layer only where they are 2.2 um (2.0 um) apart or more, and their own coupling there is
 small. The common case is a box on one layer with a wire of another net crossing above it
 and one below. Through the box the two nets couple by the box's capacitance to each in
 series, which is less than either of them. We therefore bound what floating fill adds by
 taking each net's fill capacitance, its capacitance with the fill grounded less that
-without fill, as one more coupling to a faster neighbour. The fill adds 12.5 pF to the
-sector's nets and 33.9 pF to the top's.
+without fill, as one more coupling to a faster neighbour. The fill of release 1.5 adds
+11.7 pF to the sector's nets and 33.9 pF to the top's.
 
 .. list-table:: Fill and extraction by analysis
    :header-rows: 1
@@ -1029,7 +1046,7 @@ Hand-off views
 --------------
 
 ``make handoff``, which ``make`` runs, writes both levels' views into ``build/handoff/``,
-one folder a level. Release 1.4 ships release 1.3's views and adds each level's
+one folder a level: the views of release 1.5's layouts, with each level's
 crosstalk, glitch and signal EM summary and the top's list of nets over the monitor
 keep-out. Each folder holds a ``README.txt`` that
 lists its files and names the commit at which it was written, and whether the
@@ -1131,8 +1148,8 @@ all ones and from three random starts, as sign-off's netlist runs start, and the
 hand-off's test report gives its lines as well.
 
 Since the hand-off takes these files from the sign-off runs and the own checks,
-``make handoff`` depends on them. Each level's run of release 1.3 is a target of
-its own, the stamp ``build/signoff/RUN.signed`` (``mtp_sector_fill`` and
+``make handoff`` depends on them. Each level's sign-off run of its filled layout is a
+target of its own, the stamp ``build/signoff/RUN.signed`` (``mtp_sector_fill`` and
 ``halfbeak_mtp_fill``), and the sector's comes first. A run takes
 up to 45 minutes, so it is redone only when a file that it judges has changed.
 The stamp ``build/signoff/RUN.inputs`` holds the sums of the files that the

@@ -10,11 +10,12 @@ block's outline. The block has two asynchronous clocks (``clk`` at 120.24 MHz an
 reset, test and sign off the block. The behaviour is in the specification, the ports
 and registers in Interface, and the derivation of sizes and budgets in Implementation.
 
-Each table names the run that its figures come from. Release 1.3 is signed off in
-``sector_fill_signoff_2`` and ``top_fill_signoff_2`` (SIGNOFF PASS at both levels), with
-``--release`` in ``sector_fill_release_1`` and ``top_fill_release_1``, and in
-``clean_release_1_3_1`` from a clean checkout. Its fill and density are described in the
-sections Release 1.3 and Density and fill, and the spares of release 1.2 in Release 1.2. Release 1.1 has two layouts, which
+Each table names the run that its figures come from. Release 1.5, the layouts of release
+1.3 with the sector's fill drawn clear of the top's metal, is signed off in
+``sector_fill_signoff_3`` and ``_4`` and ``top_fill_signoff_3`` and ``_4`` (SIGNOFF PASS at
+both levels), with ``--release`` in ``sector_fill_release_2`` and ``top_fill_release_2``. Its fill and density
+are described in the sections Release 1.3, Release 1.5 and Density and fill, and the spares
+of release 1.2 in Release 1.2. Release 1.1 has two layouts, which
 its ECO made from the routed layouts of release 1.0 (runs ``top_signoff_8`` and
 ``sector_signoff_7``). The top's figures are those of ``clean_release_1_1_2``, the top's
 sign-off in ``make signoff`` from a clean checkout of 487408a. The runs
@@ -169,12 +170,35 @@ Signal EM basis
 
 The signal and clock wires were judged at the peak workload's activity, 1.25 times, at
 1.32 V and the slow extraction, against 60% of the kit's direct-current limits, as the
-supply metal is. The worst use is 19.6% on a signal wire and 42.4% on a clock via in the
-sector, and 25.2% and 43.8% at the top, all on single-cut vias and single-width wires at
+supply metal is. The worst use is 19.6% on a signal wire and 42.3% on a clock via in the
+sector, and 24.9% and 43.8% at the top, all on single-cut vias and single-width wires at
 branches of the clock trees. The kit gives no RMS or peak limits, so those currents are
 reported without a target. The kit's models hold no transistor ageing, so no derate for
 fifteen years at 125 C is applied to timing or drive, and the chip's ageing margin must
 come from elsewhere.
+
+Release 1.5
+-----------
+
+Release 1.5 draws the sector's fill clear of the top's own metal (Implementation, Fill,
+Keep-outs) and changes nothing else. The sector's abstract leaves TopMetal1 open, and the
+top routes TopMetal1 wires of 73 nets over ``u_sector0`` and ``u_sector1`` and ends straps a
+few um from the sectors' edges. The sector's fill now keeps the kit's spacing from every
+shape of the top, on every metal layer, within 10 um of each of the four copies, so no fill
+of either level touches or comes within the fill spacing of the other level's metal, and
+no fill box joins two nets. The databases, netlists, pins, abstracts and constraints are
+still release 1.2's; the sector's GDS differs from release 1.3's in its TopMetal1 fill
+alone, and the top's GDS in the sector's cell alone. The sector's timing models and the
+hand-off's SPEF files come from the extraction with the new fill.
+
+The top's DRC and LVS in sign-off take the sector as a black box and measure its drawn
+metal, not its fill. The merged top GDS is therefore checked by the kit's main and extra
+decks read flat, with every sector's fill, and by a check for fill that touches drawn metal
+(Verification, ``check-drc-flat-top``). The chip's own checks should read the block's GDS
+the same way, flat or with the sector's fill, at least on TopMetal1, which the top routes
+over the sectors, and along the sectors' edges. The kit's SRAM layout carries 16 off-grid
+Metal1 pin markers of its own (rule ``metal1_pin_Offgrid``), which the project does not
+change.
 
 Placement
 ---------
@@ -477,9 +501,9 @@ The kit's density deck judged the filled GDS of both levels in configurations of
 ``-D stage=fill``, run by ``make density`` with ``--only drc``), because a few rules stay
 below their minimums (below), which would leave the release runs open. The kit's main rules
 ran with them and found nothing in the fill. The release runs judge the same GDS files with
-the main rules, and with the extra rules in the runs with ``--record``.
+the main rules, and with the extra rules in the runs without ``--release``.
 
-.. list-table:: Density rules on the filled GDS of release 1.3 (runs ``sector_density_fill_1`` and ``top_density_fill_1``)
+.. list-table:: Density rules on the filled GDS of release 1.5 (runs ``sector_density_fill_2`` and ``top_density_fill_2``)
    :header-rows: 1
    :widths: 12 12 16 8 26 26
 
@@ -523,8 +547,8 @@ the main rules, and with the extra rules in the runs with ``--record``.
      - TopMetal1
      - global
      - 25 to 70%
-     - met, 42.87%
-     - met, 51.45%
+     - met, 25.75%
+     - met, 42.29%
    * - TM2.c, TM2.d
      - TopMetal2
      - global
@@ -571,11 +595,11 @@ EM figures for release 1.3 are those of the unfilled layout, the same as release
 sector and +1.505 ns at the top (``runs/tool_probes.rst``), but that copy is not the
 layout and fails sign-off's grid check. Our own checks extract each level again with
 its fill tied to ``VSS`` and time both modes at slow, typical and fast, each level and flat
-(Verification). With the fill, setup at slow is +0.899 ns in the sector, +1.413 ns at the
-top and +0.899 ns flat, hold at fast +0.0990, +0.1015 and +0.020 ns, the worst data
-transition 0.680 and 0.718 ns at slow and 0.368 and 0.399 ns at fast, and the worst
-clock-path slew 165.9 and 179.2 ps at slow and 96.4 and 100.1 ps at fast. Power at peak
-rises by 0.85% and 0.98%, and so do the static drop (0.110% and 0.784%) and EM (38.6% and
+(Verification). With the fill of release 1.5, setup at slow is +0.901 ns in the sector,
++1.433 ns at the top and +0.901 ns flat, hold at fast +0.0982, +0.1015 and +0.020 ns, the
+worst data transition 0.670 and 0.718 ns at slow and 0.367 and 0.399 ns at fast, and the
+worst clock-path slew 164.4 and 179.2 ps at slow and 95.9 and 100.1 ps at fast. Power at
+peak rises by 0.76% and 0.90%, and so do the static drop (0.110% and 0.784%) and EM (38.6% and
 66.2% of the derated limit). The chip's timing of the block should read the hand-off's
 SPEF files, which come from that extraction, and our fill must not be extracted a second
 time.
@@ -590,7 +614,11 @@ released GDS and carries the rest of the fill over onto the changed database's n
 (``--onto``), and ``flow/fill/fill.py --layers`` draws those layers again on it, with the
 level's settings and a guard list written again from the changed layout by
 ``flow/fill/protect.tcl``. The other layers keep their fill. A changed sector is filled
-before the top is streamed, since the top's GDS takes the sector's cells whole. The density
+before the top is streamed, since the top's GDS takes the sector's cells whole. The sector's
+fill keeps clear of the top's own metal over and near its copies (Release 1.5), so it reads
+the top's GDS before fill, its database and its guard list, and a change to the top's metal
+within 10 um of a sector is followed by the sector's fill of those layers, then the top's.
+The density
 run and the checks with fill (``make density``, ``check-fill-timing-*`` and
 ``check-fill-power-*``) then judge the result again. For a change in the sector on Metal2
 to Metal4 (with the Python that has KLayout's module, in ``flow/fill``)::
@@ -598,10 +626,11 @@ to Metal4 (with the Python that has KLayout's module, in ``flow/fill``)::
     strip.py mtp_sector.gds stripped.gds Metal2 Metal3 Metal4 --onto changed_stream.gds
     fill.py stripped.gds changed.def refilled.gds --settings mtp_sector.json \
         --tech-lef sg13g2_tech.lef --protect protect.txt --report fill.json \
-        --layers Metal2 Metal3 Metal4
+        --layers Metal2 Metal3 Metal4 \
+        --parent-gds top.gds --parent-def top.def --parent-protect top_protect.txt
 
-Stripping Metal2 and Metal3 of release 1.3's sector and drawing them again this way gave
-the same fill boxes as the release.
+Stripping Metal2 and TopMetal1 of release 1.5's sector and drawing them again this way, with
+the top's files, gave the same fill boxes as the release, layer by layer.
 
 Clocks
 ------
@@ -1027,18 +1056,18 @@ view includes it.
 What sign-off covered
 ---------------------
 
-The sign-off command judged each level of release 1.3 in full. On the top 31 checks passed
-in ``top_fill_signoff_2`` and 32 in ``top_fill_release_1``, the release goals, the
-``levels`` check on the sector's views of release 1.3 and the comparison with the recorded
-figures among them, and on the sector 30 and 31 in ``sector_fill_signoff_2`` and
-``sector_fill_release_1``. The rest were not applicable. The project's own checks
+The sign-off command judged each level of release 1.5 in full. On the top 32 checks passed
+in ``top_fill_signoff_3``, ``top_fill_signoff_4`` and ``top_fill_release_2``, the release goals, the ``levels``
+check on the sector's views of release 1.5 and the comparison with the recorded figures
+among them, and on the sector 31 in ``sector_fill_signoff_3``, ``sector_fill_signoff_4``
+and ``sector_fill_release_2``. The rest were not applicable. The project's own checks
 (Verification) passed on the same layouts, except the clock slew against release 1.0's
 figures (Clocks) and the top's spare distance in the repeater row under the keep-out
-(Release 1.2), which are open in ``signoff/pending``, as are two limits of the command
-that own checks stand in for (``fill-extraction`` and ``frozen-release-1-2``). Release 1.4
-ships the same layouts, so these runs stand for it too. Its own checks of signal EM and of
-the receivers' immunity pass, and those of crosstalk and glitch noise are open
-(Release 1.4).
+(Release 1.2), which are open in ``signoff/pending``, as are three limits of the command
+that own checks stand in for (``fill-extraction``, ``frozen-release-1-2`` and
+``drc-block-fill``). The own checks of signal EM and of the receivers' immunity pass, and
+those of crosstalk and glitch noise are open (Release 1.4), as is the flat reading of the
+kit's decks on the 16 off-grid pin markers inside the kit's SRAM layout (Release 1.5).
 
 .. list-table:: Checks passed
    :header-rows: 1
@@ -1055,7 +1084,7 @@ the receivers' immunity pass, and those of crosstalk and glitch noise are open
    * - own checks
      - scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes, EM of the supply wires and vias, clock-path slew at every clock network pin in both modes and at all three corners, the spare cells' mix, ties and count, BIST runs of the top bench on both final netlists, timing, slew and power with the fill at each level and flat, the database and GDS against release 1.2, and the kit's antenna deck in its stricter form on both final GDS files
 
-The DRC of both levels in ``sector_fill_signoff_2`` and ``top_fill_signoff_2`` ran the
+The DRC of both levels in ``sector_fill_signoff_3`` and ``top_fill_signoff_3`` ran the
 kit's main and extra rules (862 rules) on the filled GDS and found no marker. A run with ``--release`` leaves
 the extra rules out, as the sign-off command does for a release of over 10,000 cells, so
 on these GDS files they were judged in those two runs. The top's LVS compared 101,593
@@ -1069,9 +1098,14 @@ Not covered:
 - The release configurations leave the kit's density rules out, since a few stay under
   their minimums (Density and fill). Configurations of their own ran them on the same
   GDS files, and no maximum rule is broken.
+- Sign-off's DRC and LVS of the top measure the sector's drawn metal and not its fill. The
+  kit's main and extra decks read the whole filled top GDS flat in an own check, with a
+  check for fill that touches drawn metal, and find no fault of the fill; the 16 off-grid
+  pin markers that they find lie inside the kit's SRAM layout (Release 1.5).
 - Activ and GatPoly fill are not in the extraction with fill, which models the routing
-  layers alone, and the sector's fill under the top's wires over the sector is left out
-  of the top's extraction, which sees the sector through its abstract.
+  layers alone, and the sector's fill beside the top's wires over the sector (3 um or more
+  from them on TopMetal1) is left out of the top's extraction, which sees the sector
+  through its abstract.
 - The kit's antenna deck in its stricter form, where a driver or diode protects a net only
   where it joins the net at or below the layer judged, ran on both final GDS files and
   found nothing. It runs beside sign-off's own antenna check, not in its place, since it

@@ -75,6 +75,10 @@ Own checks
      - ``check-antenna-strict-sector``, ``check-antenna-strict-top``
      - the level's final GDS and the kit's antenna deck, edited when it runs so that a driver or diode protects a net only where it joins at or below the layer judged
      - the deck runs to its end with every rule category in its report and marks nothing
+   * - Kit DRC read flat
+     - ``check-drc-flat-top``
+     - the top's filled GDS read as one layout, the sectors' cells with their fill included; the kit's main deck (``ihp-sg13g2.drc``) and extra deck (``sg13g2_maximal.drc``) as the kit ships them, deep mode, 4 threads each, side by side (``scripts/drc_flat.py``, ``scripts/drc_flat.mk``)
+     - both decks run to their ends, with the rule categories that the check is for (the fill rules of every layer, ``TM1Fil.c`` and ``TM2Fil.c`` among them) in their reports, and mark nothing; no fill box on Activ, GatPoly or Metal1 to TopMetal2 touches or lies under a drawn shape of its layer, which a spacing rule does not flag and which would join nets; it stands in for sign-off's DRC and LVS of the top, which measure a sector's drawn metal alone (``drc-block-fill`` in ``signoff/pending``)
    * - Crosstalk bound
      - ``check-xtalk-bound-sector``, ``check-xtalk-bound-flat``
      - the sector alone, and both netlists flat with each level's parasitics; late parasitics from the extraction with fill grounded (the top's with a grounded Metal4 plane over the monitor keep-out) and early from sign-off's unfilled extraction, each coupling grounded at its victim times its switch factor and the fill capacitance as one more coupling, rewritten by ``scripts/xtalk_spef.py`` (``flow/xtalk.mk``); Liberty of each corner for the drivers' slopes
@@ -503,6 +507,10 @@ swaps it for the smallest drive of its kind.
      - a drawn layout with two gates on a 60 um2 Metal2 wire, one with no diode and one whose driver joins on Metal3 alone; a kit deck in which one edit finds nothing; a missing, a cut-short and an unwritable report; a top cell that the GDS lacks; a time-out of 1 s (``check-antenna-strict-bad``)
      - markers on both gates; each other fault named
      - 12 markers, ``Ant.b_Metal2`` to ``Ant.b_TopMetal2`` on both gates
+   * - Kit DRC read flat
+     - a drawn layout whose block cell, clean alone, holds a TopMetal1 fill box and is placed twice under a parent whose own TopMetal1 wire runs 1.0 um from the box of one copy and over the box of the other; a missing, a cut-short and a foreign report, and one of the other deck; a top cell that the GDS lacks; a time-out of 1 s (``check-drc-flat-bad``)
+     - one ``TM1Fil.c`` marker at the first copy and one fill box touching a drawn shape at the second; each other fault named
+     - "TM1Fil.c in flat_bad at (7.172, 48.000) - (20.828, 49.000)" and "TopMetal1 fill touching drawn TopMetal1 in flat_bad at (110.000, 40.000) - (118.000, 48.000)"
    * - Crosstalk
      - the sector with every coupling once and grounded and no fill allowance, where it must pass; a hold figure that does not parse; a missing path report (``check-xtalk-bad``)
      - a pass; the unparsed figure named; the missing report named
@@ -535,7 +543,11 @@ those of release 1.2, since the database is the same. ``make checks-bad-inputs``
 checkout ``clean_release_1_4_1`` on the same layouts, with the figures below, and
 ``make checks`` passed there with its six crosstalk and glitch checks open as listed.
 ``make checks-bad-inputs`` with release 1.4's bad inputs took 5.4 minutes in the working
-checkout and passed.
+checkout and passed. Release 1.5's checks read the runs ``sector_fill_signoff_4`` and
+``top_fill_signoff_4`` (SIGNOFF PASS) on the layouts with the sector's new fill, and the
+table gives their figures. ``make checks`` passed there with the same ten checks open as
+listed and ``check-drc-flat-top`` open as listed, and ``make checks-bad-inputs`` with the
+flat DRC check's bad inputs passed in 6.3 minutes (``runs/release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -575,29 +587,31 @@ checkout and passed.
    * - BIST on both netlists, top
      - passed: all 12 runs, ``bist_coeff`` in 14 to 18 s, the stuck bit found in sector 1 and the alias in all four sectors, from every start
    * - Timing with fill, sector
-     - passed: setup +0.899 ns at slow in func (+0.927 without the fill), hold bound +0.0990 ns at fast, data transition 0.680 / 0.471 / 0.368 ns, clock-path slew 165.9 / 117.1 / 96.4 ps; net capacitance +10.3%
+     - passed: setup +0.901 ns at slow in func (+0.927 without the fill), hold bound +0.0982 ns at fast, data transition 0.670 / 0.470 / 0.367 ns, clock-path slew 164.4 / 116.2 / 95.9 ps; net capacitance +9.6%
    * - Timing with fill, top
-     - passed: setup +1.413 ns (+1.522 without), hold bound +0.1015 ns, data transition 0.718 / 0.513 / 0.399 ns, clock-path slew 179.2 / 125.3 / 100.1 ps; net capacitance +5.7%
+     - passed: setup +1.433 ns (+1.522 without), hold bound +0.1015 ns, data transition 0.718 / 0.513 / 0.399 ns, clock-path slew 179.2 / 125.3 / 100.1 ps; net capacitance +5.7%
    * - Timing with fill, flat
-     - passed: setup +0.899 ns at slow and +2.861 ns at fast in func, hold bound +0.020 ns at fast; shift +3.244 / +0.020 ns
+     - passed: setup +0.901 ns at slow and +2.866 ns at fast in func, hold bound +0.020 ns at fast; shift +3.250 / +0.020 ns
    * - Power with fill, sector and top
-     - passed: 46.08 to 46.47 mW and 228.41 to 230.64 mW, static drop on ``VDD`` 0.110% and 0.784%, EM 38.6% and 66.2% of the derated limit
+     - passed: 46.08 to 46.43 mW and 228.41 to 230.47 mW, static drop on ``VDD`` 0.110% and 0.784%, EM 38.6% and 66.2% of the derated limit
    * - Database against release 1.2
-     - passed at both levels: the same DEF and netlist bytes; 249,156 fill boxes in the sector's cell and 797,602 in the top's, nothing else changed in 214 and 242 cells
+     - passed at both levels: the same DEF and netlist bytes; 243,266 fill boxes in the sector's cell and 797,602 in the top's, nothing else changed in 214 and 242 cells
    * - Antenna, strict
-     - passed: no marker at either level, 324 s and 1,223 s
+     - passed: no marker at either level, 186 s and 880 s
    * - Crosstalk bound, sector
-     - open (listed): setup -0.460 ns at slow (17 endpoints), hold -0.382 / -0.266 / -0.201 ns (60 / 84 / 98 endpoints), 732 / 437 / 201 data pins over their limit, one clock-network pin at fast (110.4 ps)
+     - open (listed): setup -0.428 ns at slow (14 endpoints), hold -0.370 / -0.259 / -0.197 ns (60 / 78 / 98 endpoints), 692 / 419 / 183 data pins over their limit; clock-network pins within their limit (100.8 ps at fast)
    * - Crosstalk bound, flat
-     - open (listed): setup -1.778 ns at slow (376 endpoints), hold -0.383 / -0.266 / -0.201 ns (319 / 474 / 539 endpoints), 9,671 / 5,752 / 1,733 data pins over their limit, four clock-network pins at fast
+     - open (listed): setup -1.778 ns at slow (358 endpoints), hold -0.371 / -0.259 / -0.197 ns (313 / 443 / 539 endpoints), 9,511 / 5,679 / 1,661 data pins over their limit; clock-network pins within their limit (103.9 ps at fast)
    * - Crosstalk with switching windows, sector and flat
-     - open (listed): 12 to 15% of the couplings set aside; setup -0.419 and -1.724 ns at slow, hold at fast -0.197 and -0.199 ns, 697 and 9,314 data pins over the limit at slow
+     - open (listed): 12 to 15% of the couplings set aside; setup -0.386 and -1.724 ns at slow, hold at fast -0.192 and -0.195 ns, 665 and 9,186 data pins over the limit at slow
    * - Glitch noise, sector and top
-     - open (listed): 8,637 of 39,912 and 36,257 of 89,421 receivers over their limit, the worst 3.9 and 4.2 times it, on reset and clock-gate enable nets
+     - open (listed): 8,528 of 39,912 and 36,257 of 89,421 receivers over their limit, the worst 3.9 and 4.2 times it, on reset and clock-gate enable nets
    * - Receiver immunity
      - passed: 294 rows (147 pin kinds at slow and fast) within 1 mV, lowest 0.452 V at slow
+   * - Kit DRC read flat, top
+     - open (listed): main deck 16 markers, all ``metal1_pin_Offgrid`` inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, 2,785 s; extra deck 0 markers, 5,006 s; no fill box touching a drawn shape (21,721 TopMetal1 fill boxes and every other layer); on release 1.3's GDS the same check found 3,600 ``TM1Fil.c`` markers and 3,986 covered TopMetal1 boxes (``runs/release_1_5.rst``)
    * - Signal EM, sector and top
-     - passed: worst 42.4% and 43.8% of the derated limit, on single-cut clock vias (Via3); signal wires at most 19.6% and 25.2%
+     - passed: worst 42.3% and 43.8% of the derated limit, on single-cut clock vias (Via3); signal wires at most 19.6% and 24.9%
 
 In release 1.0 the first run on the rebuilt top (``top_signoff_7``) failed flat hold
 at the fast corner on six link capture endpoints by up to 0.004 ns, because the top's

@@ -73,3 +73,13 @@ si_trials_1,2026-12-27,mtp_sector,ECO trials for crosstalk (make si-trials; 608 
 clean_release_1_4_1,2026-12-27,both,make signoff and make handoff from a clean checkout (PASS at both levels; own checks passed with ten checks open as listed; crosstalk and glitch open; 1.0 to 1.3 layouts as released; 139 + 2 min),1.551,0.000,0.103,0,0,627410,44714ed
 rebuild_1_4_2,2026-12-28,both,"make -k -j4 handoff into an empty build on a newly set up machine (PASS at both levels, 31 and 32 checks with lock; own checks passed with ten checks open as listed; 1.0 to 1.3 layouts as released; 137 min)",1.551,0.000,0.103,0,0,627410,aabe807
 tool_probes_1,2026-12-28,both,"make tool-probes on the build of rebuild_1_4_2 (frozen refuses release 1.2's DEF at both levels; fill on VSS in a copy of the database extracted, grid no verdict; fill on a floating net not extracted; make tool-probes at 7776b12 ran both levels' sign-off again first, PASS, and gave the same; 57 min)",,,,,,,7776b12
+drc_flat_1_3,2026-12-28,halfbeak_mtp,"flat reading of the kit's main and extra decks and fill touching drawn metal on release 1.3's filled top GDS, built again at 5248796 (FAIL: 3,600 TM1Fil.c and 16 off-grid pin markers inside the kit's SRAM, 3,986 TopMetal1 fill boxes under or touching the top's wires)",,,,,3616,,uncommitted (on 5248796)
+sector_fill_signoff_3,2026-12-28,mtp_sector,sign-off on the filled GDS with the fill clear of the top's metal (PASS; make signoff),0.928,0.000,0.133,0,0,271737,eae8a18
+top_fill_signoff_3,2026-12-28,halfbeak_mtp,sign-off on the filled GDS with the sectors' new fill (PASS; levels on the sector's 1.5 views),1.551,0.000,0.103,0,0,627410,eae8a18
+sector_fill_release_2,2026-12-28,mtp_sector,sign-off with --release on the same GDS (PASS),0.928,0.000,0.133,0,0,271737,eae8a18
+top_fill_release_2,2026-12-28,halfbeak_mtp,sign-off with --release on the same GDS (PASS),1.551,0.000,0.103,0,0,627410,eae8a18
+drc_flat_1,2026-12-28,halfbeak_mtp,"make check-drc-flat-top on release 1.5's filled top GDS (FAIL as listed: 16 off-grid pin markers inside the kit's SRAM; no fill marker; extra deck 0; no fill box touching a drawn shape; 85 min)",,,,,16,,eae8a18
+sector_density_fill_2,2026-12-28,mtp_sector,density rules on release 1.5's filled GDS (--only drc; global TopMetal1 25.75%; global Activ and TopMetal2 below as listed),,,,,0,,eae8a18
+top_density_fill_2,2026-12-28,halfbeak_mtp,density rules on release 1.5's filled GDS (--only drc; global TopMetal1 42.29%; 14 windows round the keep-out below as listed),,,,,0,,eae8a18
+sector_fill_signoff_4,2026-12-28,mtp_sector,sign-off in make signoff after the pending rows took release 1.5's figures (PASS),0.928,0.000,0.133,0,0,271737,fc593d9
+top_fill_signoff_4,2026-12-28,halfbeak_mtp,sign-off in the same make signoff (PASS; levels on the sector's 1.5 views),1.551,0.000,0.103,0,0,627410,fc593d9
