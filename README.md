@@ -314,7 +314,8 @@ density runs are not part of `make signoff`: `make density` runs both levels'
 configurations on the filled GDS, each with its own `--out`, in about 5 and 24 minutes.
 Nor are release 1.4's ECO trials: `make si-trials` reroutes the sector's crosstalk victims
 and judges the trials against the unchanged layout, in about 20 minutes, apart from the
-release. The hand-off adds each level's crosstalk, glitch and signal EM summary
+release; it was last run at 6554a39 (`si_trials_1`), on release 1.3's layouts, and release
+1.5 needs none of its reroutes. The hand-off adds each level's crosstalk, glitch and signal EM summary
 (`LEVEL_si.rpt`) and the top's nets over the monitor keep-out (`make keepout-aggressors`). `make tool-probes`, also
 apart from the release, runs the sign-off command on copies of the release 1.3
 configurations to probe its two 'tool:' items, in about 12 minutes after `make signoff`
